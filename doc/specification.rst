@@ -1,0 +1,666 @@
+.. ----------------------------------------------------------------------
+.. specification.rst       Maewo-TDMR design specification
+.. ----------------------------------------------------------------------
+
+=================================
+Maewo-TDMR Design Specification
+=================================
+
+1 Design
+========
+
+Maewo-TDMR is the read front end of an HDD SoC for an eight-reader head. It
+takes two 8-bit ADC samples per track per cycle from the AFE, aligns the eight
+streams down-track, recovers timing, equalizes each track, cancels intertrack
+interference and makes tentative decisions. It delivers two 10-bit soft
+samples and two tentative decisions per track per cycle to the read detector.
+There is no backpressure. The core clock is 1.125 GHz (888.8 ps), so the block
+carries 16 samples per cycle, or 18 GS/s.
+
+The design has two levels. The partition ``trk`` holds one track's signal
+chain and is hardened once and placed eight times. The top ``tdmr`` holds the
+eight partitions, the bus retiming, the sync-mark correlators, the offset
+control and the ring master.
+
+The level table below gives the planned sizes.
+
+========= ======== ======================== ===================== =======
+level     module   instances                own cells (estimate)  SRAMs
+========= ======== ======================== ===================== =======
+partition ``trk``  ``u_trk0`` .. ``u_trk7`` 24,000                2
+top       ``tdmr`` 1                        12,000                0
+========= ======== ======================== ===================== =======
+
+The partition carries no track number. Its one sizing parameter is
+``FIR_TAPS`` (8 to 12, default 10), the tap count of the own-track equalizer,
+which moves the partition's size most. It is set after the first synthesis to
+bring the partition nearest 24,000 cells (section 12).
+
+Two revisions are delivered. ``base`` has no reader asymmetry correction.
+``asym`` adds it (section 11). Both share one partition outline, one pin
+placement and one SRAM placement.
+
+Ports, the ring frame and the register map are given in the Maewo-TDMR
+Interface Specification. Figures in this document that rest on the SRAM's
+typical-only timing view are estimates.
+
+2 Notation and Number Formats
+=============================
+
+All samples, taps and sums are two's complement integers. The operators below
+are used throughout, and the RTL and the reference model implement exactly
+these.
+
+=================== =====================================================
+operator            meaning
+=================== =====================================================
+``a >>> k``         arithmetic shift right (floor division by 2^k)
+``a <<< k``         shift left (multiplication by 2^k)
+``satN(a)``         clamp to the N-bit signed range [-2^(N-1), 2^(N-1)-1]
+``sgn(b)``          +1 for a decision bit b = 1, -1 for b = 0
+``sgn3(a)``         +1 for a > 0, 0 for a = 0, -1 for a < 0
+``clamp(a, lo, hi)`` clamp to [lo, hi]
+=================== =====================================================
+
+A decision bit of 1 stands for a written +1. Within a 2-sample bus the lower
+field is earlier in time (bits [7:0] of ``afe_sample``, bits [9:0] of
+``det_soft``, bit 0 of a decision pair).
+
+The fixed widths are given in the table below.
+
+==================== ======= ===================================================
+quantity             width   scale
+==================== ======= ===================================================
+ADC sample ``x``     8       AFE code
+interpolated ``u``   9       AFE code
+interpolator coeff.  8       1.0 = 64
+FIR tap ``c``        12      1.0 = 256, from a 24-bit accumulator ``A >>> 12``
+FIR output ``y``     10      target units, G0 = 64, G1 = 32
+cross tap ``x``      8       output units, from a 14-bit accumulator ``B >>> 6``
+soft sample          10      output units
+phase ``phi``        16      unsigned fraction of one ADC sample
+loop output ``s``    16      1/65536 ADC sample per bit, within [-16383, 16383]
+loop integrator      26      ``I``; ``I >>> 10`` is the frequency term
+==================== ======= ===================================================
+
+3 Streams and the Alignment Buffer
+==================================
+
+3.1 Streams
+-----------
+
+A stream is a run of cycles in which ``afe_valid`` is 1 at the partition's
+input register. It starts on the first such cycle (``t0``) and ends on the
+first cycle in which ``afe_valid`` is 0 again. Every cycle of a stream carries
+two samples. A valid gap therefore ends one stream, and the next rise of
+``afe_valid`` starts another. Each stream is delivered whole: every accepted
+sample reaches the signal chain, ``det_valid`` is 1 for every pair of the
+stream without a break, and then falls without an error.
+
+Stream sample ``k`` is the k-th sample of the stream, counted from 0. Sample
+``2j`` arrives in the lower half and ``2j+1`` in the upper half of
+``afe_sample`` in the stream's j-th cycle.
+
+The partition recognises a stream start only while its configuration is ready
+(section 7.3). A stream that was already running when the partition left
+reset, or when the configuration became ready, is ignored up to its end.
+
+3.2 Write packer and buffer
+---------------------------
+
+The write packer packs four cycles of samples into a 64-bit word, sample
+``8w`` in bits [7:0] and sample ``8w+7`` in bits [63:56], and writes the word
+one cycle after it is complete. Buffer word ``w`` lives in SRAM ``w mod 2`` at
+row ``(w / 2) mod 128``. The buffer holds 256 words, or 2,048 samples, so each
+SRAM is written once every eight cycles in steady state.
+
+Every stream starts on a new word. At the end of a stream the packer writes
+its partly filled word at once, with the unused lanes at zero, and the next
+stream starts on the following word. The packer records the stream's length
+``N`` in samples (always even).
+
+3.3 Offsets
+-----------
+
+``align_offset`` is loaded when ``align_load`` is 1 at the partition's pins.
+Both pass the partition's input register like the samples. A loaded offset
+applies to every stream whose first valid pair is at the pins at least one
+cycle after the load, and the offset in force for a stream is captured at its
+``t0``. A load during a
+stream never changes that stream. The reset value is 1,024.
+
+The legal offset range is 24 to 2,000 samples. The low end covers the
+write-to-read latency of one word (16 samples) and the largest buffer drift of
+a sector (8 samples, section 8). The high end leaves the same drift and the
+sample FIFO's 24 samples within 2,048. A stream whose offset in force lies
+outside the range is not read: the range-error bit is set and the lane's valid
+outputs stay 0 for that stream.
+
+3.4 Read start and head
+-----------------------
+
+The read side takes one pair index ``q`` a cycle, from 0. Pair ``q`` of a
+stream enters the interpolator input register in cycle ``S + q``, where
+
+    ``S = t0 + ceil(o / 2) + 4``
+
+and ``o`` is the offset in force. Output samples therefore leave exactly ``o``
+samples behind the write point. The read position of pair ``q`` is the head
+``b(q)``, a stream sample index:
+
+    ``b(0) = 2 * ceil(o / 2) - o`` (0 for an even offset, 1 for an odd one)
+
+    ``b(q + 1) = b(q) + n(q)``
+
+where ``n(q)`` (1, 2 or 3) is the number of samples that the timing loop
+consumes in pair ``q`` (section 4.2). With an odd offset the stream's sample 0
+is skipped.
+
+A new stream's ``S`` is delayed, if need be, to at least 20 cycles after the
+previous stream's last pair entered the interpolator input register, so that
+the previous stream's loop and LMS updates are complete. In normal operation
+the previous stream has drained well before then.
+
+3.5 End of a stream
+-------------------
+
+Pair ``q`` is part of the stream while ``b(q) < N``. The first pair with
+``b(q) >= N`` is not issued, and the read side goes idle. In every
+interpolator window, stream samples with an index below 0 or at ``N`` and
+above read as 0.
+
+3.6 Range errors
+----------------
+
+The sticky range-error bit (``STATUS.RANGE_ERROR``) is set, and the running
+stream is abandoned, when any of the following occurs:
+
+* the offset in force lies outside 24 to 2,000;
+* overflow: the packer would write a word that the read side has not yet
+  fetched;
+* underflow: a pair of a running stream is due in the interpolator input
+  register and its window is not yet in the sample FIFO. A word takes three
+  cycles from the SRAM to the FIFO, so at offset 24 this first happens at a
+  drift of 12 samples, beyond the bound of section 8.
+
+When a stream is abandoned the read side issues no further pair of it, so
+``det_valid`` falls once the pairs already issued have left the pipeline. It is
+cleared only by loading ``CONTROL`` with ``CLEAR_ERROR`` set.
+
+A stream is draining from its ``t0`` until the read side goes idle after it or
+abandons it. A stream start while one stream is draining and another is
+already waiting to start is also a range error, and the new stream replaces
+the waiting one. Streams shorter than their offset, back to back, cause this.
+On overflow the stream that owns the oldest unfetched word is abandoned. The
+cycle of an overflow depends on the fetch timing, so a test of it checks only
+the error bit and a clean fall of ``det_valid``.
+
+4 Signal Chain
+==============
+
+4.1 Interpolator
+----------------
+
+The interpolator is a 4-tap polyphase filter with 32 phases. For a position
+``i + mu`` (integer ``i``, phase index ``p``), the output is
+
+    ``v = sum_{k=0..3} h[p][k] * x[i - 1 + k]``
+
+    ``u = sat9((v + 32) >>> 6)``
+
+The coefficients ``h[p][k]`` are the cubic convolution kernel (a = -0.5) at
+``mu = p / 32``, scaled by 64 and rounded half away from zero:
+
+* ``h0 = (-mu^3 + 2 mu^2 - mu) / 2``
+* ``h1 = (3 mu^3 - 5 mu^2 + 2) / 2``
+* ``h2 = (-3 mu^3 + 4 mu^2 + mu) / 2``
+* ``h3 = (mu^3 - mu^2) / 2``
+
+``rtl/interp_coeff_rom.sv`` holds the table and is generated by
+``model/gen_interp_rom.py``.
+
+4.2 Phase and sample consumption
+--------------------------------
+
+``phi(q)`` is the phase of pair ``q``, in units of 1/65536 sample. For each
+pair, with ``s`` the loop output of section 4.6 that applies to it:
+
+    ``pos0 = phi(q)``
+
+    ``pos1 = phi(q) + 65536 + s``
+
+    ``total = phi(q) + 2 * (65536 + s)``
+
+    ``n(q) = total >> 16``
+
+    ``phi(q + 1) = total mod 65536``
+
+Output ``j`` (0 or 1) of pair ``q`` is interpolated at ``i = b(q) +
+(pos_j >> 16)`` with ``p = (pos_j >> 11) mod 32``. ``pos1 >> 16`` lies in 0 to 2,
+so the window of a pair spans stream samples ``b(q) - 1`` to ``b(q) + 4``.
+``phi(0)`` of every stream is 0.
+
+4.3 FIR equalizer
+-----------------
+
+    ``y[n] = sat10((sum_{k=0..T-1} c_k * u[n - k] + 128) >>> 8)``
+
+with ``T = FIR_TAPS`` and ``u`` of the same stream (``u`` before the stream's
+first output is 0). The main tap is ``k = 3``. ``c_k = A_k >>> 12``.
+
+4.4 Tentative detector
+----------------------
+
+The target of the equalized channel is ``G0 = 64`` on the current bit and
+``G1 = 32`` on the previous one. The detector subtracts the own previous
+decision and the neighbors' decisions of the previous cycle, which are the
+only decisions that exist when it must decide. For pair ``q`` (bits ``2q`` and
+``2q+1``), with ``w0, w1`` the west neighbor's decision pair of the previous
+cycle (bit positions ``2q-2`` and ``2q-1`` when the lanes are aligned) and
+``e0, e1`` the east neighbor's:
+
+    ``z0 = y[2q] - G1 sgn(d[2q-1]) - vW (xW[-2] sgn(w0) + xW[-1] sgn(w1)) - vE (xE[-2] sgn(e0) + xE[-1] sgn(e1))``
+
+    ``z1 = y[2q+1] - G1 sgn(d[2q]) - vW xW[-2] sgn(w1) - vE xE[-2] sgn(e1)``
+
+    ``d = 1`` when ``z >= 0``, else 0
+
+``vW`` and ``vE`` are 1 when the neighbor's pair is valid (section 5.3) and
+``CONTROL.DETECTOR_FEEDBACK`` is set, else 0. ``d[-1]`` of every stream is 0.
+``xW[k]`` and ``xE[k]`` are the cross taps (``B >>> 6``).
+
+The partition precomputes, one cycle ahead, ``z >= 0`` for all 32 values of
+(own previous decision, west pair, east pair), for each of the two bits. The
+neighbor pins then only select among registered candidates, and the second
+bit selects on the first bit's result. The path from a neighbor's decision
+register through its pin, the channel and this partition's pin to the decision
+register is that multiplexer tree alone.
+
+4.5 ITI canceller
+-----------------
+
+The interference span is four neighbor bits, at lags -2, -1, 0 and +1 from the
+own bit. The canceller removes all of it, after the detector, from the FIR
+output delayed to meet the neighbors' decisions of the same and the next bit
+positions:
+
+    ``soft[n] = sat10(y[n] - sum_{N in W,E} sum_{k=-2..1} vN(n+k) xN[k] sgn(dN[n+k]))``
+
+``vN(m)`` is 1 when bit ``m`` of neighbor ``N`` belongs to a valid pair and
+``CONTROL.CANCELLER`` is set. With the canceller off, ``soft = y``.
+``det_decision`` carries ``d`` delayed to match ``det_soft``.
+
+A timing-loop slip moves a lane's read point by one ADC sample, not its bit
+index. Every lane delivers exactly two bits a cycle, so the canceller's bit
+pairing between lanes is unaffected by slips.
+
+4.6 Timing loop
+---------------
+
+A Mueller-Mueller error on the FIR output against the target-filtered
+decisions ``r[n] = G0 sgn(d[n]) + G1 sgn(d[n-1])``:
+
+    ``tau[n] = y[n] r[n-1] - y[n-1] r[n]``
+
+    ``e(q) = (tau[2q] + tau[2q+1]) >>> 6``
+
+``tau[0]`` of a stream is 0, and ``e(q)`` is 0 for a pair that is not valid or
+with ``CONTROL.LOOP`` clear. The loop filter is proportional and integral:
+
+    ``s(q) = clamp(e(q) * KP + (I(q) >>> 10), -16383, 16383)``
+
+    ``I(q + 1) = sat26(I(q) + e(q) * KI)``
+
+``KP`` and ``KI`` are signed 8-bit values from ``LOOP_GAIN``. The loop runs in
+every cycle, and with no valid pair its output is ``I >>> 10``. The integrator
+keeps its value from one stream to the next.
+
+The loop output of pair ``q`` takes effect in the phase increment from pair
+``q + 12`` to ``q + 13``:
+
+    ``phi(q + 13) = (phi(q + 12) + 2 (65536 + s(q))) mod 65536``
+
+The first twelve increments of a stream, from ``phi(0)`` to ``phi(12)``,
+use the idle value ``I >>> 10``.
+
+4.7 LMS
+-------
+
+The LMS error is taken at the canceller output:
+
+    ``err[n] = soft[n] - (G0 sgn(d[n]) + G1 sgn(d[n-1]))``
+
+Sign-error LMS updates each FIR tap but tap 4 once a pair:
+
+    ``A_k = sat24(A_k - ((sgn3(err[2q]) u[2q-k] + sgn3(err[2q+1]) u[2q+1-k]) <<< MU))``
+
+Tap 4, the first postcursor beside the main tap, is held at its loaded value.
+Without that constraint the taps and the sampling phase could drift together
+along a line of equal error, moving the main tap towards the end of the
+filter. With tap 4 fixed, only the timing loop sets the delay.
+
+Each cross tap of neighbor ``N`` at lag ``k`` is updated by
+
+    ``B = sat14(B - ((sgn3(err[2q]) vN(2q+k) sgn(dN[2q+k]) + sgn3(err[2q+1]) vN(2q+1+k) sgn(dN[2q+1+k])) <<< XMU))``
+
+``MU`` and ``XMU`` come from ``LMS_STEP``. The updates of a pair are made only
+for a valid pair and with ``CONTROL.FIR_LMS`` or ``CONTROL.CROSS_LMS`` set.
+A tap load from the ring (``A_k = c <<< 12``, ``B = x <<< 6``) takes
+precedence over an LMS update in the same cycle, whose step is lost.
+
+5 Partition Pipeline
+====================
+
+5.1 Stages
+----------
+
+Pair ``q`` is in the interpolator input register in cycle ``S + q`` (stage 0).
+The table below gives the register that holds it in each later stage. Every
+RTL implementation must keep these stage numbers, because the loops and the
+neighbor exchange depend on them.
+
+===== ============================================================
+stage register holding pair ``q``
+===== ============================================================
+0     interpolator input: window ``x[b-1 .. b+4]``, ``pos0``, ``pos1``
+1     coefficients and selected taps
+2     interpolator products
+3     ``u`` pair
+4     FIR products
+5     FIR adder tree
+6     ``y`` pair, rounded and saturated
+7     detector candidates (64 bits), pair valid (drives ``*_valid_out``)
+8     decision pair ``d`` (drives ``*_decision_out``)
+9     Mueller-Mueller terms
+10    ``e(q)``; neighbor decision pairs registered for the canceller
+11    loop output ``s(q)`` and integrator; canceller partial sums
+12    ``soft`` and matching decisions (drive ``det_soft``, ``det_decision``,
+      ``det_valid``); phase register holds ``phi(q + 13)``
+13    LMS error signs; tap accumulators updated at the end of this cycle
+===== ============================================================
+
+5.2 Tap visibility
+------------------
+
+Taps are read in different stages, so a pair's LMS update is seen after a
+different number of pairs by each user. Pair ``q`` uses the taps after the
+updates of every pair up to the one listed below.
+
+============================ ============= ========================
+user                         stage of read last update included
+============================ ============= ========================
+FIR products                 3             pair ``q - 11``
+detector candidates          6             pair ``q - 8``
+canceller                    10            pair ``q - 4``
+============================ ============= ========================
+
+5.3 Neighbor exchange
+---------------------
+
+``west_decision_out`` and ``east_decision_out`` both carry the stage-8
+decision register. ``west_valid_out`` and ``east_valid_out`` carry the stage-7
+valid flag, so a valid output of 1 announces that the decision register holds
+a pair of a running stream in the next cycle. A partition holds both valid
+outputs at 0 in reset and between streams.
+
+In cycle ``c`` the detector of pair ``q`` (stage 6 to 7) samples
+``*_valid_in``, and the decision register (stage 7 to 8) selects on the
+neighbor pins of cycle ``c + 1``. Lanes that are aligned by their offsets meet
+at the same bit positions. A neighbor's valid means that its stream is running
+since its start, and one AFE valid gap on a neighbor therefore removes only the
+pairs that the neighbor itself does not deliver.
+
+5.4 Timing-loop budget
+----------------------
+
+The timing loop, from the interpolator input register to the phase register,
+is 12 cycles, against the limit of 14 set by the tracking bandwidth. The
+integer part of the phase moves the read point of the sample FIFO, not the
+SRAM address, so a slip stays inside this budget.
+
+The loop budget is shown in the table below.
+
+======================================== ======
+stage                                    cycles
+======================================== ======
+interpolator: phase to coefficients,     3
+products, sum
+FIR: products, adder tree, round and     3
+saturate
+slicer precompute                        1
+decision select                          1
+timing error and its sum over two bits   2
+loop filter                              1
+phase accumulator                        1
+total                                    12
+======================================== ======
+
+6 Top Units
+===========
+
+6.1 Retiming and tie-offs
+-------------------------
+
+Every AFE input bit and every detector output bit passes one register at the
+south pins. From the ``tdmr`` pins, a sample pair reaches the partition's input
+register two cycles later, and ``det_*`` leave the ``tdmr`` pins one cycle
+after the partition's stage 12. ``u_trk0`` sees ``west_valid_in = 0`` and
+``u_trk7`` sees ``east_valid_in = 0``, with their decision inputs at 0.
+
+6.2 Sync-mark correlators
+-------------------------
+
+Each lane has a correlator on the partition's ``det_decision`` and
+``det_valid``. It compares the last 16 decisions, in time order, with
+``SYNC_PATTERN`` (bit 15 is the earliest) after each decision bit, and counts
+the matches. The first bit of a stream at which the count reaches
+``SYNC_THRESHOLD`` marks the stream's sync mark. The mark time is
+
+    ``T = 2 g + j``
+
+where ``g`` is the top's 16-bit free-running cycle count in the cycle the pair
+is at the partition's output, and ``j`` is 0 or 1 for the bit within the pair.
+Time differences are taken modulo 2^17. A correlator finds at most one mark a
+stream and is cleared when the lane's ``det_valid`` falls.
+
+6.3 Offset control
+------------------
+
+The top keeps, for each lane, the offset it last loaded and the offset in
+force for the lane's running stream, captured exactly as the partition does
+(section 3.3). When every lane has found a mark in its running stream, and
+``TOP_CONTROL.OFFSET_CONTROL`` is set, the top computes
+
+    ``lead(i) = T(latest) - T(i)``
+
+    ``new(i) = force(i) + lead(i)``
+
+    ``new(i) = clamp(new(i) - min_j(new(j)) + OFFSET_MIN, 24, 2000)``
+
+and loads all eight lanes in one cycle. The lane whose mark came out last
+gets ``OFFSET_MIN``. Because each new offset counts from the offset in force
+when its mark was found, aligned lanes keep their offsets at every later
+sync mark. A lane whose stream ends before every lane has found its mark
+clears the round, and no offsets are loaded for it.
+
+7 Register Ring and Clock-Domain Crossings
+==========================================
+
+7.1 Ring
+--------
+
+The ring is one data bit and one frame strobe on ``ring_clk``. Its order is the
+master, ``u_trk0`` to ``u_trk7``, then the master's return register and
+``ring_data_out``, ten ring cycles in all. Each node adds exactly one
+``ring_clk`` cycle. Frames, hop counts and responses are defined in the
+Maewo-TDMR Interface Specification.
+
+7.2 Configuration crossing
+--------------------------
+
+Each configuration register has a ring-side holding register, which the ring
+reads and writes, and a core-side copy, which the logic uses. One transfer
+channel a node carries them across. The ring side places the register's
+address, its value and a last flag in a transfer register, then flips a
+request toggle. The core side synchronizes the toggle, loads the addressed
+register when the synchronized toggle differs from its previous-toggle
+register, and copies the toggle into that register, which is also the
+acknowledge returned to the ring side. The transfer register does not change
+until the acknowledge matches the request.
+
+A write marks its register for transfer. The ring side sends marked registers
+one at a time in address order, so each transfer carries the newest value.
+The last flag is set on a transfer after which no register is marked.
+
+7.3 Configuration after a reset
+-------------------------------
+
+The core side has a ready flag, cleared by ``rst_n`` and set when a transfer
+with the last flag loads. While it is clear the read side stays idle, no
+stream start is recognised, and every valid output is 0. The ring side
+synchronizes the inverse of the flag as the core-in-reset level. On each rise
+of that level, and when ``ring_rst_n`` is released, the ring side marks every
+configuration register and so sends them all.
+
+A resend can meet a core that is still in reset, or one that leaves reset
+halfway through it. Two rules keep the core from waiting for ever or becoming
+ready on defaults. The core keeps one loaded bit for each register, cleared by
+``rst_n``, and sets the ready flag only on a last-flag transfer when every
+loaded bit is set. The ring side starts the whole resend again whenever a pass
+ends and, two idle ring cycles later, the core still shows not ready.
+
+A reset of either side alone therefore causes no false load and no lost
+setting:
+
+* ``rst_n`` alone: the core's previous-toggle register is reset to its
+  synchronized input, so no edge is seen. A transfer in flight is dropped. The
+  core waits for the full resend before it takes a stream, so it never runs on
+  defaults that the ring does not show.
+* ``ring_rst_n`` alone: holding registers return to their defaults and the
+  ring side sends all of them. A toggle edge seen by the core as the request
+  toggle resets loads the transfer register's reset value, which is
+  ``CONTROL``'s default. So a ring reset alone returns the core's
+  configuration to its defaults within one resend, while the data path keeps
+  running.
+
+7.4 Status shadows
+------------------
+
+Status returns through ring-side shadow registers. A free-running request
+and acknowledge toggle pair on the same pattern sweeps the status words in
+address order: the ring side flips the request with a word index, the core
+captures that word into a capture register and returns the toggle, and the
+ring side copies the capture register into the shadow. A read returns the
+shadow, because a node has only one ring cycle. A shadow is never older than
+160 ``ring_clk`` cycles when the core is ready. After a ring reset the shadows
+read 0 until the sweep first reaches them. The core's acknowledge follows
+the synchronized request while the core is in reset, so a request made just
+before a core reset never waits for ever.
+
+7.5 Minimum reset lengths
+-------------------------
+
+Both resets are asserted asynchronously and released through a
+``reset_synchronizer`` (two flip-flops). Logic behind it resets synchronously.
+The ``clock_gate`` wrapper ORs its domain's synchronized reset into the
+enable, so every gated register sees clock edges during reset.
+
+============== ============================ =====================================
+reset          minimum low time             what it must clear
+============== ============================ =====================================
+``rst_n``      4 ``clk`` cycles (3.56 ns)   synchronizer (2), clock-gate latch
+                                            (1), one edge of synchronous reset
+``ring_rst_n`` 4 ``ring_clk`` cycles (40 ns) the same on ``ring_clk``
+============== ============================ =====================================
+
+The handshakes need no longer reset, because each receiver's previous-toggle
+register follows its synchronized input while in reset, and the ready flag
+holds the core idle until the resend after a core reset has ended.
+
+8 Channel and Operating Bounds
+==============================
+
+The stimulus generator and the design assume the following channel. Each
+track carries random bits with a preamble and a 16-bit sync mark. The readback
+of a track is its own bits through a PR-like pulse with intersymbol
+interference, plus the two neighbors' bits through a weaker pulse at lags -2
+to +1 bits (the interference span), plus white noise, sampled by the AFE at
+one sample a bit with a static phase and a common residual frequency offset,
+and quantized to 8 bits. The readers are skewed down-track by up to 1,900
+samples against each other, within the legal offset range.
+
+The operating bounds are given in the table below.
+
+=================================== ==================================
+bound                               value
+=================================== ==================================
+residual frequency offset           within +/-200 ppm
+longest stream (one sector)         40,000 samples
+buffer drift in one stream          at most 8 samples
+legal offset                        24 to 2,000 samples
+status shadow age                   at most 160 ``ring_clk`` cycles
+=================================== ==================================
+
+9 Scan and Clock Gating
+=======================
+
+Full scan is inserted by the flow. Each partition has five chains: chains 0
+to 3 on ``clk`` and chain 4 on ``ring_clk``, so no chain mixes clocks. At the
+top, chain ``k`` runs from ``scan_in[k]`` through ``u_trk0`` to ``u_trk7`` in
+order, then through the top's own registers of the same clock back west to
+``scan_out[k]``. Reset synchronizers are not scanned, and in ``scan_mode`` a
+synchronizer's output follows its pin. Scan ports are declared in the RTL with
+outputs tied low.
+
+Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. They gate the LMS tap accumulators, the
+configuration copies and holding registers, the status shadows and the
+correlators.
+
+10 Floorplan, Clock and Power
+=============================
+
+The partition outline is fixed at RTL freeze from the base netlist at 51%
+utilization, counted as the synthesized cell area plus the SRAMs over the core
+area. The two SRAMs sit flush with the north edge with their pin edges facing
+the centre line, where the buffer control sits. The interpolator and FIR lie
+below them, and the canceller and detector at mid-height, level with the
+neighbor pins. The soft outputs leave from the south edge.
+
+The top places the eight partitions in one row, track 0 at the west, with
+channels of at most 12 um. The partition pitch in x is a multiple of 1.728 um,
+the least common multiple of the site width and the M1, M3, M5 and M7 pitches,
+so that every copy's pins and straps land on the top's tracks alike. A south
+strip holds the 320 bus pins, the retiming registers, the correlators and the
+offset control, with the ring master at its west end.
+
+Partitions route M1 to M5, with vertical M5 power straps that carry the
+partition's supply pins. The top routes to M7, with M6 straps crossing each
+partition at a pitch of 20 um or less, and an M8 and M9 mesh with the supply
+pins on M9. The static IR-drop limit of 2.5% per rail is shared as 1.0% inside
+a partition and 1.5% in the top, with 4 mW for each SRAM. The partition's own
+analysis is fed exactly at the top's M6 landing points on its M5 pins.
+
+The core clock enters at the south centre and is distributed by a balanced
+trunk to the eight partition clock pins at the centre of each south edge.
+Skew between partition clock pins is kept under 15 ps, because it adds
+directly to the cross-track decision path. The cross-partition budgets count
+5% OCV on the unshared latency, about 30 ps for setup at SS and 17 ps for hold
+at FF. Derivations of the outline, die and budgets are in the Maewo-TDMR Flow
+Notes.
+
+11 Reader Asymmetry Correction (asym)
+=====================================
+
+The ``asym`` revision adds a quadratic correction on the buffered samples
+between the read unpacker and the sample FIFO, three samples wide so that it
+keeps up with the FIFO's highest rate, with its coefficient adapted by
+sign-error LMS and a new ring register. It lies outside the timing loop, which
+stays at 12 cycles. It is kept as a patch that make applies to a copy of the
+RTL, and it is implemented from the base partition's frozen floorplan.
+
+12 Sizing and Status
+====================
+
+``FIR_TAPS`` is set from the first synthesis of ``trk``. The figures and the
+setting are recorded in the run table. The RTL is not yet frozen.
