@@ -341,7 +341,11 @@ filter. With tap 4 fixed, only the timing loop sets the delay.
 
 Each cross tap of neighbor ``N`` at lag ``k`` is updated by
 
-    ``B = sat14(B - ((sgn3(err[2q]) vN(2q+k) sgn(dN[2q+k]) + sgn3(err[2q+1]) vN(2q+1+k) sgn(dN[2q+1+k])) <<< XMU))``
+    ``B = sat14(B + ((sgn3(err[2q]) vN(2q+k) sgn(dN[2q+k]) + sgn3(err[2q+1]) vN(2q+1+k) sgn(dN[2q+1+k])) <<< XMU))``
+
+The cross-tap step is added, not subtracted, because the canceller subtracts
+the estimate: interference that is left in ``soft`` has the sign of
+``err * sgn(dN)``, and the tap must grow with it.
 
 ``MU`` and ``XMU`` come from ``LMS_STEP``. The updates of a pair are made only
 for a valid pair and with ``CONTROL.FIR_LMS`` or ``CONTROL.CROSS_LMS`` set.
@@ -586,8 +590,15 @@ of a track is its own bits through a PR-like pulse with intersymbol
 interference, plus the two neighbors' bits through a weaker pulse at lags -2
 to +1 bits (the interference span), plus white noise, sampled by the AFE at
 one sample a bit with a static phase and a common residual frequency offset,
-and quantized to 8 bits. The readers are skewed down-track by up to 1,900
-samples against each other, within the legal offset range.
+and quantized to 8 bits. The readers are skewed down-track by up to 1,976
+samples against each other, the span of the legal offset range.
+
+Between two sync marks the phase of each lane rotates with the frequency
+offset, so a lane whose bit-to-sample mapping lies near half a sample can move
+by one bit from one sector to the next. Offset control then changes that
+lane's offset by one at the next mark, and the stream in between pairs its
+canceller with neighbor bits one position off. This is a limit of per-sector
+alignment and is listed as an open item.
 
 The operating bounds are given in the table below.
 

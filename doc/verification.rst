@@ -1,0 +1,306 @@
+.. ----------------------------------------------------------------------
+.. verification.rst        Testbenches, runs and coverage of findings
+.. ----------------------------------------------------------------------
+
+===================================
+Maewo-TDMR Verification Test Plan
+===================================
+
+1 Testbenches
+=============
+
+Maewo-TDMR is verified by two self-checking SystemVerilog testbenches that
+run under Verilator (``--binary --timing``). ``tb/tdmr_tb.sv`` holds the top
+level ``tdmr`` as ``dut``. ``tb/trk_tb.sv`` holds one ``trk`` partition as
+``dut`` and drives both of its neighbors from the vectors. Both use the ring
+master model in ``tb/ring_bfm.sv``, so every register access goes through the
+ring pins exactly as the SoC makes it. The benches observe the design only at
+its ports and never override a parameter.
+
+Expected outputs come from the bit-exact reference model (``model/``) as
+vector files under ``tests/cases/``. The benches compare every output in
+every cycle in which the model calls it meaningful, and add checks of their
+own that follow from the specification without the model: reset behavior,
+ring frame rules, the range-error bit, the first output of a stream and the
+status shadow age.
+
+A run is selected by ``+test=NAME``. ``+seed=N`` sets the random choices
+(lane, register, reset instant, phase of ``ring_clk`` against ``clk``).
+``+period_ns`` sets the ``clk`` period and is added last by sign-off, with
+``ring_clk`` fixed at 10 ns. Every run has a watchdog in simulated time and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. A failing run prints its first
+mismatches, each with cycle, track, expected and received fields, and the
+count of the rest.
+
+References in the tables give the section of the Maewo-TDMR Design
+Specification (DS) or the Maewo-TDMR Interface Specification (IS), and the
+finding of the Maewo-TDMR Design Review (R1 to R16) that a run covers.
+
+2 Stimulus and Timing
+=====================
+
+2.1 Vector files
+----------------
+
+Each case directory holds the files below, in ``$readmemh`` text. Line ``c``
+of a per-cycle file belongs to stimulus cycle ``c``.
+
+============ ===== ================================================================
+file         level content
+============ ===== ================================================================
+meta.hex     both  cycle count, ring write count, generator seed
+afe.hex      top   160 bits a cycle: ``{3'b0, afe_valid, afe_sample}`` per track
+det.hex      top   192 bits a cycle: ``{1'b0, det_valid, det_soft, det_decision}``
+in.hex       trk   36 bits a cycle: AFE pair, ``align_*``, both neighbors' inputs
+out.hex      trk   28 bits a cycle: ``det_*``, ``*_valid_out``, ``*_decision_out``
+ring.hex     both  ring writes made before cycle 0: ``{hop, address, data}``
+final.hex    both  registers read after the outputs have gone idle
+============ ===== ================================================================
+
+Soft samples and decisions are compared only where the model has
+``det_valid`` at 1. Valid outputs are compared in every cycle. At the
+partition ``*_decision_out`` is compared in the cycle after an expected
+``*_valid_out`` of 1, and the west and east copies of each neighbor output
+must be equal in every cycle after the first reset.
+
+2.2 Start state
+---------------
+
+Before cycle 0 both resets are pulsed at their minimum length, every ring node
+is polled until it answers a read with ``respond`` set, 2,000 core cycles
+pass, and the writes of ``ring.hex`` are made, each followed by 300
+``ring_clk`` cycles. ``afe_valid`` is 0 on every track until cycle 0, which
+opens on a rising edge of ``clk``.
+
+2.3 Cycle accounting
+--------------------
+
+Inputs are driven and outputs sampled on the falling edge of ``clk``, so the
+values of line ``c`` are launched and checked inside the cycle that opens
+with rising edge ``c``. A stream with offset ``o`` that starts on the pins in
+cycle ``a0`` shows its first pair at the ``tdmr`` pins in cycle
+``a0 + ceil(o / 2) + 19`` (IS 1) and at the ``trk`` pins in cycle
+``a0 + ceil(o / 2) + 17`` (DS 3.4, 5.1), because the top's input retiming
+adds one cycle and its output retiming another.
+
+2.4 Reset pulses
+----------------
+
+The resets follow DS 7.5. ``rst_n`` is held low for four ``clk`` periods and
+``ring_rst_n`` for four ``ring_clk`` periods. Assertion falls between 10% and
+40% into a cycle of the clock it belongs to, so that a stream or a frame
+started at release reaches the first register on the first edge after it.
+When both are pulsed they fall together, and each rises after its own
+minimum.
+
+3 Checks in Every Run
+=====================
+
+Every ring frame that comes back is checked against the rules of IS 3, listed
+below.
+
+=================================== ==========================================
+rule                                check
+=================================== ==========================================
+latency                             10 ``ring_clk`` cycles at the top, 1 at the
+                                    partition
+hop field                           decremented once by every node (9 at the
+                                    top), modulo 16
+write bit and address               unchanged
+frame not taken                     data unchanged
+hop that selects no node            ``respond`` clear
+=================================== ==========================================
+
+A status register is read no sooner than 180 ``ring_clk`` cycles after the
+change that it must show, which is the shadow age of 160 cycles (DS 7.4)
+with 20 cycles for the configuration transfer.
+
+4 Top-Level Runs
+================
+
+The runs of ``tdmr_tb`` are listed below.
+
+================ ========================= ====================================================== ============= ==========
+run              plusargs                  checks                                                 spec          finding
+================ ========================= ====================================================== ============= ==========
+workload         ``+test=workload``        ``tdmr_workload``: every track's ``det_*`` in every    DS 3 to 6     R1, R7
+                                           cycle, final registers, throughput figures and the
+                                           power window (section 7)
+outer_gaps       ``+test=outer_gaps``      ``tdmr_outer_gaps``: one-cycle AFE valid gaps on one   DS 3.1, 5.3,  R11
+                                           track and on all tracks, outer tracks with tied-off    6.1
+                                           neighbors, compared cycle by cycle
+skew             ``+test=skew``            ``tdmr_skew``: readers skewed up to 1,900 samples,     DS 6.2, 6.3   R4
+                                           sync marks and offset control; ``LANE_OFFSET``,
+                                           ``OFFSET`` and ``TOP_STATUS`` read over the ring
+ring             ``+test=ring +seed=1``    defaults and status at rest; writes to four            IS 3 to 5     R3
+                                           registers of each lane and every top register,
+                                           read back and seen in the status copies in use;
+                                           unused and status addresses; hops that select no
+                                           node; frames cut at bits 1, 5, 12 and 27
+reset_core       ``+test=reset_core        ``rst_n`` alone mid-traffic with a write in transfer;  DS 3.1, 7.3,  R6, R7
+                 +seed=1``                 valid outputs 0 from the third edge of reset until     7.5; IS 3
+                                           the replay; a stream started in the first cycle
+                                           after release and streams running across the reset
+                                           are ignored; a read in the first ring cycle is
+                                           refused; every tap in use equals its holding
+                                           register; replay of the vectors from the start state
+reset_ring       ``+test=reset_ring        ``ring_rst_n`` alone mid-traffic with a write in       DS 7.3, 7.5   R6
+                 +seed=2``                 transfer: every running track stays valid; holding
+                                           registers back at defaults; two idle ring resets one
+                                           transfer apart, so one meets the request toggle at
+                                           1, each followed by taps in use at their defaults;
+                                           a write in the first ring cycle after release is
+                                           made whole or not at all; replay after a core reset
+reset_both       ``+test=reset_both        both resets together from a random register start,     DS 7.5        R5, R6
+                 +seed=3                   the reset edge swept over ten consecutive ring cycles
+                 +verilator+rand+reset+2`` of a transfer at a random phase of ``clk``; refusal
+                                           right after release; defaults in holding and in use;
+                                           replay
+reset_both       ``+test=reset_both        the same sweep from a zero register start, with        DS 7.5        R6
+                 +seed=4``                 another phase and lane choice
+================ ========================= ====================================================== ============= ==========
+
+5 Partition Runs
+================
+
+The runs of ``trk_tb`` are listed below. Every vector run also checks that no
+stream shows its first pair before the cycle given in section 2.3, that
+``STATUS.RANGE_ERROR`` matches the offsets in force, and that only a load of
+``CONTROL`` with ``CLEAR_ERROR`` clears it.
+
+================ ========================= ====================================================== ============= ==========
+run              plusargs                  checks                                                 spec          finding
+================ ========================= ====================================================== ============= ==========
+workload         ``+test=workload``        ``trk_workload``, cycle-exact; ``OFFSET`` and          DS 3 to 5,    R3, R7
+                                           ``STATUS`` read during traffic against the offsets     7.4
+                                           in force within the shadow age; throughput figure
+iti_span         ``+test=iti_span``        neighbor interference at lags -2 to +1 with            DS 4.4, 4.5   R1
+                                           non-zero cross taps, cycle-exact
+cross_converge   ``+test=cross_converge``  cross taps from zero: outputs cycle-exact, final       DS 4.7        R2
+                                           taps equal to the model's and clear of the ends of
+                                           their 8-bit range
+offsets          ``+test=offsets``         offsets 24, 2,000, 23 and 2,001: valid outputs,        DS 3.3, 3.6   R4
+                                           range error, ``CLEAR_ERROR``
+freq             ``+test=freq``            +200 and -200 ppm: cycle-exact, no range error,        DS 4.2, 4.6,  R8, R9
+                                           status read during traffic, at least 20 slips in       5.4, 8
+                                           each direction
+end_of_stream    ``+test=end_of_stream``   stream ends at every phase, back-to-back streams,      DS 3.2, 3.5
+                                           cycle-exact
+ring             ``+test=ring +seed=1``    every configuration, status and unused address of      IS 3, 4
+                                           the node; ``FIR_TAPS`` found from the taps that
+                                           keep a written value; 14 hops that select no node;
+                                           frames cut at six lengths; two writes in a row
+reset_core       ``+test=reset_core        as at the top, for one node                            DS 7.3, 7.5   R6, R7
+                 +seed=1``
+reset_ring       ``+test=reset_ring        as at the top, with every configuration register       DS 7.3, 7.5   R6
+                 +seed=2``                 checked after each idle reset
+reset_both       ``+test=reset_both        both resets stepped over 12 consecutive ring cycles    DS 7.5        R5, R6
+                 +seed=3                   of a transfer, each at a random phase of ``clk``,
+                 +verilator+rand+reset+2`` from a random register start
+reset_both       ``+test=reset_both        the same sweep from a zero register start, at other    DS 7.5        R6
+                 +seed=4``                 phases
+================ ========================= ====================================================== ============= ==========
+
+The slip count of a stream is taken from its length ``N`` in samples and the
+number of pairs ``P`` delivered (DS 3.5). ``N - b(0) - 2P`` is the net count
+of triple minus single steps within two samples, and the lower bound is
+used.
+
+6 Review Findings
+=================
+
+The findings of the design review are covered as given below. The minor
+findings that concern timing, the power grid or the floorplan are checked by
+the flow and by sign-off, not by these benches.
+
+======= ========================================================================
+finding coverage
+======= ========================================================================
+R1      ``tdmr_tb`` workload and ``trk_tb`` iti_span compare every soft output
+        with the model while the neighbors interfere at every lag of the span.
+R2      ``trk_tb`` cross_converge starts the cross taps at zero and checks their
+        final values and range.
+R3      ``tdmr_tb`` ring checks every status copy after a write within the
+        shadow age. ``trk_tb`` workload and freq read ``OFFSET`` and ``STATUS``
+        while they change and accept only a value in force within the last
+        160 ``ring_clk`` cycles.
+R4      ``trk_tb`` offsets runs both ends of the legal range and one step beyond
+        each. ``tdmr_tb`` skew checks the offsets that offset control loads.
+R5      The reset_both runs with seed 3 start from random register contents. X is not
+        modeled by Verilator (section 8).
+R6      The reset_core, reset_ring and reset_both runs of both benches.
+R7      Every ``trk_tb`` vector run checks the first pair of each stream. The
+        reset_core runs check that no valid output appears before the resend.
+R8      ``trk_tb`` freq at both signs of the largest frequency offset.
+R9      ``trk_tb`` freq compares every output under a frequency offset, which
+        differs from the model if the loop from the interpolator input to the
+        phase register takes other than 12 cycles.
+R11     ``tdmr_tb`` outer_gaps.
+======= ========================================================================
+
+7 Figures
+=========
+
+The workload runs print the figures below. The sustained window is the
+longest run of cycles in which the model has every track valid (one track at
+the partition), and the samples are counted from the design's own outputs in
+that window.
+
+============================= ===== ======================================================
+figure                        level meaning
+============================= ===== ======================================================
+``samples_per_cycle``         top   valid soft samples a cycle, all tracks (goal 16)
+``track_samples_per_cycle``   both  valid soft samples a cycle of the lowest track (goal 2)
+``window_start_ns``           both  start of the window, for the power activity
+``window_end_ns``             both  end of the window
+``cycles``                    both  stimulus cycles of the case
+============================= ===== ======================================================
+
+8 Limits
+========
+
+The following are not checked by these benches.
+
+* Unknown values. Verilator is a two-state simulator, so X after reset is left
+  to the four-state reset simulation and to the gate-level runs from random
+  starts.
+* Status values other than ``OFFSET`` and ``STATUS`` are compared with the
+  model only at the end of a case (``final.hex``), not while they change.
+* Two writes to one register that both land before its transfer starts. The
+  ring run writes a register twice in a row and checks that the newer value is
+  held and in use, but the channel is idle, so each write gets its own
+  transfer.
+* A ring write and an LMS update of the same tap in one core cycle, whose
+  timing the ring cannot place.
+* The loop latency is not asserted directly, because the benches do not look
+  inside the partition. The ``asym`` revision has no bench yet.
+* Scan. ``scan_en`` and ``scan_mode`` are held at 0.
+* At the top, the ring run writes four registers of each lane. The full
+  register map is run at the partition, where a run costs a tenth as much.
+
+9 Run Times
+===========
+
+The CPU times below were measured on the RTL with the programs that
+``signoff run --only bench`` builds, on a shared machine where repeated runs
+differed by up to a factor of two. Sign-off adds the times of all runs of a
+bench and aims at 40 s. The reset_both runs from a random register start stop
+at an RTL assertion at time 0, so their time is taken as that of the run from
+a zero start.
+
+========================= ======= ========================= =======
+``tdmr_tb`` run           time s  ``trk_tb`` run            time s
+========================= ======= ========================= =======
+workload                  2.2     workload                  0.13
+outer_gaps                2.3     iti_span                  0.32
+skew                      1.6     cross_converge            0.14
+ring                      4.4     offsets                   0.54
+reset_core                4.3     freq                      1.11
+reset_ring                3.0     end_of_stream             0.07
+reset_both (seed 3)       5.3     ring                      0.46
+reset_both (seed 4)       5.3     reset_core                0.23
+                                  reset_ring                0.45
+                                  reset_both (seed 3)       0.66
+                                  reset_both (seed 4)       0.66
+total                     28.4    total                     4.8
+========================= ======= ========================= =======
