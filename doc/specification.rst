@@ -312,7 +312,8 @@ with ``CONTROL.LOOP`` clear. The loop filter is proportional and integral:
     ``I(q + 1) = sat26(I(q) + e(q) * KI)``
 
 ``KP`` and ``KI`` are signed 8-bit values from ``LOOP_GAIN``. The loop runs in
-every cycle, and with no valid pair its output is ``I >>> 10``. The integrator
+every cycle, and with no valid pair its output is
+``clamp(I >>> 10, -16383, 16383)``. The integrator
 keeps its value from one stream to the next.
 
 The loop output of pair ``q`` takes effect in the phase increment from pair
@@ -359,9 +360,11 @@ precedence over an LMS update in the same cycle, whose step is lost.
 ----------
 
 Pair ``q`` is in the interpolator input register in cycle ``S + q`` (stage 0).
-The table below gives the register that holds it in each later stage. Every
-RTL implementation must keep these stage numbers, because the loops and the
-neighbor exchange depend on them.
+The table below gives the register that holds it in each later stage. The
+stage numbers of the port registers (stages 7, 8 and 12), of the phase
+register and of every tap read are binding, because the loops and the
+neighbor exchange depend on them. The contents of the other stages are
+descriptive, and the RTL may move logic between them.
 
 ===== ============================================================
 stage register holding pair ``q``
@@ -397,6 +400,20 @@ FIR products                 3             pair ``q - 11``
 detector candidates          6             pair ``q - 8``
 canceller                    10            pair ``q - 4``
 ============================ ============= ========================
+
+Configuration fields take effect for the pair that reads them in the stage
+below. A field loaded while a stream runs therefore changes that stream from
+a pair that depends on the stage.
+
+======================================= =====
+field                                   stage
+======================================= =====
+``DETECTOR_FEEDBACK``                   6
+``KP``, ``KI``                          9
+``LOOP``, ``CANCELLER``                 10
+``FIR_LMS``, ``CROSS_LMS``, ``MU``,     13
+``XMU``
+======================================= =====
 
 5.3 Neighbor exchange
 ---------------------
@@ -673,5 +690,13 @@ RTL, and it is implemented from the base partition's frozen floorplan.
 12 Sizing and Status
 ====================
 
-``FIR_TAPS`` is set from the first synthesis of ``trk``. The figures and the
-setting are recorded in the run table. The RTL is not yet frozen.
+``FIR_TAPS`` was set from the first synthesis of ``trk``. The partition came
+to 35,890 cells with 10 taps and 31,054 with 8, so ``FIR_TAPS`` is 8, the
+setting nearest the estimate of 24,000. The estimate is missed by about 30%
+because the equalizer's 16 multipliers of 12 by 9 bits (about 550 cells
+each), the LMS accumulators and the 64 detector candidates are larger than
+it allowed, and no tap count within 8 to 12 closes the gap. The reference
+model with 8 taps keeps every case free of decision errors that it had with
+10. The top's own logic is 9,778 cells against 12,000. The partition outline
+is sized from the 8-tap netlist at 51% utilization. The RTL is not yet
+frozen.

@@ -9,7 +9,6 @@ from fractions import Fraction
 from pathlib import Path
 
 PHASES = 32
-TAPS   = 4
 SCALE  = 64
 
 ROM_PATH = Path(__file__).resolve().parent.parent / "rtl" / "interp_coeff_rom.sv"

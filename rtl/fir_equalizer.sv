@@ -19,9 +19,9 @@ module fir_equalizer #(
   // ====================================================================
   // Sample history
   // ====================================================================
-  // The line runs on to stage 13, where the LMS takes the window of the
-  // pair ten places behind the one in stage 3.
-  localparam int LMS_LAG = 10;
+  // The line runs on to stage 12, where the LMS takes the window of the
+  // pair nine places behind the one in stage 3.
+  localparam int LMS_LAG = 9;
   localparam int DEPTH   = LMS_LAG + FIR_TAPS / 2;
 
   logic [17:0] history [1:DEPTH];
@@ -67,8 +67,10 @@ module fir_equalizer #(
   logic               valid_4;
 
   always_ff @(posedge clk) begin
-    product_first_4  <= product_first;
-    product_second_4 <= product_second;
+    for (int k = 0; k < FIR_TAPS; k++) begin
+      product_first_4[k]  <= product_first[k];
+      product_second_4[k] <= product_second[k];
+    end
   end
 
   // ====================================================================
@@ -121,19 +123,15 @@ module fir_equalizer #(
     scaled_first  = 16'((early_first_5  + late_first_5  + 24'sd128) >>> 8);
     scaled_second = 16'((early_second_5 + late_second_5 + 24'sd128) >>> 8);
 
-    if (scaled_first > 16'sd511)
-      y_first = 10'sd511;
-    else if (scaled_first < -16'sd512)
-      y_first = -10'sd512;
-    else
+    if (scaled_first[15:9] == {7{scaled_first[15]}})
       y_first = 10'(scaled_first);
-
-    if (scaled_second > 16'sd511)
-      y_second = 10'sd511;
-    else if (scaled_second < -16'sd512)
-      y_second = -10'sd512;
     else
+      y_first = scaled_first[15] ? -10'sd512 : 10'sd511;
+
+    if (scaled_second[15:9] == {7{scaled_second[15]}})
       y_second = 10'(scaled_second);
+    else
+      y_second = scaled_second[15] ? -10'sd512 : 10'sd511;
   end
 
   always_ff @(posedge clk) begin

@@ -34,17 +34,24 @@ module interpolator (
   // ====================================================================
   // Stage 1: coefficients and selected taps
   // ====================================================================
-  logic [31:0] rom_first;
-  logic [31:0] rom_second;
+  // Per output: {negated tap 0, tap 1, tap 2, negated tap 3}
+  logic [19:0] rom_first;
+  logic [19:0] rom_second;
 
   interp_coeff_rom u_rom_first (
-    .phase        (phase_first_0),
-    .coefficients (rom_first)
+    .phase         (phase_first_0),
+    .negative_tap0 (rom_first[19:17]),
+    .tap1          (rom_first[16:10]),
+    .tap2          (rom_first[9:3]),
+    .negative_tap3 (rom_first[2:0])
   );
 
   interp_coeff_rom u_rom_second (
-    .phase        (phase_second_0),
-    .coefficients (rom_second)
+    .phase         (phase_second_0),
+    .negative_tap0 (rom_second[19:17]),
+    .tap1          (rom_second[16:10]),
+    .tap2          (rom_second[9:3]),
+    .negative_tap3 (rom_second[2:0])
   );
 
   logic [31:0] samples_second;
@@ -58,8 +65,8 @@ module interpolator (
       samples_second = window_0[31:0];
   end
 
-  logic [31:0] coefficients_first_1;
-  logic [31:0] coefficients_second_1;
+  logic [19:0] coefficients_first_1;
+  logic [19:0] coefficients_second_1;
   logic [31:0] samples_first_1;
   logic [31:0] samples_second_1;
   logic        valid_1;
@@ -74,27 +81,31 @@ module interpolator (
   // ====================================================================
   // Stage 2: products
   // ====================================================================
-  // Coefficients lie within [-64, 64] and samples within [-128, 127], so
-  // 14-bit products are exact.
-  logic signed [13:0] product_first  [4];
-  logic signed [13:0] product_second [4];
+  // Inner taps lie within [0, 64] and outer ones within [-7, 0], so the
+  // products fit 14 and 11 bits.
+  function automatic logic signed [13:0] inner_product(logic [6:0] tap, logic [7:0] sample);
+    return 14'(signed'({1'b0, tap})) * 14'(signed'(sample));
+  endfunction
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      product_first[k]  = 14'(signed'(coefficients_first_1[8*k +: 8]))
-                        * 14'(signed'(samples_first_1[8*k +: 8]));
-      product_second[k] = 14'(signed'(coefficients_second_1[8*k +: 8]))
-                        * 14'(signed'(samples_second_1[8*k +: 8]));
-    end
-  end
+  function automatic logic signed [10:0] outer_product(logic [2:0] tap, logic [7:0] sample);
+    return 11'(signed'({1'b0, tap})) * 11'(signed'(sample));
+  endfunction
 
-  logic signed [13:0] product_first_2  [4];
-  logic signed [13:0] product_second_2 [4];
+  logic signed [10:0] outer_first_2  [2];
+  logic signed [13:0] inner_first_2  [2];
+  logic signed [10:0] outer_second_2 [2];
+  logic signed [13:0] inner_second_2 [2];
   logic               valid_2;
 
   always_ff @(posedge clk) begin
-    product_first_2  <= product_first;
-    product_second_2 <= product_second;
+    outer_first_2[0]  <= outer_product(coefficients_first_1[19:17], samples_first_1[7:0]);
+    inner_first_2[0]  <= inner_product(coefficients_first_1[16:10], samples_first_1[15:8]);
+    inner_first_2[1]  <= inner_product(coefficients_first_1[9:3],   samples_first_1[23:16]);
+    outer_first_2[1]  <= outer_product(coefficients_first_1[2:0],   samples_first_1[31:24]);
+    outer_second_2[0] <= outer_product(coefficients_second_1[19:17], samples_second_1[7:0]);
+    inner_second_2[0] <= inner_product(coefficients_second_1[16:10], samples_second_1[15:8]);
+    inner_second_2[1] <= inner_product(coefficients_second_1[9:3],   samples_second_1[23:16]);
+    outer_second_2[1] <= outer_product(coefficients_second_1[2:0],   samples_second_1[31:24]);
   end
 
   // ====================================================================
@@ -105,14 +116,10 @@ module interpolator (
   logic signed [14:0] sum_first;
   logic signed [14:0] sum_second;
 
-  always_comb begin
-    sum_first  = 15'sd32;
-    sum_second = 15'sd32;
-    for (int k = 0; k < 4; k++) begin
-      sum_first  = sum_first  + 15'(product_first_2[k]);
-      sum_second = sum_second + 15'(product_second_2[k]);
-    end
-  end
+  assign sum_first  = 15'sd32 + 15'(inner_first_2[0]) + 15'(inner_first_2[1])
+                    - 15'(outer_first_2[0]) - 15'(outer_first_2[1]);
+  assign sum_second = 15'sd32 + 15'(inner_second_2[0]) + 15'(inner_second_2[1])
+                    - 15'(outer_second_2[0]) - 15'(outer_second_2[1]);
 
   always_ff @(posedge clk) begin
     u_pair <= {9'(sum_second >>> 6), 9'(sum_first >>> 6)};

@@ -28,7 +28,7 @@ module iti_canceller (
   // A neighbor's valid leads its decision register by one cycle, so the
   // valid is registered once before it joins the pair. Each entry holds
   // {valid, d1, d0}, newest first.
-  localparam int PAIRS = 6;
+  localparam int PAIRS = 5;
 
   logic       west_valid;
   logic       east_valid;
@@ -61,12 +61,25 @@ module iti_canceller (
     end
   end
 
-  // Stage 13 view for the cross-tap LMS: pairs q-1, q and q+1
-  assign west_window = {west_pairs[3], west_pairs[4], west_pairs[5]};
-  assign east_window = {east_pairs[3], east_pairs[4], east_pairs[5]};
+  // Stage 12 view for the cross-tap LMS: pairs q-1, q and q+1. CANCELLER
+  // follows the pair from stage 10, where the estimate took it.
+  logic canceller_11;
+  logic canceller_12;
+
+  always_ff @(posedge clk) begin
+    canceller_11 <= cfg_canceller;
+    canceller_12 <= canceller_11;
+  end
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      west_window[3*j +: 3] = {west_pairs[4-j][2] & canceller_12, west_pairs[4-j][1:0]};
+      east_window[3*j +: 3] = {east_pairs[4-j][2] & canceller_12, east_pairs[4-j][1:0]};
+    end
+  end
 
   // ====================================================================
-  // Stage 11: interference estimate
+  // Stage 11: interference estimates
   // ====================================================================
   // In stage 10 the entries 2, 1 and 0 hold pairs q-1, q and q+1, so bit
   // 2q+m of a neighbor is bit m+2 of this flat view.
@@ -84,18 +97,24 @@ module iti_canceller (
     end
   end
 
-  logic signed [11:0] estimate [2];
+  // Each term is +x or -x. A negative term is taken as ~x and its +1 is
+  // counted, so the four lags sum in one carry-save tree.
+  logic signed [10:0] west_estimate [2];
+  logic signed [10:0] east_estimate [2];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      estimate[j] = 12'sd0;
+      west_estimate[j] = 11'sd0;
+      east_estimate[j] = 11'sd0;
       for (int lag = 0; lag < 4; lag++) begin
-        if (west_present[j+lag])
-          estimate[j] = estimate[j] + (west_bits[j+lag] ?  12'(signed'(cross_taps[8*lag +: 8]))
-                                                        : -12'(signed'(cross_taps[8*lag +: 8])));
-        if (east_present[j+lag])
-          estimate[j] = estimate[j] + (east_bits[j+lag] ?  12'(signed'(cross_taps[32 + 8*lag +: 8]))
-                                                        : -12'(signed'(cross_taps[32 + 8*lag +: 8])));
+        west_estimate[j] = west_estimate[j]
+                         + (west_present[j+lag] ? 11'(signed'(cross_taps[8*lag +: 8] ^ {8{~west_bits[j+lag]}}))
+                                                : 11'sd0)
+                         + 11'(west_present[j+lag] && !west_bits[j+lag]);
+        east_estimate[j] = east_estimate[j]
+                         + (east_present[j+lag] ? 11'(signed'(cross_taps[32 + 8*lag +: 8] ^ {8{~east_bits[j+lag]}}))
+                                                : 11'sd0)
+                         + 11'(east_present[j+lag] && !east_bits[j+lag]);
       end
     end
   end
@@ -110,17 +129,21 @@ module iti_canceller (
   logic [1:0]  decision_10;
   logic [1:0]  decision_11;
 
-  logic signed [11:0] estimate_11 [2];
+  logic signed [10:0] west_estimate_11 [2];
+  logic signed [10:0] east_estimate_11 [2];
 
   always_ff @(posedge clk) begin
-    y_9          <= y_pair;
-    y_10         <= y_9;
-    y_11         <= y_10;
-    decision_9   <= decision;
-    decision_10  <= decision_9;
-    decision_11  <= decision_10;
-    det_decision <= decision_11;
-    estimate_11  <= estimate;
+    y_9              <= y_pair;
+    y_10             <= y_9;
+    y_11             <= y_10;
+    decision_9       <= decision;
+    decision_10      <= decision_9;
+    decision_11      <= decision_10;
+    det_decision     <= decision_11;
+    for (int j = 0; j < 2; j++) begin
+      west_estimate_11[j] <= west_estimate[j];
+      east_estimate_11[j] <= east_estimate[j];
+    end
   end
 
   // ====================================================================
@@ -131,13 +154,12 @@ module iti_canceller (
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      difference[j] = 13'(signed'(y_11[10*j +: 10])) - 13'(estimate_11[j]);
-      if (difference[j] > 13'sd511)
-        soft_sample[j] = 10'sd511;
-      else if (difference[j] < -13'sd512)
-        soft_sample[j] = -10'sd512;
-      else
+      difference[j] = 13'(signed'(y_11[10*j +: 10])) - 13'(west_estimate_11[j])
+                    - 13'(east_estimate_11[j]);
+      if (difference[j][12:9] == {4{difference[j][12]}})
         soft_sample[j] = 10'(difference[j]);
+      else
+        soft_sample[j] = difference[j][12] ? -10'sd512 : 10'sd511;
     end
   end
 

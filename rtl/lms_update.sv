@@ -16,7 +16,6 @@ module lms_update #(
   input  logic [8:0]                east_window,
   input  logic                      cfg_fir_lms,
   input  logic                      cfg_cross_lms,
-  input  logic                      cfg_canceller,
   input  logic [2:0]                cfg_mu,
   input  logic [2:0]                cfg_xmu,
   input  logic                      fir_tap_load,
@@ -33,15 +32,16 @@ module lms_update #(
   localparam int FIXED_TAP = 4;
 
   // ====================================================================
-  // Stage 13: error signs
+  // Error signs
   // ====================================================================
-  logic       decision_last;
-  logic [1:0] error_positive;
-  logic [1:0] error_negative;
-  logic       valid_13;
+  // The signs are applied to the samples at once, so stage 13 holds the
+  // signed gradient of each tap and the update has only the step left.
+  logic decision_last;
 
-  logic signed [10:0] target [2];
-  logic signed [10:0] error  [2];
+  logic signed [10:0] target         [2];
+  logic signed [10:0] error          [2];
+  logic        [1:0]  error_positive;
+  logic        [1:0]  error_negative;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -50,19 +50,16 @@ module lms_update #(
         target[j] = target[j] + 11'(tdmr_pkg::TARGET_G1);
       else
         target[j] = target[j] - 11'(tdmr_pkg::TARGET_G1);
-      error[j] = 11'(signed'(det_soft[10*j +: 10])) - target[j];
+      error[j]          = 11'(signed'(det_soft[10*j +: 10])) - target[j];
+      error_positive[j] = !error[j][10] && (error[j] != 11'sd0);
+      error_negative[j] = error[j][10];
     end
   end
+
+  logic valid_13;
 
   always_ff @(posedge clk) begin
     decision_last <= det_decision[1];
-    for (int j = 0; j < 2; j++) begin
-      error_positive[j] <= error[j] > 11'sd0;
-      error_negative[j] <= error[j] < 11'sd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (reset)
       valid_13 <= 1'b0;
     else
@@ -108,24 +105,27 @@ module lms_update #(
           coefficient <= fir_tap_value;
       end
     end else begin : adaptive
-      logic signed [23:0] accumulator;
+      logic signed [9:0]  term_first;
+      logic signed [9:0]  term_second;
       logic signed [9:0]  gradient;
+      logic signed [9:0]  gradient_13;
       logic signed [16:0] step;
       logic signed [24:0] updated;
+      logic signed [23:0] accumulator;
 
-      always_comb begin
-        gradient = 10'sd0;
-        if (error_positive[0])
-          gradient = gradient + 10'(samples[k+1]);
-        if (error_negative[0])
-          gradient = gradient - 10'(samples[k+1]);
-        if (error_positive[1])
-          gradient = gradient + 10'(samples[k]);
-        if (error_negative[1])
-          gradient = gradient - 10'(samples[k]);
+      // A negative error takes ~u and adds the 1 as a carry.
+      assign term_first  = (error_positive[0] || error_negative[0])
+                         ? 10'(signed'(samples[k+1] ^ {9{error_negative[0]}})) : 10'sd0;
+      assign term_second = (error_positive[1] || error_negative[1])
+                         ? 10'(signed'(samples[k] ^ {9{error_negative[1]}})) : 10'sd0;
+      assign gradient    = term_first + term_second
+                         + 10'(error_negative[0]) + 10'(error_negative[1]);
+
+      always_ff @(posedge clk) begin
+        gradient_13 <= gradient;
       end
 
-      assign step    = 17'(gradient) <<< cfg_mu;
+      assign step    = 17'(gradient_13) <<< cfg_mu;
       assign updated = 25'(accumulator) - 25'(step);
       assign enable  = fir_update | load;
 
@@ -134,12 +134,10 @@ module lms_update #(
           accumulator <= {tdmr_pkg::FIR_TAP_RESET[k], 12'd0};
         else if (load)
           accumulator <= {fir_tap_value, 12'd0};
-        else if (updated > 25'sd8388607)
-          accumulator <= 24'sd8388607;
-        else if (updated < -25'sd8388608)
-          accumulator <= -24'sd8388608;
-        else
+        else if (updated[24] == updated[23])
           accumulator <= 24'(updated);
+        else
+          accumulator <= updated[24] ? -24'sd8388608 : 24'sd8388607;
       end
 
       assign coefficient = accumulator[23:12];
@@ -169,8 +167,8 @@ module lms_update #(
     for (int b = 0; b < 6; b++) begin
       west_bits[b]    = west_window[3*(b/2) + b%2];
       east_bits[b]    = east_window[3*(b/2) + b%2];
-      west_present[b] = west_window[3*(b/2) + 2] & cfg_canceller;
-      east_present[b] = east_window[3*(b/2) + 2] & cfg_canceller;
+      west_present[b] = west_window[3*(b/2) + 2];
+      east_present[b] = east_window[3*(b/2) + 2];
     end
   end
 
@@ -181,12 +179,13 @@ module lms_update #(
     logic               load;
     logic               enable;
     logic               gated_clk;
-    logic signed [13:0] accumulator;
-    logic signed [2:0]  gradient;
-    logic signed [9:0]  step;
-    logic signed [14:0] updated;
     logic [5:0]         bits;
     logic [5:0]         present;
+    logic signed [2:0]  gradient;
+    logic signed [2:0]  gradient_13;
+    logic signed [9:0]  step;
+    logic signed [14:0] updated;
+    logic signed [13:0] accumulator;
 
     assign bits    = (i < 4) ? west_bits    : east_bits;
     assign present = (i < 4) ? west_present : east_present;
@@ -203,8 +202,12 @@ module lms_update #(
       end
     end
 
-    assign step    = 10'(gradient) <<< cfg_xmu;
-    assign updated = 15'(accumulator) - 15'(step);
+    always_ff @(posedge clk) begin
+      gradient_13 <= gradient;
+    end
+
+    assign step    = 10'(gradient_13) <<< cfg_xmu;
+    assign updated = 15'(accumulator) + 15'(step);
     assign load    = cross_tap_load && (cross_tap_index == 3'(i));
     assign enable  = cross_update | load;
 
@@ -213,12 +216,10 @@ module lms_update #(
         accumulator <= 14'sd0;
       else if (load)
         accumulator <= {cross_tap_value, 6'd0};
-      else if (updated > 15'sd8191)
-        accumulator <= 14'sd8191;
-      else if (updated < -15'sd8192)
-        accumulator <= -14'sd8192;
-      else
+      else if (updated[14] == updated[13])
         accumulator <= 14'(updated);
+      else
+        accumulator <= updated[14] ? -14'sd8192 : 14'sd8191;
     end
 
     clock_gate u_clock_gate (

@@ -203,7 +203,6 @@ module signal_chain #(
     .east_window     (east_window),
     .cfg_fir_lms     (cfg_fir_lms),
     .cfg_cross_lms   (cfg_cross_lms),
-    .cfg_canceller   (cfg_canceller),
     .cfg_mu          (cfg_mu),
     .cfg_xmu         (cfg_xmu),
     .fir_tap_load    (fir_tap_load),

@@ -24,7 +24,7 @@ module tentative_detector (
   // Stage 7: candidates
   // ====================================================================
   // Candidate index {own, west pair, east pair}. For the first bit, own
-  // is the previous pair's second decision; for the second bit, it is the
+  // is the previous pair's second decision. For the second bit it is the
   // first bit's decision, and only the later neighbor bits matter.
   logic signed [9:0]  y_first;
   logic signed [9:0]  y_second;

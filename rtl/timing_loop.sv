@@ -21,65 +21,86 @@ module timing_loop (
 );
 
   // ====================================================================
-  // Stage 9: Mueller-Mueller terms
+  // Stage 9: timing error
   // ====================================================================
-  // Targets are kept in units of G1 = 32, as 2 sgn(d[n]) + sgn(d[n-1]).
-  // In two's complement that is {~d[n], d[n-1], 1}.
-  logic signed [9:0] y_first;
-  logic signed [9:0] y_second;
-  logic signed [2:0] weight_first;
-  logic signed [2:0] weight_second;
+  // With G0 = 2 G1, tau/32 is a sum of eight terms +-y and +-2y. A negated
+  // term is taken as ~v and its 1 is counted, so all eight go into one
+  // carry-save tree. An empty previous pair leaves zero history, so tau of
+  // a stream's first bit is 0.
+  logic signed [13:0] y_first;
+  logic signed [13:0] y_second;
+  logic signed [13:0] y_last;
+  logic        [1:0]  decision_last;
+  logic               valid_last;
 
-  logic signed [9:0] y_last;
-  logic signed [2:0] weight_last;
-  logic              decision_last;
-
-  assign y_first       = y_pair[9:0];
-  assign y_second      = y_pair[19:10];
-  assign weight_first  = {~decision[0], decision_last, 1'b1};
-  assign weight_second = {~decision[1], decision[0], 1'b1};
-
-  // An empty pair leaves zero history, so tau of a stream's first bit is 0.
-  always_ff @(posedge clk) begin
-    decision_last <= decision[1];
-    if (decision_valid) begin
-      y_last      <= y_second;
-      weight_last <= weight_second;
-    end else begin
-      y_last      <= 10'sd0;
-      weight_last <= 3'sd0;
-    end
-  end
-
-  logic signed [11:0] term_current_first;
-  logic signed [11:0] term_last_first;
-  logic signed [11:0] term_current_second;
-  logic signed [11:0] term_last_second;
-  logic               valid_9;
+  assign y_first  = 14'(signed'(y_pair[9:0]));
+  assign y_second = 14'(signed'(y_pair[19:10]));
 
   always_ff @(posedge clk) begin
-    term_current_first  <= 12'(y_first)  * 12'(weight_last);
-    term_last_first     <= 12'(y_last)   * 12'(weight_first);
-    term_current_second <= 12'(y_second) * 12'(weight_first);
-    term_last_second    <= 12'(y_first)  * 12'(weight_second);
+    decision_last <= decision;
+    if (decision_valid)
+      y_last <= y_second;
+    else
+      y_last <= 14'sd0;
   end
 
-  // ====================================================================
-  // Stage 10: timing error
-  // ====================================================================
-  // tau is 32 times the weighted sum, so e = sum >>> 1.
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid_last <= 1'b0;
+    else
+      valid_last <= decision_valid;
+  end
+
+  function automatic logic signed [13:0] flip(logic signed [13:0] value, logic negate);
+    return negate ? ~value : value;
+  endfunction
+
+  logic               d0;
+  logic               d1;
+  logic               previous0;
+  logic               previous1;
   logic signed [13:0] tau_sum;
   logic signed [12:0] error;
-  logic               valid_10;
 
-  assign tau_sum = 14'(term_current_first) - 14'(term_last_first)
-                 + 14'(term_current_second) - 14'(term_last_second);
+  assign d0        = decision[0];
+  assign d1        = decision[1];
+  assign previous0 = decision_last[0];
+  assign previous1 = decision_last[1];
+
+  // y[2q] r[2q-1] - y[2q-1] r[2q] + y[2q+1] r[2q] - y[2q] r[2q+1]
+  assign tau_sum = (valid_last ? flip(y_first <<< 1, !previous1) : 14'sd0)
+                 + (valid_last ? flip(y_first, !previous0) : 14'sd0)
+                 + flip(y_last <<< 1, d0)
+                 + flip(y_last, previous1)
+                 + flip(y_second <<< 1, !d0)
+                 + flip(y_second, !previous1)
+                 + flip(y_first <<< 1, d1)
+                 + flip(y_first, d0)
+                 + 14'(valid_last & !previous1) + 14'(valid_last & !previous0)
+                 + 14'(d0) + 14'(previous1) + 14'(!d0) + 14'(!previous1)
+                 + 14'(d1) + 14'(d0);
 
   always_ff @(posedge clk) begin
-    if (reset || !valid_9 || !cfg_loop)
+    if (reset || !decision_valid)
       error <= 13'sd0;
     else
       error <= 13'(tau_sum >>> 1);
+  end
+
+  // ====================================================================
+  // Stage 10: scaled error
+  // ====================================================================
+  logic signed [20:0] proportional;
+  logic signed [20:0] integral_step;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      proportional  <= 21'sd0;
+      integral_step <= 21'sd0;
+    end else begin
+      proportional  <= 21'(error) * 21'(signed'(cfg_kp));
+      integral_step <= 21'(error) * 21'(signed'(cfg_ki));
+    end
   end
 
   // ====================================================================
@@ -87,32 +108,33 @@ module timing_loop (
   // ====================================================================
   logic signed [25:0] integrator;
   logic signed [14:0] loop_output;
-  logic               valid_11;
 
-  logic signed [21:0] proportional;
+  logic signed [21:0] filter_sum;
   logic signed [26:0] integral;
+  logic               filter_fits;
 
-  assign proportional = 22'(error) * 22'(signed'(cfg_kp)) + 22'(integrator >>> 10);
-  assign integral     = 27'(integrator) + 27'(error) * 27'(signed'(cfg_ki));
+  // LOOP is applied here, where the loop filter takes the error.
+  assign filter_sum  = (cfg_loop ? 22'(proportional) : 22'sd0) + 22'(integrator >>> 10);
+  assign integral    = 27'(integrator) + (cfg_loop ? 27'(integral_step) : 27'sd0);
+  assign filter_fits = filter_sum[21:14] == {8{filter_sum[21]}};
 
+  // The clamp is symmetric, so -16384 also goes to -16383.
   always_ff @(posedge clk) begin
     if (reset) begin
       loop_output <= 15'sd0;
       integrator  <= 26'sd0;
     end else begin
-      if (proportional > 22'sd16383)
-        loop_output <= 15'sd16383;
-      else if (proportional < -22'sd16383)
+      if (filter_sum[21] && (!filter_fits || filter_sum[13:0] == 14'd0))
         loop_output <= -15'sd16383;
+      else if (!filter_fits)
+        loop_output <= 15'sd16383;
       else
-        loop_output <= 15'(proportional);
+        loop_output <= 15'(filter_sum);
 
-      if (integral > 27'sd33554431)
-        integrator <= 26'sd33554431;
-      else if (integral < -27'sd33554432)
-        integrator <= -26'sd33554432;
-      else
+      if (integral[26] == integral[25])
         integrator <= 26'(integral);
+      else
+        integrator <= integral[26] ? -26'sd33554432 : 26'sd33554431;
     end
   end
 
@@ -148,32 +170,28 @@ module timing_loop (
   assign status_phase     = phase;
 
   // ====================================================================
-  // Valid
-  // ====================================================================
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid_9  <= 1'b0;
-      valid_10 <= 1'b0;
-      valid_11 <= 1'b0;
-    end else begin
-      valid_9  <= decision_valid;
-      valid_10 <= valid_9;
-      valid_11 <= valid_10;
-    end
-  end
-
-  // ====================================================================
   // Checks
   // ====================================================================
   // A pair in the loop output register must have entered stage 0 eleven
   // cycles before, so that its error is in the phase twelve cycles after.
+  // The valid flags here serve only this check.
+  logic        valid_9;
+  logic        valid_10;
+  logic        valid_11;
   logic [11:0] issue_history;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      valid_9       <= 1'b0;
+      valid_10      <= 1'b0;
+      valid_11      <= 1'b0;
       issue_history <= 12'd0;
-    else
+    end else begin
+      valid_9       <= decision_valid;
+      valid_10      <= valid_9;
+      valid_11      <= valid_10;
       issue_history <= {issue_history[10:0], issue};
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module trk #(
-  parameter int FIR_TAPS = 10
+  parameter int FIR_TAPS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -681,6 +681,11 @@ module tdmr_tb;
     quiet_on = 1'b0;
     steady_mask = '0;
     ring.flush();
+
+    // From a random start the resets must fall after time 0, so that the
+    // synchronizers see a real edge ahead of the first clock edge.
+    if ($realtime == 0.0)
+      #0.05;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_ring(2);

@@ -722,6 +722,11 @@ module trk_tb;
     quiet_on = 1'b0;
     steady_on = 1'b0;
     ring.flush();
+
+    // From a random start the resets must fall after time 0, so that the
+    // synchronizers see a real edge ahead of the first clock edge.
+    if ($realtime == 0.0)
+      #0.05;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_ring(2);
