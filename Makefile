@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------
+# Makefile                Flow, views and sign-off by level
+# ----------------------------------------------------------------------
+# Every stage keeps its database under $(BUILD)/LEVEL, so make resumes
+# from the first stage whose inputs changed.
+
+BUILD        ?= build
+NUM_CORES    ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
+VARIANT      ?= base
+PYTHON       ?= python3
+
+# The platform sets its own list after reading the design's, so the list
+# goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+LEVELS       := trk tdmr
+BUILD_ABS     = $(abspath $(BUILD))
+
+rtl_files     = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+results       = $(BUILD)/$(1)/results/asap7/$(1)/$(VARIANT)
+orfs          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+                  WORK_HOME=$(BUILD_ABS)/$(1) FLOW_VARIANT=$(VARIANT) \
+                  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+                  $(if $(VERILOG_FILES_$(1)),VERILOG_FILES='$(abspath $(VERILOG_FILES_$(1)))')
+
+TRK          := $(call results,trk)
+TDMR         := $(call results,tdmr)
+VIEWS        := $(BUILD)/trk/views/$(VARIANT)
+
+COMMON_FLOW  := flow/common.mk
+TRK_FLOW     := $(COMMON_FLOW) flow/trk/config.mk flow/constraints/trk.sdc
+TDMR_FLOW    := $(COMMON_FLOW) flow/tdmr/config.mk flow/constraints/tdmr.sdc
+
+.PHONY: help all ci-place signoff $(foreach level,$(LEVELS),$(level)-synth \
+        $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-final \
+        $(level)-signoff $(level)-early) trk-global-place trk-abstract clean
+
+help:
+	@echo "make LEVEL-STAGE   LEVEL: trk tdmr   STAGE: synth floorplan place cts route final signoff early"
+	@echo "make trk-abstract  trk views for the top: LEF, and Liberty at each corner"
+	@echo "make ci-place      trk through global placement, with its checks"
+	@echo "make signoff       every level to GDS and sign-off"
+
+all: tdmr-final
+
+# ----------------------------------------------------------------------
+# trk
+# ----------------------------------------------------------------------
+trk-synth:        $(TRK)/1_synth.odb
+trk-floorplan:    $(TRK)/2_floorplan.odb
+trk-global-place: $(TRK)/3_3_place_gp.odb
+trk-place:        $(TRK)/3_place.odb
+trk-cts:          $(TRK)/4_cts.odb
+trk-route:        $(TRK)/5_route.odb
+trk-final:        $(TRK)/6_final.odb
+trk-abstract:     $(VIEWS)/trk.lef $(VIEWS)/trk_slow.lib $(VIEWS)/trk_typical.lib $(VIEWS)/trk_fast.lib
+
+$(TRK)/1_synth.odb: $(TRK_FLOW) $(if $(VERILOG_FILES_trk),$(VERILOG_FILES_trk),$(call rtl_files,trk))
+	$(call orfs,trk) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TRK)/2_floorplan.odb: $(TRK)/1_synth.odb flow/pins/trk.pins flow/scripts/place_pins.tcl \
+                        flow/scripts/trk_macros.tcl flow/scripts/trk_pdn.tcl flow/scripts/scan_swap.tcl
+	$(call orfs,trk) do-floorplan
+
+$(TRK)/3_3_place_gp.odb: $(TRK)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(call orfs,trk) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TRK)/3_place.odb: $(TRK)/3_3_place_gp.odb
+	$(call orfs,trk) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TRK)/4_cts.odb: $(TRK)/3_place.odb flow/scripts/post_cts.tcl
+	$(call orfs,trk) do-cts
+
+$(TRK)/5_route.odb: $(TRK)/4_cts.odb
+	$(call orfs,trk) do-route
+
+$(TRK)/6_final.odb: $(TRK)/5_route.odb
+	$(call orfs,trk) do-final
+
+# One session a corner, from an SDC without driving cells
+$(VIEWS)/trk_%.lib: $(TRK)/6_final.odb flow/scripts/write_views.tcl
+	mkdir -p $(VIEWS)
+	$(call orfs,trk) run VIEW_CORNER=$* VIEW_DIR=$(abspath $(VIEWS)) DATABASE=$(abspath $<) VIEW_SDC=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$*
+
+$(VIEWS)/trk.lef: $(VIEWS)/trk_slow.lib
+
+# ----------------------------------------------------------------------
+# tdmr
+# ----------------------------------------------------------------------
+tdmr-synth:     $(TDMR)/1_2_yosys.v
+tdmr-floorplan: $(TDMR)/2_floorplan.odb
+tdmr-place:     $(TDMR)/3_place.odb
+tdmr-cts:       $(TDMR)/4_cts.odb
+tdmr-route:     $(TDMR)/5_route.odb
+tdmr-final:     $(TDMR)/6_final.odb
+
+$(TDMR)/1_2_yosys.v: $(TDMR_FLOW) flow/scripts/tdmr_blackbox.tcl $(if $(VERILOG_FILES_tdmr),$(VERILOG_FILES_tdmr),$(call rtl_files,tdmr))
+	$(call orfs,tdmr) do-yosys-canonicalize do-yosys
+
+$(TDMR)/1_synth.odb: $(TDMR)/1_2_yosys.v $(VIEWS)/trk.lef $(VIEWS)/trk_slow.lib $(VIEWS)/trk_fast.lib
+	$(call orfs,tdmr) do-1_synth
+
+$(TDMR)/2_floorplan.odb: $(TDMR)/1_synth.odb flow/pins/tdmr.pins flow/scripts/place_pins.tcl \
+                         flow/scripts/tdmr_macros.tcl flow/scripts/tdmr_pdn.tcl flow/scripts/scan_swap.tcl
+	$(call orfs,tdmr) do-floorplan
+
+$(TDMR)/3_place.odb: $(TDMR)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(call orfs,tdmr) do-place
+
+$(TDMR)/4_cts.odb: $(TDMR)/3_place.odb flow/scripts/post_cts.tcl
+	$(call orfs,tdmr) do-cts
+
+$(TDMR)/5_route.odb: $(TDMR)/4_cts.odb
+	$(call orfs,tdmr) do-route
+
+$(TDMR)/6_final.odb: $(TDMR)/5_route.odb flow/scripts/tdmr_final_rc.tcl
+	$(call orfs,tdmr) do-final
+
+# ----------------------------------------------------------------------
+# Checks and sign-off
+# ----------------------------------------------------------------------
+# The flow through global placement fails on an unconstrained endpoint, a
+# name that matches nothing, an illegal macro or an unconnected supply.
+ci-place: $(TRK)/3_place.odb
+	$(call orfs,trk) run DATABASE=$(TRK)/3_place.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
+	$(PYTHON) scripts/check_floorplan.py --level trk --database $(TRK)/3_place.odb --synthesized $(TRK)/1_synth.odb
+
+trk-early: $(TRK)/3_place.odb
+	signoff run signoff/trk.toml --early $< -D build=$(BUILD)
+
+tdmr-early: $(TDMR)/1_2_yosys.v
+	signoff run signoff/tdmr.toml --early $< -D build=$(BUILD)
+
+trk-signoff: $(TRK)/6_final.odb
+	signoff run signoff/trk.toml -D build=$(BUILD)
+
+tdmr-signoff: $(TDMR)/6_final.odb trk-signoff
+	signoff run signoff/tdmr.toml -D build=$(BUILD)
+
+signoff: tdmr-signoff
+
+clean:
+	rm -rf $(BUILD)/trk $(BUILD)/tdmr

@@ -1,0 +1,379 @@
+.. ----------------------------------------------------------------------
+.. flow.rst                Implementation flow of both levels
+.. ----------------------------------------------------------------------
+
+===================
+Implementation Flow
+===================
+
+1 Design
+========
+
+Maewo-TDMR is built in two levels with OpenROAD-flow-scripts on ASAP7. The
+partition ``trk`` is hardened once, through GDS and timing views, and placed
+eight times as ``u_trk0`` to ``u_trk7`` in the top ``tdmr``. The top reads the
+partition as a macro, through its abstract LEF and one Liberty file for each
+corner.
+
+Each level has a configuration in ``flow/LEVEL/config.mk`` on top of the
+shared ``flow/common.mk``, one SDC in ``flow/constraints/`` for the flow and for
+both sign-off modes, a pin-order file in ``flow/pins/`` and scripts in
+``flow/scripts/`` that find every object by query. The root ``Makefile`` runs
+the stages and keeps each stage's database under ``build/LEVEL/``.
+
+The stages, their databases and the project's scripts are listed below.
+
+=========  ===============================  ==========================================================
+stage      database                         project scripts
+=========  ===============================  ==========================================================
+synth      ``1_synth.odb``                  ``tdmr_blackbox.tcl`` at the top
+floorplan  ``2_floorplan.odb``              ``place_pins.tcl``, ``scan_swap.tcl``, ``trk_macros.tcl``,
+                                            ``trk_pdn.tcl``; at the top ``tdmr_floorplan.tcl``,
+                                            ``tdmr_macros.tcl``, ``tdmr_pdn.tcl``
+place      ``3_3_place_gp.odb``,            ``scan_stitch.tcl``, then ``check_place.tcl`` in CI
+           ``3_place.odb``
+cts        ``4_cts.odb``                    ``post_cts.tcl``
+route      ``5_route.odb``
+final      ``6_final.odb``                  ``tdmr_final_rc.tcl`` at the top
+abstract   ``trk.lef``, ``trk_CORNER.lib``  ``write_views.tcl``
+=========  ===============================  ==========================================================
+
+2 Partition floorplan
+=====================
+
+2.1 Outline
+-----------
+
+The outline is sized for 51% utilization, counted as the synthesized cell
+area plus the SRAMs over the core area. The working estimate and the
+resulting outline are given below.
+
+===================================  =====================================
+item                                 value
+===================================  =====================================
+logic cells, estimate                24,000 at 0.13 um\ :sup:`2`, 3,120 um\ :sup:`2`
+SRAMs                                2 x 8.36 x 33.6 um, 561.8 um\ :sup:`2`
+core needed at 51%                   7,219 um\ :sup:`2`
+core width                           84.672 um (49 x 1.728 um)
+core height                          85.86 um (318 rows of 0.27 um)
+core area                            7,270 um\ :sup:`2`, 50.6% at the estimate
+die                                  86.400 x 86.940 um
+core margins                         0.864 um west and east, 0.54 um south and north
+===================================  =====================================
+
+The width is a multiple of 1.728 um, the least common multiple of the site
+width (0.054 um) and the M1, M3, M5 and M7 pitches, so that every placed
+copy lands on the top's tracks in the same way. The row count is the nearest
+above the estimate for which the SRAM origin, flush with the north edge of the
+core, falls on the 0.048 um M4 grid: with ``n`` rows from 0.54 um the SRAM
+origin is 0.54 + 0.27 ``n`` - 33.6 um, which lies on that grid when ``n`` is 6
+modulo 8.
+
+The first synthesis of the partition's RTL, with ``FIR_TAPS`` at 10, gave
+35,848 cells and 5,034.5 um\ :sup:`2` with the SRAMs, which is 69% of this core;
+placed, with scan flops and buffers, it reads 76.9%. At RTL freeze the outline
+is set again from the base netlist by the same rule. Only ``DIE_AREA`` and ``CORE_AREA`` in ``flow/trk/config.mk`` change; the
+SRAM, pin and strap positions follow from the outline, and the top reads the
+partition's width from its LEF.
+
+2.2 SRAMs and rows
+------------------
+
+The two ``fakeregfile_128x64`` macros are found by master name and sorted by
+instance name, so the even-word SRAM is the west one. Both sit flush with the
+north edge of the core. All macro pins are on the left edge on M4, so the west
+copy is mirrored (``MY``) and both pin edges face the centre line, where the
+buffer control sits. The pin edges are 20.736 um apart, which holds the write
+packer, the read controller and the access to 2 x 210 pins.
+
+The placement is given below.
+
+=====  ===========  ==================  =======================
+SRAM   orientation  origin (um)         pin edge
+=====  ===========  ==================  =======================
+west   MY           (24.472, 52.800)    x = 32.832 um, facing east
+east   R0           (53.568, 52.800)    x = 53.568 um, facing west
+=====  ===========  ==================  =======================
+
+Rows are cut 1.728 um beside and 0.54 um below each SRAM. The rows west of
+the west SRAM, east of the east SRAM and between them are 20 to 23 um long,
+so each gets taps at the platform's 25 um spacing, within the kit's 30 um
+reach.
+
+2.3 Pins
+--------
+
+``flow/pins/trk.pins`` lists each group of pins with its edge, an anchor (the
+die origin, the die centre or an instance), a start and a pitch.
+``place_pins.tcl`` expands buses, snaps each pin to the nearest track of its
+layer and places it with ``place_pin``; a port missing from the file, or a
+name that is not a port, stops the floorplan. South pins are on M5 and side
+pins on M4.
+
+The partition's pins are placed as follows.
+
+=======  ==========================================  ===============================
+edge     pins                                        position
+=======  ==========================================  ===============================
+south    ``afe_sample``, ``afe_valid``,              from x = 2.304 um, 1.152 um pitch
+         ``align_offset``, ``align_load``
+south    ``rst_n``, ``clk``, ``scan_en``,            centre -1.728, centre, +1.728, +3.456 um
+         ``scan_mode``
+south    ``det_soft``, ``det_decision``,             from centre +8.64 um, 1.152 um pitch
+         ``det_valid``
+west     ``scan_in[0..3]``                           y = 10.8, 32.4, 54.0, 75.6 um
+east     ``scan_out[0..3]``                          level with ``scan_in``
+west     ``ring_clk``, ``ring_rst_n``,               from y = 20.16 um, 0.576 um pitch
+         ``ring_data_in``, ``ring_frame_in``,
+         ``scan_in[4]``
+east     ``ring_data_out``, ``ring_frame_out``,      level with their inputs
+         ``scan_out[4]``
+west     ``west_*``                                  mid-height, 0.576 um pitch
+east     ``east_*``                                  mid-height, each output level with
+                                                     the input it drives next door
+=======  ==========================================  ===============================
+
+Because every output on the east edge is level with the matching input on the
+west edge, each hop between neighbors is a straight wire across the channel.
+
+3 Port budgets
+==============
+
+3.1 Neighbor decisions
+----------------------
+
+A decision register in one partition reaches the decision register of its
+neighbor through its own output pin, the channel of at most 12 um, the
+neighbor's input pin and a multiplexer tree, in one cycle. The partitions'
+clock pins differ by up to 15 ps, and OCV of 5% on the unshared part of the
+clock latency costs about 30 ps of setup at SS and 17 ps of hold at FF.
+Uncertainty is counted in each partition's own checks.
+
+The setup budget of one cycle is shared out as follows.
+
+==========================================  ==========
+part                                        ps
+==========================================  ==========
+period                                      888.8
+setup uncertainty (each partition's check)  25
+OCV on unshared latency                     30
+clock pin skew                              15
+channel                                     20
+driving partition, register to pin          163.8
+receiving partition, pin to register        633.8
+left by rounding the input delay to 230     1.2
+==========================================  ==========
+
+The driving partition therefore sees an output delay of 888.8 - 25 - 163.8 =
+700 ps, and the receiving one an input delay of 163.8 + 20 + 30 + 15 = 228.8
+ps, written as 230 ps.
+
+For hold, the driving partition keeps its output at least 32 ps past its mean
+clock arrival at FF, which covers the 15 ps of skew and 17 ps of OCV. With the
+8 ps hold uncertainty of its own check this is an output delay of -24 ps. The
+receiving partition can then count from 0.
+
+3.2 Other partition ports
+-------------------------
+
+The strip ports meet the top's retiming and offset registers, which sit
+directly below the partition. The scan and ring hops are direct wires between
+neighbors like the decisions and use the same budgets.
+
+==================================================  ========  ==========  ===========
+ports                                               clock     input (ps)  output (ps)
+==================================================  ========  ==========  ===========
+``afe_*``, ``align_*``, ``scan_en``                 clk       0 to 200
+``det_*``                                           clk                   0 to 200
+``west_*_in``, ``east_*_in``, ``scan_in[0..3]``     clk       0 to 230
+``west_*_out``, ``east_*_out``, ``scan_out[0..3]``  clk                   -24 to 700
+``ring_*_in``, ``scan_in[4]``                       ring_clk  0 to 230
+``ring_*_out``, ``scan_out[4]``                     ring_clk              -24 to 700
+==================================================  ========  ==========  ===========
+
+The 200 ps of a strip port cover the top register's clock-to-output (about
+50 ps at SS), up to 25 um of wire with one buffer (about 40 ps), 30 ps of OCV
+and 15 ps of skew, with about 65 ps to spare. All budgets count from the mean
+clock arrival at the registers (``at_mean_arrival``), so the SDC is read again
+once the tree is built. ``rst_n`` and ``ring_rst_n`` carry no input delay: they
+are asynchronous, each bounded by ``set_max_delay`` of one core cycle with no
+hold check.
+
+3.3 Modes
+---------
+
+One SDC per level serves the flow and both sign-off modes, which set
+``SIGNOFF_MODE``.
+
+=======  ===========  ===============  ================  ==================
+mode     ``clk``      ``ring_clk``     ``scan_en``       ``scan_mode``
+=======  ===========  ===============  ================  ==================
+flow     888.8 ps     10 ns            free              0
+func     888.8 ps     10 ns            0                 0
+shift    10 ns        10 ns            1                 1
+=======  ===========  ===============  ================  ==================
+
+The flow leaves ``scan_en`` free, so that the shift paths through scan flops and
+clock gates are timed and repaired for hold. Timing views are written with
+``VIEW_SDC=1``, which leaves out the driving cells.
+
+4 Top floorplan
+===============
+
+The eight partitions stand in one row above the south strip, track 0 at the
+west. The die is derived as follows.
+
+==================================  ========================================
+item                                value
+==================================  ========================================
+channel                             10.368 um (6 x 1.728 um), limit 12 um
+partition pitch                     86.400 + 10.368 = 96.768 um (56 x 1.728 um)
+west and east margins               3.456 um (2 x 1.728 um)
+die width                           2 x 3.456 + 8 x 86.4 + 7 x 10.368 = 770.688 um
+south strip                         25.92 um (3 x 8.64 um)
+partition row                       y = 25.92 to 112.86 um, flush with the core
+die height                          112.86 + 0.54 = 113.40 um
+==================================  ========================================
+
+8.64 um is the least common multiple of the 0.27 um row and the 0.048 um and
+0.064 um M4, M5 and M6 pitches, so the partitions' side pins and the M6 straps
+land on the top's tracks. The north side needs only the core margin, because
+the top routes over the partitions on M6 and M7; the die is therefore lower
+than the 125 um first estimated.
+
+The rows of the top are cut 5.184 um beside each partition, which removes
+them from the channels and the end margins, so every top-level cell is placed
+in the strip. The strip holds the 320 bus pins, 40 for each track at a 2.016 um
+pitch under its own partition, in the order ``afe_t<N>_sample``,
+``afe_t<N>_valid``, ``det_t<N>_soft``, ``det_t<N>_decision``, ``det_t<N>_valid``.
+``clk`` and ``rst_n`` are at the centre of the south edge, which falls in the
+channel between tracks 3 and 4. Ring and test pins are on the west edge: the
+ring, ``scan_en``, ``scan_mode`` and ``scan_out`` by the ring master in the strip,
+and each ``scan_in[k]`` level with ``u_trk0``'s own.
+
+5 Power grid
+============
+
+The grid of each level is described below.
+
+=========  =========================================  =============================================
+layer      partition                                  top
+=========  =========================================  =============================================
+M1, M2     rails, 0.018 um                            rails in the strip
+M5         pairs of 0.12 um straps, 5.184 um pitch,   pairs as in the partition, in the strip
+           block supply pins; joined to the SRAMs'
+           M4 bars
+M6         not used                                   pairs of 0.288 um, 17.28 um pitch, landing on
+                                                      the partitions' M5 pins
+M7         not used                                   pairs of 0.544 um, 20.736 um pitch
+M8         not used                                   pairs of 1.6 um, 25.92 um pitch
+M9         not used                                   pairs of 1.6 um, 48.384 um pitch, supply pins
+=========  =========================================  =============================================
+
+The M6 pairs cross every partition at 8.64 + 17.28 ``k`` um above its origin
+(``k`` from 0 to 4), which is within the 20 um required for the drop to split
+between the levels. Those crossings on the partition's M5 straps are the
+partition's ``power.sources`` in ``signoff/trk.toml``: VSS at y = 8.64 + 17.28
+``k`` um and VDD 0.384 um above, each on every M5 strap of its net. Vias from M6
+to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to M9 0.114 um,
+because pdngen's default arrays break the deck's via spacing. M8 and M9 carry
+no resistance in the platform, so ``tdmr_final_rc.tcl`` gives them the
+extraction rules' values before the final report.
+
+6 Scan
+======
+
+``scan_swap.tcl`` runs after the floorplan. It rebuilds every ``DFFHQN`` flop as
+the ``SDFH`` of the same drive and threshold under its own name, since odb
+swaps masters only between equal pin lists, and joins ``SE`` to ``scan_en``.
+The reset synchronizers use flops with an asynchronous reset, which have no
+scan twin, so they stay out of the chains.
+
+``scan_stitch.tcl`` runs after global placement. It stitches five chains:
+chains 0 to 3 on ``clk`` and chain 4 on ``ring_clk``, found by tracing each flop's
+clock through buffers and clock gates. A flop whose output alone drives the
+next flop's input stays next to it in the chain, so a synchronizer's first
+stage is always followed by its second. The ``clk`` flops are split by height
+into four bands of equal count, and each chain runs through its band in
+columns of 8.64 um, up and down in turn, from west to east. ``SDFH`` has only
+``QN``, so every stage inverts.
+
+At the top the same script runs each chain from ``scan_in[k]`` through
+``u_trk0`` to ``u_trk7`` and back west through the top's own flops of the same
+clock to ``scan_out[k]``. Port buffers are reused where ``buffer_ports`` placed
+them and added where it did not.
+
+7 Flow settings
+===============
+
+The settings that differ from the platform's are listed below by stage.
+
+=============  ========================================  ==================================================
+stage          setting                                   reason
+=============  ========================================  ==================================================
+synth          ``CORNER = WC``                           map for the SS corner, not the platform's FF
+synth          ``ASAP7_USE_VT = LVT RVT SLVT``           LVT flops and clock buffers, SLVT kept below 35%
+synth          ``ADDER_MAP_FILE`` empty,                 the stock full-adder map is slow at this clock
+               ``SYNTH_ARGS = -noabc``
+synth          ``DONT_USE_CELLS`` adds ``DFFHQx4``       it has no scan twin; set on make's command line
+all            ``CORNERS = slow fast``                   repair at SS for setup and at both for hold
+place          ``HOLD_SLACK_MARGIN = 10`` ps             hold inside a block reads worse in flat timing
+cts            ``SKIP_CTS_REPAIR_TIMING = 1``,           budgets count from the built tree
+               ``POST_CTS_TCL``
+route          ``MAX_ROUTING_LAYER``                     M5 in the partition, M7 at the top
+final          ``GDS_ALLOW_EMPTY = fakeregfile.*``       the SRAM model has no layout
+all            ``NUM_CORES = 4``                         fixed thread count
+=============  ========================================  ==================================================
+
+8 Commands and checks
+=====================
+
+The root ``Makefile`` runs one stage of one level at a time and starts again
+from the first stage whose inputs changed. ``BUILD`` chooses the build folder.
+
+=====================  =================================================================
+command                result
+=====================  =================================================================
+``make trk-place``     partition through detailed placement
+``make trk-abstract``  ``trk.lef`` and ``trk_slow``, ``trk_typical``, ``trk_fast`` Liberty
+``make tdmr-synth``    top netlist, with ``trk`` as a black box
+``make tdmr-final``    top through the final stage, on the partition's views
+``make ci-place``      partition through placement, then ``check_place.tcl`` and
+                       ``scripts/check_floorplan.py``
+``make signoff``       both levels to GDS and the sign-off command on each
+=====================  =================================================================
+
+``check_place.tcl`` fails on a name in the SDC that matches nothing, an
+unconstrained endpoint, an unclocked register, a loop, a supply pin on no net,
+a supply net that is not one grid, and a macro that is loose, outside the core
+or overlapping another. ``scripts/check_floorplan.py`` holds the placed
+database and the flow settings to the targets below and prints each figure
+under a key without a colon.
+
+=================================  ======================================================================
+key                                target
+=================================  ======================================================================
+``LEVEL_floorplan_outline_grid``   die width on the 1.728 um grid, core height on the row
+``trk_floorplan_utilization``      46% to 56% placed (51% synthesized, plus scan and buffers)
+``LEVEL_floorplan_slvt_share``     SLVT cells at most 35%
+``trk_floorplan_sram_placement``   mirrored pair, pins facing the centre line, flush north, fixed
+``trk_floorplan_keepout``          no row inside an SRAM's halo
+``LEVEL_floorplan_taps``           every row tapped, no point beyond 30 um from a tap
+``LEVEL_floorplan_power_sources``  every ``power.sources`` point on its M5 strap, and under the top's M6
+                                   strap of its net in every partition
+``LEVEL_floorplan_pin_sides``      every port on its edge and layer
+``LEVEL_floorplan_clk_pin``        ``clk`` within 1 um of the south centre
+``trk_floorplan_neighbor_pins``    neighbor pins within 5 um of mid-height
+``trk_floorplan_level_pairs``      each east output level with its west input
+``LEVEL_floorplan_routing_*``      ``MAX_ROUTING_LAYER`` and every pin and wire within it
+``LEVEL_floorplan_scan_chains``    five chains from ``scan_in`` to ``scan_out``, every scan flop in one,
+                                   each on its clock, no chain ending on a first stage
+``tdmr_floorplan_partition_row``   ``u_trk0`` to ``u_trk7`` west to east, one row, R0, pitch on the 1.728
+                                   um grid, channels at most 12 um
+=================================  ======================================================================
+
+A key listed in ``signoff/pending`` is reported as pending and does not fail
+the run, and a pending key that passes fails it.
+``tests/cases/floorplan/trk_bad.def`` is a floorplan with an off-grid width,
+unmirrored SRAMs, ``clk`` on the west edge and a pin on M7; CI requires the
+check to fail on it.

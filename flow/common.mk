@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# common.mk               Flow settings shared by both levels
+# ----------------------------------------------------------------------
+export PLATFORM                 =  asap7
+export FLOW_DIR                 := $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_DIR              := $(abspath $(FLOW_DIR)/..)
+export SCRIPTS                  := $(FLOW_DIR)/scripts
+
+export FLOW_VARIANT             ?= base
+export NUM_CORES                ?= 4
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT             =  LVT RVT SLVT
+export CORNER                   =  WC
+export CORNERS                  =  slow fast
+export SLOW_LIB_FILES           =  $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES           =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES        =  $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND       =  slang
+export SYNTH_ARGS               =  -noabc
+export ADDER_MAP_FILE           =
+export ABC_CLOCK_PERIOD_IN_PS   =  888.8
+
+# ----------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------
+export PLACE_DENSITY            =  0.60
+export HOLD_SLACK_MARGIN        =  10
+export SETUP_SLACK_MARGIN       =  0
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Port budgets count from the tree's mean arrival, so timing repair
+# waits for POST_CTS_TCL, which reads the SDC again once the tree is built.
+export SKIP_CTS_REPAIR_TIMING   =  1
+export POST_CTS_TCL             =  $(SCRIPTS)/post_cts.tcl
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+export GDS_ALLOW_EMPTY          =  fakeregfile.*

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# tdmr_final_rc.tcl       Resistance of M8 and M9 for the drop report
+# ----------------------------------------------------------------------
+# The platform leaves M8 and M9 without resistance, which stops the final
+# drop analysis (PSM-0021); these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# config.mk               Track partition flow settings
+# ----------------------------------------------------------------------
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME              =  trk
+export DESIGN_NICKNAME          =  trk
+
+RTL_FILES                       := $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/trk.json)
+export VERILOG_FILES            ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE                 =  $(FLOW_DIR)/constraints/trk.sdc
+export LEVEL_SDC                =  $(SDC_FILE)
+
+export ADDITIONAL_LEFS          =  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS          =  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# Outline from the synthesized area at 51% utilization; width on the
+# 1.728 um grid, height on the 0.27 um row.
+export DIE_AREA                 =  0 0 95.040 94.230
+export CORE_AREA                =  0.864 0.540 94.176 93.690
+
+export PIN_ORDER_FILE           =  $(FLOW_DIR)/pins/trk.pins
+export FOOTPRINT_TCL            =  $(SCRIPTS)/place_pins.tcl
+export POST_FLOORPLAN_TCL       =  $(SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL      =  $(SCRIPTS)/trk_macros.tcl
+export MACRO_ROWS_HALO_X        =  1.728
+export MACRO_ROWS_HALO_Y        =  0.540
+
+export PDN_TCL                  =  $(SCRIPTS)/trk_pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export POST_GLOBAL_PLACE_TCL    =  $(SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS_CLK          =  4
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER        =  M2
+export MAX_ROUTING_LAYER        =  M5
