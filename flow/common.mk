@@ -2,6 +2,7 @@
 # common.mk               Flow settings shared by both levels
 # ----------------------------------------------------------------------
 export PLATFORM                 =  asap7
+export PYTHON_EXE               ?= $(shell command -v python3)
 export FLOW_DIR                 := $(abspath $(dir $(DESIGN_CONFIG))..)
 export PROJECT_DIR              := $(abspath $(FLOW_DIR)/..)
 export SCRIPTS                  := $(FLOW_DIR)/scripts
