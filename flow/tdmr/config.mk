@@ -33,8 +33,8 @@ endif
 # ----------------------------------------------------------------------
 # Eight partitions in one row over a 25.92 um strip; rows remain only in
 # the strip, because the halo takes the channels and the end margins.
-export DIE_AREA                 =  0 0 840.192 120.690
-export CORE_AREA                =  0.864 0.540 839.328 120.150
+export DIE_AREA                 =  0 0 881.280 128.520
+export CORE_AREA                =  0.864 0.540 880.416 127.980
 
 export PIN_ORDER_FILE           =  $(FLOW_DIR)/pins/tdmr.pins
 export FOOTPRINT_TCL            =  $(SCRIPTS)/tdmr_floorplan.tcl

@@ -15,12 +15,19 @@ export ADDITIONAL_LEFS          =  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS          =  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+# Keeping the chain's modules apart stops ABC from trading the FIR and LMS
+# adders down to ripple carries across the whole flat netlist.
+export SYNTH_HIERARCHICAL       =  1
+
+# ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
 # Outline from the synthesized area at 51% utilization; width on the
 # 1.728 um grid, height on the 0.27 um row.
-export DIE_AREA                 =  0 0 95.040 94.230
-export CORE_AREA                =  0.864 0.540 94.176 93.690
+export DIE_AREA                 =  0 0 100.224 102.060
+export CORE_AREA                =  0.864 0.540 99.360 101.520
 
 export PIN_ORDER_FILE           =  $(FLOW_DIR)/pins/trk.pins
 export FOOTPRINT_TCL            =  $(SCRIPTS)/place_pins.tcl
