@@ -47,34 +47,36 @@ abstract   ``trk.lef``, ``trk_CORNER.lib``  ``write_views.tcl``
 The outline is sized for 51% utilization, counted as the synthesized cell
 area plus the SRAMs over the core area. It was first set from an estimate of
 24,000 cells (86.400 x 86.940 um). The first synthesis with ``FIR_TAPS`` at 10
-gave 35,848 cells, 69% of that core, and 76.9% once placed with scan flops and
-buffers. ``FIR_TAPS`` was then set to 8 and the outline derived again from that
-netlist, as given below.
+gave 35,848 cells, 69% of that core. ``FIR_TAPS`` was then set to 8, and the
+partition is synthesized with its module hierarchy kept, because the flat
+netlist missed placement timing by 81 ps (Maewo-TDMR Run Records, runs P3 and
+P4). The outline derived from that netlist is given below.
 
 ===================================  =====================================
 item                                 value
 ===================================  =====================================
-synthesized cells, 8 taps            31,054, 3,872.8 um\ :sup:`2`
+synthesized cells, 8 taps            37,414, 4,501.6 um\ :sup:`2`
 SRAMs                                2 x 8.36 x 33.6 um, 561.8 um\ :sup:`2`
-core needed at 51%                   8,695 um\ :sup:`2`
-core width                           93.312 um (54 x 1.728 um)
-core height                          93.15 um (345 rows of 0.27 um)
-core area                            8,692 um\ :sup:`2`, 51.0% measured
-die                                  95.040 x 94.230 um
+core needed at 51%                   9,928 um\ :sup:`2`
+core width                           98.496 um (57 x 1.728 um)
+core height                          100.98 um (374 rows of 0.27 um)
+core area                            9,946 um\ :sup:`2`, 50.9% at this netlist
+die                                  100.224 x 102.060 um
 core margins                         0.864 um west and east, 0.54 um south and north
 ===================================  =====================================
 
 The width is a multiple of 1.728 um, the least common multiple of the site
 width (0.054 um) and the M1, M3, M5 and M7 pitches, so that every placed
-copy lands on the top's tracks in the same way. The SRAMs' origins are placed
-on the 0.048 um M4 grid, so with 345 rows their north edges lie 0.042 um
-below the core's north edge. A row count of 6 modulo 8 would make them flush.
+copy lands on the top's tracks in the same way. The row count is 6 modulo 8,
+so that the SRAM origin, flush with the north edge of the core, falls on the
+0.048 um M4 grid: with ``n`` rows from 0.54 um the SRAM origin is
+0.54 + 0.27 ``n`` - 33.6 um.
 
 Only ``DIE_AREA`` and ``CORE_AREA`` in ``flow/trk/config.mk`` change with the
 outline. The SRAM, pin and strap positions follow from it, and the top reads
 the partition's width from its LEF. The partition's ``power.sources`` in
-``signoff/trk.toml`` list the M6 landing points over the whole outline (18
-straps of each supply in five rows). The outline is fixed at RTL freeze.
+``signoff/trk.toml`` list the M6 landing points over the whole outline (19
+straps of each supply in six rows). The outline is fixed at RTL freeze.
 
 2.2 SRAMs and rows
 ------------------
@@ -227,12 +229,12 @@ west. The die is derived as follows.
 item                                value
 ==================================  ========================================
 channel                             10.368 um (6 x 1.728 um), limit 12 um
-partition pitch                     95.040 + 10.368 = 105.408 um (61 x 1.728 um)
+partition pitch                     100.224 + 10.368 = 110.592 um (64 x 1.728 um)
 west and east margins               3.456 um (2 x 1.728 um)
-die width                           2 x 3.456 + 8 x 95.04 + 7 x 10.368 = 840.192 um
+die width                           2 x 3.456 + 8 x 100.224 + 7 x 10.368 = 881.280 um
 south strip                         25.92 um (3 x 8.64 um)
-partition row                       y = 25.92 to 120.15 um, flush with the core
-die height                          120.15 + 0.54 = 120.69 um
+partition row                       y = 25.92 to 127.98 um, flush with the core
+die height                          127.98 + 0.54 = 128.52 um
 ==================================  ========================================
 
 8.64 um is the least common multiple of the 0.27 um row and the 0.048 um and

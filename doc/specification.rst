@@ -697,6 +697,7 @@ because the equalizer's 16 multipliers of 12 by 9 bits (about 550 cells
 each), the LMS accumulators and the 64 detector candidates are larger than
 it allowed, and no tap count within 8 to 12 closes the gap. The reference
 model with 8 taps keeps every case free of decision errors that it had with
-10. The top's own logic is 9,778 cells against 12,000. The partition outline
-is sized from the 8-tap netlist at 51% utilization. The RTL is not yet
-frozen.
+10. The partition is synthesized with its module hierarchy kept, which meets
+placement timing at 37,414 cells. The top's own logic is 9,778 cells against
+12,000. The partition outline is sized from that netlist at 51% utilization.
+The RTL is not yet frozen.
