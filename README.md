@@ -47,7 +47,7 @@ The table below gives each target against the latest figure and the run (see
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the project's model of `fakeregfile_128x64` |
 | `model/` | the bit-exact reference model, the channel generator and the case generator |
 | `tests/cases/` | generated test vectors (each folder names its generator command) and a bad floorplan for the floorplan check |
-| `tb/` | the self-checking benches `tdmr_tb` and `trk_tb`, and `tb/pending` |
+| `tb/` | the self-checking benches `tdmr_tb` and `trk_tb` |
 | `flow/` | ORFS configurations, SDC by mode, pin orders, floorplan, macro, pin, power-grid and scan scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
 | `runs/` | the run table, run records and layout pictures |
@@ -79,11 +79,11 @@ bad floorplan, which must fail.
 | `python3 model/gen_cases.py --fir-taps 8` | regenerates `tests/cases/` |
 
 `build/` is not committed. Mutants and coverage are not yet in CI, because
-the benches' random-start runs are listed misses (below).
+the benches' random-start runs are listed misses in `signoff/pending` (below).
 
 ## Open items
 
-* `tb/pending`: the `reset_both` run from a random register start fails at
+* `signoff/pending`: the `reset_both` run from a random register start fails at
   time 0. Verilator gives the design a clock edge before the asynchronous
   reset has acted, and the timing loop's stage assertion fires on unreset
   registers. Mutants need every run to pass, so they are not yet run.
