@@ -15,7 +15,7 @@ concrete cases through it. Rows R1 to R16 are that review. Rows S1 to S6 are a
 second review of the plan, made by reading alone. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for none)
 and the run or check that covers it. Run names refer to the Maewo-TDMR
-Verification Plan.
+Verification Test Plan.
 
 2 First Review
 ==============

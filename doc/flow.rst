@@ -2,9 +2,9 @@
 .. flow.rst                Implementation flow of both levels
 .. ----------------------------------------------------------------------
 
-===================
-Implementation Flow
-===================
+======================
+Maewo-TDMR Flow Notes
+======================
 
 1 Design
 ========
