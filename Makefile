@@ -29,11 +29,18 @@ TRK          := $(call results,trk)
 TDMR         := $(call results,tdmr)
 VIEWS        := $(BUILD)/trk/views/$(VARIANT)
 
+# The ECO stage of a level is a flow variant of its own. The top is built
+# on the partition after its ECO, and sign-off judges both ECO databases.
+ECO_VARIANT  ?= $(VARIANT)_eco
+TRK_ECO      := $(BUILD)/trk/results/asap7/trk/$(ECO_VARIANT)
+TDMR_ECO     := $(BUILD)/tdmr/results/asap7/tdmr/$(ECO_VARIANT)
+ECO_VIEWS    := $(BUILD)/trk/views/$(ECO_VARIANT)
+
 COMMON_FLOW  := flow/common.mk
 TRK_FLOW     := $(COMMON_FLOW) flow/trk/config.mk flow/constraints/trk.sdc
 TDMR_FLOW    := $(COMMON_FLOW) flow/tdmr/config.mk flow/constraints/tdmr.sdc
 
-.PHONY: help all ci-place signoff $(foreach level,$(LEVELS),$(level)-synth \
+.PHONY: help all ci-place signoff signoff-revision $(foreach level,$(LEVELS),$(level)-synth \
         $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-final \
         $(level)-signoff $(level)-early $(level)-scan-flush $(level)-xcheck) trk-global-place trk-abstract clean
 
@@ -41,9 +48,11 @@ help:
 	@echo "make LEVEL-STAGE   LEVEL: trk tdmr   STAGE: synth floorplan place cts route final signoff early"
 	@echo "make trk-abstract  trk views for the top: LEF, and Liberty at each corner"
 	@echo "make ci-place      trk through global placement, with its checks"
-	@echo "make signoff       every level to GDS and sign-off"
+	@echo "make trk-eco       trk ECO stage; trk-eco-abstract writes its views for the top"
+	@echo "make tdmr-eco      tdmr ECO stage, on the partition after its own"
+	@echo "make signoff       both revisions: every level to GDS, ECO stages, sign-off and own checks"
 
-all: tdmr-final
+all: tdmr-eco
 
 # ----------------------------------------------------------------------
 # trk
@@ -100,7 +109,7 @@ tdmr-final:     $(TDMR)/6_final.odb
 $(TDMR)/1_2_yosys.v: $(TDMR_FLOW) flow/scripts/tdmr_blackbox.tcl $(if $(VERILOG_FILES_tdmr),$(VERILOG_FILES_tdmr),$(call rtl_files,tdmr))
 	$(call orfs,tdmr) do-yosys-canonicalize do-yosys
 
-$(TDMR)/1_synth.odb: $(TDMR)/1_2_yosys.v $(VIEWS)/trk.lef $(VIEWS)/trk_slow.lib $(VIEWS)/trk_fast.lib
+$(TDMR)/1_synth.odb: $(TDMR)/1_2_yosys.v $(ECO_VIEWS)/trk.lef $(ECO_VIEWS)/trk_slow.lib $(ECO_VIEWS)/trk_fast.lib
 	$(call orfs,tdmr) do-1_synth
 
 $(TDMR)/2_floorplan.odb: $(TDMR)/1_synth.odb flow/pins/tdmr.pins flow/scripts/place_pins.tcl \
@@ -118,7 +127,7 @@ $(TDMR)/4_cts.odb: $(TDMR)/3_place.odb flow/scripts/post_cts.tcl flow/scripts/td
 $(TDMR)/5_route.odb: $(TDMR)/4_cts.odb
 	$(call orfs,tdmr) do-route
 
-$(TDMR)/6_final.odb: $(TDMR)/5_route.odb flow/scripts/tdmr_final_rc.tcl $(TRK)/6_final.odb
+$(TDMR)/6_final.odb: $(TDMR)/5_route.odb flow/scripts/tdmr_final_rc.tcl $(TRK_ECO)/6_final.gds
 	$(call orfs,tdmr) do-final do-gds
 
 # ----------------------------------------------------------------------
@@ -145,8 +154,8 @@ trk-xcheck: $(TRK)/1_synth.odb
 	! $(PYTHON) scripts/reset_xcheck.py --level trk --netlist $(TRK)/1_2_yosys.v --work $(BUILD)/checks/trk/reset_x_bad \
 	  --case tests/cases/reset_x_no_core_reset
 
-tdmr-scan-flush: $(TDMR)/6_final.odb $(TRK)/6_final.odb
-	$(PYTHON) scripts/scan_flush.py --level tdmr --database $(TDMR)/6_final.odb --database $(TRK)/6_final.odb \
+tdmr-scan-flush: $(TDMR_ECO)/6_final.odb $(TRK_ECO)/6_final.odb
+	$(PYTHON) scripts/scan_flush.py --level tdmr --database $(TDMR_ECO)/6_final.odb --database $(TRK_ECO)/6_final.odb \
 	  --work $(BUILD)/checks/tdmr/scan_flush
 
 tdmr-xcheck: $(TDMR)/1_2_yosys.v $(TRK)/1_synth.odb
@@ -161,32 +170,46 @@ tdmr-early: $(TDMR)/1_2_yosys.v
 
 # The top's levels check reads the partition's run under build/signoff.
 # Each run's exit status is kept, so that the project's own checks still
-# run after a failing one and the target fails at the end.
+# run after a failing one and the target fails at the end. A revision
+# other than base has configurations of its own (trk_asym, tdmr_asym).
 SIGNOFF_OUT  ?= build/signoff
+REVISION     := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
+TRK_RUN      := $(SIGNOFF_OUT)/trk$(REVISION)
+TDMR_RUN     := $(SIGNOFF_OUT)/tdmr$(REVISION)
 
-trk-signoff: $(TRK)/6_final.odb
+trk-signoff: $(TRK_ECO)/6_final.odb
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/trk.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/trk; echo $$? > $(SIGNOFF_OUT)/trk.status
+	signoff run signoff/trk$(REVISION).toml -D build=$(BUILD) -D variant=$(ECO_VARIANT) \
+	  --out $(TRK_RUN); echo $$? > $(TRK_RUN).status
 
-tdmr-signoff: $(TDMR)/6_final.odb trk-signoff
-	signoff run signoff/tdmr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/tdmr; echo $$? > $(SIGNOFF_OUT)/tdmr.status
+tdmr-signoff: $(TDMR_ECO)/6_final.odb trk-signoff
+	signoff run signoff/tdmr$(REVISION).toml -D build=$(BUILD) -D variant=$(ECO_VARIANT) -D trk_variant=$(ECO_VARIANT) \
+	  --out $(TDMR_RUN); echo $$? > $(TDMR_RUN).status
 
-# Every level to GDS, the sign-off command on each, then the project's
-# own checks on the final databases
-signoff: tdmr-signoff
+# Every level of one revision to GDS and through its ECO stage, the
+# sign-off command on each, then the project's own checks
+signoff-revision: tdmr-signoff
 	status=0; \
 	$(MAKE) --no-print-directory -k trk-scan-flush trk-xcheck tdmr-scan-flush tdmr-xcheck figures \
-	  SCAN_DB=$(TRK)/6_final.odb || status=1; \
-	for level in trk tdmr; do \
-	  echo "signoff $$level exit $$(cat $(SIGNOFF_OUT)/$$level.status)"; \
-	  [ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || status=1; \
+	  SCAN_DB=$(TRK_ECO)/6_final.odb || status=1; \
+	for run in $(TRK_RUN) $(TDMR_RUN); do \
+	  echo "signoff $$run exit $$(cat $$run.status)"; \
+	  [ "$$(cat $$run.status)" = 0 ] || status=1; \
 	done; \
+	exit $$status
+
+# Both revisions; asym also compares its pins and SRAMs with base
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory VARIANT=base signoff-revision || status=1; \
+	$(MAKE) --no-print-directory asym-src && \
+	$(MAKE) --no-print-directory VARIANT=asym signoff-revision pin-order-check sram-placement || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
 # Figures that sign-off does not take
 # ----------------------------------------------------------------------
-FIGURES      := $(BUILD)/figures
+FIGURES      := $(BUILD)/figures/$(VARIANT)
 
 # A figure script run on a bad case must stop and name the missed key
 expect_fail   = mkdir -p $(FIGURES)/cases; $(1) > $(FIGURES)/cases/$(2).log 2>&1; \
@@ -196,21 +219,21 @@ expect_fail   = mkdir -p $(FIGURES)/cases; $(1) > $(FIGURES)/cases/$(2).log 2>&1
 
 figures: slvt-share channel-width ir-sum clock-skew flat-timing
 
-slvt-share: $(TRK)/6_final.odb $(TDMR)/6_final.odb
-	$(PYTHON) scripts/slvt_share.py --trk $(TRK)/6_final.odb --tdmr $(TDMR)/6_final.odb
+slvt-share: $(TRK_ECO)/6_final.odb $(TDMR_ECO)/6_final.odb
+	$(PYTHON) scripts/slvt_share.py --trk $(TRK_ECO)/6_final.odb --tdmr $(TDMR_ECO)/6_final.odb
 
-channel-width: $(TDMR)/6_final.odb
-	$(PYTHON) scripts/channel_width.py --database $(TDMR)/6_final.odb
+channel-width: $(TDMR_ECO)/6_final.odb
+	$(PYTHON) scripts/channel_width.py --database $(TDMR_ECO)/6_final.odb
 
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py --trk $(SIGNOFF_OUT)/trk/report.json --tdmr $(SIGNOFF_OUT)/tdmr/report.json
+	$(PYTHON) scripts/ir_sum.py --trk $(TRK_RUN)/report.json --tdmr $(TDMR_RUN)/report.json
 
 clock-skew:
-	$(PYTHON) scripts/clock_skew.py --level trk --out $(SIGNOFF_OUT)/trk --work $(FIGURES)/clock_skew_trk
-	$(PYTHON) scripts/clock_skew.py --level tdmr --out $(SIGNOFF_OUT)/tdmr --views $(VIEWS) --work $(FIGURES)/clock_skew_tdmr
+	$(PYTHON) scripts/clock_skew.py --level trk --out $(TRK_RUN) --work $(FIGURES)/clock_skew_trk
+	$(PYTHON) scripts/clock_skew.py --level tdmr --out $(TDMR_RUN) --views $(ECO_VIEWS) --work $(FIGURES)/clock_skew_tdmr
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --top $(SIGNOFF_OUT)/tdmr --block $(SIGNOFF_OUT)/trk --work $(FIGURES)/flat_timing
+	$(PYTHON) scripts/flat_timing.py --top $(TDMR_RUN) --block $(TRK_RUN) --work $(FIGURES)/flat_timing
 
 figure-cases:
 	$(call expect_fail,$(PYTHON) scripts/slvt_share.py --trk tests/cases/slvt_share/trk_slvt.def,trk_floorplan_slvt_share)

@@ -15,7 +15,7 @@ ASYM_PATCH   := patch -p1 --batch --forward --no-backup-if-mismatch --reject-fil
 # A level's files from its asym design description, moved to this copy
 asym_files    = $(patsubst build/asym/src/%,$(ASYM_SRC)/%,$(call rtl_files,$(1)_asym))
 
-.PHONY: asym-src asym-cases asym-lint asym-trk asym-tdmr asym-signoff
+.PHONY: asym-src asym-cases asym-lint asym-trk asym-tdmr
 
 # ----------------------------------------------------------------------
 # Patched copy
@@ -69,22 +69,7 @@ $(TRK)/1_synth.odb $(TDMR)/1_2_yosys.v: $(ASYM_SRC)/rtl/.patched
 endif
 
 asym-trk:
-	$(MAKE) --no-print-directory VARIANT=asym trk-final trk-abstract
+	$(MAKE) --no-print-directory VARIANT=asym trk-eco trk-eco-abstract
 
 asym-tdmr: asym-trk
-	$(MAKE) --no-print-directory VARIANT=asym tdmr-final
-
-# ----------------------------------------------------------------------
-# Sign-off
-# ----------------------------------------------------------------------
-# As for base, each exit status is kept and the target fails at the end
-asym-signoff: asym-tdmr asym-src
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/trk_asym.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/trk_asym; echo $$? > $(SIGNOFF_OUT)/trk_asym.status
-	signoff run signoff/tdmr_asym.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/tdmr_asym; echo $$? > $(SIGNOFF_OUT)/tdmr_asym.status
-	status=0; \
-	for level in trk_asym tdmr_asym; do \
-	  echo "signoff $$level exit $$(cat $(SIGNOFF_OUT)/$$level.status)"; \
-	  [ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory VARIANT=asym tdmr-eco

@@ -5,7 +5,6 @@
 # report, the GDS merge and the views of the stock flow serve it, and
 # sign-off reads it with -D variant=$(ECO_VARIANT).
 
-ECO_VARIANT      ?= $(VARIANT)_eco
 ECO_MODES        ?= func shift
 ECO_PASSES       ?= 3
 ECO_CORNERS      ?= slow fast
@@ -16,13 +15,8 @@ ECO_DELAY_LIMIT  ?= 4
 ECO_NEIGHBOUR_UM ?= 0.5
 ECO_REROUTE      ?= all
 
-eco_results       = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_work          = $(BUILD_ABS)/$(1)/objects/asap7/$(1)/$(ECO_VARIANT)/eco
 eco_orfs          = $(call orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
-
-TRK_ECO          := $(call eco_results,trk)
-TDMR_ECO         := $(call eco_results,tdmr)
-ECO_VIEWS        := $(BUILD)/trk/views/$(ECO_VARIANT)
 
 .PHONY: trk-eco trk-eco-abstract tdmr-eco
 

@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------
 # handoff.mk              Hand-off views of each level and revision
 # ----------------------------------------------------------------------
-# Views come from each level's routed database. HANDOFF_DATABASE_LEVEL
-# may name an ECO database instead, with its GDS and SPEF beside it under
-# the same name, as the flow leaves 6_final.gds and 6_final.spef.
+# Views come from each level's database after its ECO stage.
+# HANDOFF_DATABASE_LEVEL may name another routed database, with its GDS
+# and SPEF beside it under the same name, as the flow leaves 6_final.gds
+# and 6_final.spef.
 HANDOFF                ?= $(BUILD)/handoff/$(VARIANT)
-HANDOFF_DATABASE_trk   ?= $(TRK)/6_final.odb
-HANDOFF_DATABASE_tdmr  ?= $(TDMR)/6_final.odb
+HANDOFF_DATABASE_trk   ?= $(TRK_ECO)/6_final.odb
+HANDOFF_DATABASE_tdmr  ?= $(TDMR_ECO)/6_final.odb
 HANDOFF_CORNERS        := slow typical fast
 HANDOFF_MODES          := func shift
 HANDOFF_PYTHON         ?= $(or $(PYTHON_EXE),python3)
@@ -117,7 +118,7 @@ handoff-%-check: handoff-%
 PIN_ORDER     = doc/pin_order_$(1).csv
 PIN_RUN_trk  ?= run R7
 PIN_RUN_tdmr ?= run T9
-SRAM_BASE    ?= $(BUILD)/trk/results/asap7/trk/base/6_final.odb
+SRAM_BASE    ?= $(BUILD)/trk/results/asap7/trk/base_eco/6_final.odb
 
 pin-order:
 	test "$(VARIANT)" = base

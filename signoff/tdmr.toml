@@ -5,8 +5,9 @@ include = "signoff/tdmr.limits.toml"
 design = "designs/tdmr.json"
 
 [vars]
-build   = "build"
-variant = "base"
+build       = "build"
+variant     = "base"
+trk_variant = "base_eco"
 
 [files]
 synth = "$build/tdmr/results/asap7/tdmr/$variant/1_2_yosys.v"
@@ -15,9 +16,9 @@ gds   = "$build/tdmr/results/asap7/tdmr/$variant/6_final.gds"
 
 [[macro]]
 name = "trk"
-lef  = "$build/trk/views/$variant/trk.lef"
-gds  = "$build/trk/results/asap7/trk/$variant/6_final.gds"
-lib  = { slow = "$build/trk/views/$variant/trk_slow.lib", typical = "$build/trk/views/$variant/trk_typical.lib", fast = "$build/trk/views/$variant/trk_fast.lib" }
+lef  = "$build/trk/views/$trk_variant/trk.lef"
+gds  = "$build/trk/results/asap7/trk/$trk_variant/6_final.gds"
+lib  = { slow = "$build/trk/views/$trk_variant/trk_slow.lib", typical = "$build/trk/views/$trk_variant/trk_typical.lib", fast = "$build/trk/views/$trk_variant/trk_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -5,8 +5,9 @@ include = "signoff/tdmr.limits.toml"
 design = "designs/tdmr_asym.json"
 
 [vars]
-build   = "build"
-variant = "asym"
+build       = "build"
+variant     = "asym"
+trk_variant = "asym_eco"
 
 [files]
 synth = "$build/tdmr/results/asap7/tdmr/$variant/1_2_yosys.v"
@@ -15,15 +16,15 @@ gds   = "$build/tdmr/results/asap7/tdmr/$variant/6_final.gds"
 
 # Outline and pins stay those of the base database
 [frozen]
-start  = "$build/tdmr/results/asap7/tdmr/base/6_final.odb"
+start  = "$build/tdmr/results/asap7/tdmr/base_eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "asym is implemented in the base outline with identical pins"
 
 [[macro]]
 name = "trk"
-lef  = "$build/trk/views/$variant/trk.lef"
-gds  = "$build/trk/results/asap7/trk/$variant/6_final.gds"
-lib  = { slow = "$build/trk/views/$variant/trk_slow.lib", typical = "$build/trk/views/$variant/trk_typical.lib", fast = "$build/trk/views/$variant/trk_fast.lib" }
+lef  = "$build/trk/views/$trk_variant/trk.lef"
+gds  = "$build/trk/results/asap7/trk/$trk_variant/6_final.gds"
+lib  = { slow = "$build/trk/views/$trk_variant/trk_slow.lib", typical = "$build/trk/views/$trk_variant/trk_typical.lib", fast = "$build/trk/views/$trk_variant/trk_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

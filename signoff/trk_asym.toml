@@ -15,7 +15,7 @@ gds   = "$build/trk/results/asap7/trk/$variant/6_final.gds"
 
 # Outline and pins stay those of the base database
 [frozen]
-start  = "$build/trk/results/asap7/trk/base/6_final.odb"
+start  = "$build/trk/results/asap7/trk/base_eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "asym is implemented in the base outline with identical pins"
 
