@@ -413,11 +413,18 @@ command                result
 ``make trk-place``     partition through detailed placement
 ``make trk-abstract``  ``trk.lef`` and ``trk_slow``, ``trk_typical``, ``trk_fast`` Liberty
 ``make tdmr-synth``    top netlist, with ``trk`` as a black box
-``make tdmr-final``    top through the final stage, on the partition's views
+``make tdmr-final``    top through the final stage, on the views of the partition's
+                       ECO stage (section 9)
 ``make ci-place``      partition through placement, then ``check_place.tcl`` and
                        ``scripts/check_floorplan.py``
-``make signoff``       both levels to GDS and the sign-off command on each
+``make signoff``       both revisions: each level to GDS and through its ECO stage,
+                       the sign-off command on each, and the project's own checks
 =====================  =================================================================
+
+The top reads the partition's views and GDS from the partition's ECO variant
+(``TRK_VARIANT`` in ``flow/tdmr/config.mk``, ``base_eco`` or ``asym_eco``), so
+that the top is timed on, and merged with, the partition that signs off.
+``make VARIANT=asym signoff-revision`` runs one revision alone.
 
 ``make handoff`` builds the views for chip integration from both routed
 databases, and ``make pin-order-check`` and ``make sram-placement`` compare a
@@ -558,8 +565,8 @@ nets of cells within ``ECO_NEIGHBOUR_UM`` of a changed cell.
 -------------------------
 
 The stage is run by the targets below. Each takes the level's
-``6_final.odb`` as its input, and the top waits for the partition's ECO, since
-it is timed on the views and merged with the GDS of that ECO.
+``6_final.odb`` as its input. The whole top flow waits for the partition's
+ECO, since it is timed on the views and merged with the GDS of that ECO.
 
 =========================  ==========================================================
 command                    result
@@ -586,7 +593,8 @@ setting               default                meaning
 ``ECO_DELAY_CELL``    ``BUFx2_ASAP7_75t_L``  delay cell for endpoints that repair leaves; the ``HB``
                                              cells are barred by the platform's ``*xp*``
 ``ECO_DELAY_LIMIT``   4                      delay cells an endpoint at most
-``ECO_REROUTE``       ``all``                ``all`` or ``touched`` (section 9.1)
+``ECO_REROUTE``       ``all`` (trk),         ``all`` or ``touched`` (section 9.1); the top keeps its
+                      ``touched`` (tdmr)     trunk and spine wires as routed
 ``ECO_NEIGHBOUR_UM``  0.5 um                 reach of ``touched`` around a changed cell
 ====================  =====================  ==========================================================
 

@@ -13,7 +13,8 @@ ECO_HOLD_MARGIN  ?= 5
 ECO_DELAY_CELL   ?= BUFx2_ASAP7_75t_L
 ECO_DELAY_LIMIT  ?= 4
 ECO_NEIGHBOUR_UM ?= 0.5
-ECO_REROUTE      ?= all
+ECO_REROUTE_trk  ?= all
+ECO_REROUTE_tdmr ?= touched
 
 eco_work          = $(BUILD_ABS)/$(1)/objects/asap7/$(1)/$(ECO_VARIANT)/eco
 eco_orfs          = $(call orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
@@ -45,7 +46,7 @@ eco_pass          = $(call eco_session,$(1),repair) RUN_LOG_NAME_STEM=6_eco_$${m
                       ECO_SUMMARY=$(call eco_work,$(1))/summary.txt ECO_CORNERS='$(ECO_CORNERS)' \
                       ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
                       ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_LIMIT=$(ECO_DELAY_LIMIT) \
-                      ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REROUTE=$(ECO_REROUTE)
+                      ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REROUTE=$(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 
 eco_passes        = rm -rf $(call eco_work,$(1)) && mkdir -p $(call eco_work,$(1)) $(dir $(3)) && \
                     database=$(abspath $(2)); spef=; extracted=; \
