@@ -529,3 +529,118 @@ and the cause was not analyzed further. ``scan_flush.py`` flushed all five
 chains (4,954, 4,953, 4,953, 4,953 and 4,075 flops), and ``flat_timing.py``
 on T9 with R7 inside gave func setup +2.8 ps, hold -2.8 ps at SS and -6.9 ps
 at FF, and shift hold -3.0 ps at FF, the top's scan hops.
+
+12 Partition clock pins
+=======================
+
+T9's tree stage was run again from its own placement with the clock scripts
+changed as below, on the same views and GDS of R7, with 3 threads, to GDS
+with no routing violation (run T9R). T9R was judged by ``signoff run
+signoff/tdmr.toml --only timing,clocks,electrical`` and by ``clock_skew.py``
+on that output, as T9 was.
+
+12.1 Cause
+----------
+
+The global router holds only non-leaf clock nets to the clock layers
+(``set_routing_layers -clock M6-M7``), and the parasitic estimate gives the
+clock RC only to those. A net that reaches a clock pin of a register or of
+a partition counts as a leaf. The four last branches of the ``clk`` trunk,
+each from a node to two partition pins 110.6 um apart, were therefore routed
+as signal nets, three on M4 and one on M2, just under the partitions' south
+edge. The triple spacing of ``clock_trunk`` acts on M6 and M7 only. T9's
+extracted SS parasitics of these nets are given below.
+
+=================== ========== ====== ============= ======== =================
+pins                layer      C fF   coupling fF   R ohm    pin arrival SS ps
+=================== ========== ====== ============= ======== =================
+``u_trk0``, ``1``   M4 110.6   11.46  4.06          2,182.5  202.3, 202.5
+``u_trk2``, ``3``   M4 110.6   21.78  14.35         2,174.1  213.5, 212.1
+``u_trk4``, ``5``   M2 110.1   9.01   0.00          3,540.6  200.5, 199.9
+``u_trk6``, ``7``   M4 110.6   12.40  3.44          2,174.1  197.4, 195.4
+=================== ========== ====== ============= ======== =================
+
+The branch to ``u_trk2`` and ``u_trk3`` coupled 9.36 fF to ``net1304`` and
+2.31 fF to ``align_offset[36]``, and with the two pins of 8.62 fF it left
+81 ps of slew at the pins against 57 ps on the other side of the west node.
+The branches above, from the root to the nodes, lay on M6 as intended, and
+their mirror images differ by at most 4% in resistance (1,518.9 and 1,460.0
+ohm from the root to the two repeaters). None of the ``clk`` trunk ran on M7 or went
+around an M7 strap. At the tree stage the flow saw the pins within 2.0 ps
+(246.0 to 248.0 ps at SS), since its estimate knows neither the layer nor
+the neighbours of a net.
+
+12.2 Fix
+--------
+
+``tdmr_trunk.tcl`` places a ``BUFx12f`` in the top row of the strip right
+below each partition clock pin, for ``clk`` and ``ring_clk``, and the trunk
+ends on these buffers. Every branch is then a non-leaf clock net and routes
+on M6 and M7 at triple spacing, while each ``clk`` pin hangs on at most 1.2 um
+of wire and each ``ring_clk`` pin on 20.8 um of M3 up the channel. A repeater that falls where
+its group's node sits is placed one row lower on both sides, because
+legalization had put the two pairs in opposite rows west and east. The
+comment in ``tdmr_cts.tcl`` now says which nets the layer range holds.
+
+12.3 Results
+------------
+
+The figures of T9 and T9R are given below, from sign-off's groups and from
+``clock_skew.py`` on each output.
+
+==================================== ================ ================ =======
+figure                               T9               T9R              limit
+==================================== ================ ================ =======
+partition ``clk`` pins, SS (ps)      18.2             12.2             15
+partition ``clk`` pins, FF (ps)      15.8             10.1             15
+partition ``ring_clk`` pins, SS (ps) 21.5             17.2             --
+partition ``ring_clk`` pins, FF (ps) 18.8             14.8             --
+``clk`` pin arrival, SS (ps)         195.4 to 213.5   211.3 to 223.5   --
+slew at the ``clk`` pins, SS (ps)    57.2 to 81.3     16.1 to 16.5     --
+port registers, SS (ps)              7.8              4.9              --
+setup WNS at SS (ps)                 +81.3            +105.2           0
+hold WNS at SS / FF (ps)             -2.8 / -6.9      +8.4 / -3.9      0
+hold endpoints missed at FF          3                1                0
+clock slew at TT, worst (ps)         33.1             32.7             60
+signal slew at SS, worst (ns)        0.251            0.265            0.32
+trunk buffers                        22               38               --
+hold buffers at the tree stage       1,642            1,638            --
+==================================== ================ ================ =======
+
+The remaining miss at FF is a new path::
+
+    fail hold/func/FF: -0.003933 ns, g_lane[0].u_afe_retime.valid_out$_SDFF_PP0_/QN
+         to u_offset_control.input_valid_last[0]$_SDFF_PP1_/D; 1 of 4402 endpoints miss
+
+With hold met at SS and TT, the pending rows for those corners now fail
+because nothing lies under them.
+
+The stage times of the two runs are given below.
+
+=============================== ================== ==================
+stage                           T9 (6 threads)     T9R (3 threads)
+=============================== ================== ==================
+clock tree                      2:01               1:05
+global route                    4:58               3:53
+detailed route                  47:28              56:41
+final report and GDS            2:30               2:09
+=============================== ================== ==================
+
+12.4 What remains
+-----------------
+
+The west half now arrives about 9 ps after the east half (222.5 to 223.5 ps
+against 211.3 to 215.0 ps at SS). This comes from the root net, whose west
+half took the M6 track at y = 22.48 um, 0.35 um from the upper edge of the
+M6 strap pair at 21.6 and 21.984 um, and whose east half took 22.736 um. Its Elmore delay
+is 12.3 ps to the west repeater and 9.7 ps to the east one, and the nodes'
+outputs are 6.8 ps apart. Moving the ``clk`` trunk row to 23.76 um, midway
+between the strap pairs, would keep every track choice well clear of the
+straps, but it was not run. On ``ring_clk`` the west node's net still hops
+between M6 and M4 (44 V5 cuts) beside the feed repeaters on the same row,
+and ``u_trk2`` and ``u_trk3`` come last.
+
+Only the groups named above were run on T9R. ``drc``, ``lvs``, ``routing``,
+``antenna``, ``ir``, ``power``, the function checks, ``scan_flush.py`` and
+``flat_timing.py`` were not. The changed scripts have not yet run from a
+placement other than T9's.

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------
 # Clock nets route on M6 and M7 only. With M4 allowed as well, the router
 # put one half of the partition trunk on M4 and the other on M6, and the
-# mirrored pins came 15 ps apart once routed (run T4).
+# mirrored pins came 15 ps apart once routed (run T4). The range and the
+# clock RC hold only for nets that reach no register or partition clock
+# pin, which is why each partition pin has a buffer of its own.
 set_routing_layers -clock M6-M7
 set_wire_rc -clock -layer M6
 

@@ -75,15 +75,18 @@ proc ::tdmr_trunk::delay_ahead {name iterms} {
 # Partition trunks: clk from the south centre, ring_clk from the west edge
 # ----------------------------------------------------------------------
 # Rows are fractions of the strip's height: clk trunk near the partitions,
-# the port register spine midway and ring_clk below it.
+# the port register spine midway and ring_clk below it. The clk row, at
+# 23.76 um, lies midway between two M6 supply pairs, because in run T9R the
+# root's west half took the track beside a pair and came 2.6 ps slower.
 set trunk_roots {}
-foreach clock {clk ring_clk} fraction {0.87 0.30} {
+foreach clock {clk ring_clk} fraction {0.915 0.30} {
     set row [::tdmr_trunk::strip_row $fraction]
     set sinks {}
     foreach inst [::tdmr_trunk::partitions] {
         set iterm [$inst findITerm $clock]
         lappend sinks [list [::tdmr_trunk::centre_x $iterm] $iterm]
     }
+    set sinks [::tdmr_trunk::pin_drivers ${clock}_trunk $sinks]
     set port [$::tdmr_trunk::block findBTerm $clock]
     dict set trunk_roots $clock [::tdmr_trunk::build ${clock}_trunk $port $sinks $row]
 }

@@ -70,12 +70,57 @@ proc ::tdmr_trunk::branch {name input_net sinks} {
     foreach side {west east} group [list $west $east] {
         set group_centre [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
         set side_net $net
+        # A repeater lands where its group's node will sit, so it takes the
+        # row below on both sides. Left to legalization, the two landed in
+        # opposite rows west and east (run T9).
         if {[llength $group] > 1 && abs($group_centre - $centre) > $max_span} {
             set side_net [buffer ${name}_${side}_repeat $master \
-                [expr {($centre + $group_centre) / 2.0}] $row_y $net]
+                [expr {($centre + $group_centre) / 2.0}] [expr {$row_y - [row_height]}] $net]
         }
         branch ${name}_$side $side_net $group
     }
+}
+
+# ----------------------------------------------------------------------
+# Partition pin drivers
+# ----------------------------------------------------------------------
+# The global router holds only non-leaf clock nets to the clock layers, and
+# a net that reaches a partition clock pin counts as a leaf. In run T9 the
+# 110 um branches to the pins went on M4 and M2 under the partitions' edge,
+# one of them beside signal nets with 14 fF of coupling, and the pins came
+# 18.2 ps apart. Each pin therefore gets a buffer in the strip's top row
+# right below it, and the branches end on these buffers.
+proc ::tdmr_trunk::pin_drivers {name sinks} {
+    variable block
+    variable master
+    variable dbu
+    set row [strip_row 1.0]
+    set output [[lindex [[$master findMTerm Y] getMPins] 0] getBBox]
+    set output_x [expr {([$output xMin] + [$output xMax]) / 2.0 / $dbu}]
+    set driven {}
+    foreach sink $sinks {
+        lassign $sink x iterm
+        set driver ${name}_pin_[[$iterm getInst] getName]
+        set net [buffer $driver $master [site_x [expr {$x - $output_x}]] $row ""]
+        $iterm connect $net
+        lappend driven [list $x [[$block findInst $driver] findITerm A]]
+    }
+    return $driven
+}
+
+proc ::tdmr_trunk::site_x {x} {
+    variable block
+    variable dbu
+    set row   [lindex [$block getRows] 0]
+    set width [expr {[[$row getSite] getWidth] / double($dbu)}]
+    set first [expr {[lindex [$row getOrigin] 0] / double($dbu)}]
+    return [expr {$first + round(($x - $first) / $width) * $width}]
+}
+
+proc ::tdmr_trunk::row_height {} {
+    variable block
+    variable dbu
+    return [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 }
 
 # Pin, feed and tree on one row; returns the first buffer after the pin
