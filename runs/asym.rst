@@ -2,9 +2,9 @@
 .. asym.rst                Revision asym: partition and top runs
 .. ----------------------------------------------------------------------
 
-===============================
-Revision asym: Runs RA1 and TA1
-===============================
+====================================
+Revision asym: Runs RA1, TA1 and RA2
+====================================
 
 1 Partition RA1
 ===============
@@ -81,3 +81,57 @@ samples a cycle). Setup was met (+108.7 ps at SS). It failed ``slack`` on
 hold, by 6.1 ps at SS and 14.3 ps at FF on 16 scan hops from port registers
 into offset control, ``levels``, since RA1 is not PASS, and ``record``. The
 top's ECO stage was not run.
+
+3 Partition RA2
+===============
+
+RA2 is RA1's placement taken again through the clock tree, global route and
+detailed route, with two changes to the ``asym`` settings of
+``flow/trk/config.mk``. The crash was first replayed on copies of RA1's
+databases (6 threads, one stage each):
+
+============================================ ===================================
+replay                                       result at global route
+============================================ ===================================
+RA1 settings, under gdb                      signal 11 in ``FlexGCWorker::Impl::initDesign``, from ``initPA0``
+capacitance limit 350 fF at global route     signal 11 in ``FlexPA::genPatternsGC``
+setup margin 50 ps at the clock tree         signal 11, clock tree stage ended at +16.2 ps
+repair moves ``vt_swap,sizeup,swap`` only    no crash
+============================================ ===================================
+
+The crash follows repair moves that create and remove cells (buffers,
+clones) and is gone when setup repair at global route only resizes, swaps
+threshold voltage and swaps pins, so RA2 uses those moves there. To leave
+less to that stage, the clock tree stage repairs setup to a 50 ps margin.
+The figures of the stages:
+
+============== ================================ ========= ========
+stage          WNS ps                           hold ps   DRC
+============== ================================ ========= ========
+clock tree     +16.2 (repair to 50 ps margin)   +7.7      --
+global route   -19.8 (estimated wires)          +10.0     --
+final          +7.0                             +6.2 FF   0
+============== ================================ ========= ========
+
+The final line is the first pass of the ECO stage (``make VARIANT=asym
+trk-eco``, 6 threads), which times the sign-off SDC on extracted parasitics
+at SS and FF in both modes::
+
+    eco: func   1      slow   setup      7.0 ps    0  hold     13.6 ps    0
+    eco: func   1      fast   setup    106.5 ps    0  hold      6.2 ps    0
+    eco: shift  1      slow   setup    200.7 ps    0  hold     13.6 ps    0
+    eco: shift  1      fast   setup    553.3 ps    0  hold      6.2 ps    0
+
+Nothing failed, so the ECO stage changed no cell, and RA2 after it
+(``asym_eco``) is the partition's database for the top and for sign-off.
+Global routing had no overflow and detailed routing ended with no
+violation. The flow's final report gives 5,726 um2 of cells and SRAMs, 60%
+of the core after repair and clock buffers, against 54.5% for the
+synthesized netlist.
+
+Before RA2, the ECO stage was also changed so that with every wire rerouted
+it builds the global routes afresh before repairing setup. On RA1 this
+removed RSZ-0074 in a replay and took the worst slack from -137.4 ps to
+-8.5 ps. That change is in ``flow/scripts/eco_repair.tcl``. It acts only when
+setup fails, so RA2's ECO stage did not use it, and it has not run through
+a whole ECO stage.

@@ -159,16 +159,58 @@ if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
         -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 
+# The kept guides follow the access points of the flow's global route, and
+# detailed routing chose others, so a pin can lie outside its net's guides.
+# Setup repair then stops with RSZ-0074 when it rebuffers that net (run
+# RA1). When every wire is to be rerouted anyway, the wires go now and the
+# nets are routed afresh before a setup repair. The SPEF is read again
+# afterwards, because destroying the wires drops its parasitics.
+set setup_failing 0
+foreach corner $corners {
+    incr setup_failing [llength [eco_ends max $corner 0]]
+}
+if {$::env(ECO_REROUTE) eq "all" && $setup_failing} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_fresh_$mode.rpt
+    estimate_parasitics -global_routing
+    foreach corner $corners {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    puts "eco: global routes rebuilt for $setup_failing failing setup endpoints"
+    report_worst_slack -max
+}
+
+# Hold ends that failed a pass before under extracted parasitics
+set stubborn [dict create]
+if {$::env(ECO_PASS) > 1} {
+    foreach corner $corners {
+        foreach end [eco_ends min $corner 0] {
+            dict set stubborn [get_full_name [$end pin]] [$end pin]
+        }
+    }
+}
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Endpoints that repair_timing leaves (RSZ-0064) get delay cells of their
 # own on the pin, one at a time; a cell that costs the pin its setup
-# margin is taken out again.
+# margin is taken out again. Repair judges its own changes on estimated
+# wires, and in T9's ECO it passed an end by 5 ps that still failed by
+# 0.2 ps after routing, so an end that failed a pass before gets at least
+# one cell whatever the estimate says.
 set delay_cell [get_lib_cells $::env(ECO_DELAY_CELL)]
 set delay_count 0
-set left [dict create]
+set left $stubborn
 foreach corner $corners {
     foreach end [eco_ends min $corner $hold_margin] {
         dict set left [get_full_name [$end pin]] [$end pin]
@@ -177,7 +219,9 @@ foreach corner $corners {
 dict for {pin_name pin} $left {
     set iterm [sta::sta_to_db_pin $pin]
     set added 0
-    while {$added < $::env(ECO_DELAY_LIMIT) && [eco_pin_slack $pin min] < $hold_margin} {
+    set forced [dict exists $stubborn $pin_name]
+    while {$added < $::env(ECO_DELAY_LIMIT) &&
+           ([eco_pin_slack $pin min] < $hold_margin || ($forced && !$added))} {
         set net [$iterm getNet]
         lassign [$iterm getAvgXY] found x y
         set name eco_delay_$delay_count
@@ -214,6 +258,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
+
+# A pass that changes nothing would only reroute and fail again
+if {![llength $changed] && [eco_connections $block] eq $connections} {
+    eco_status unrepaired
+    exit
+}
 
 detailed_placement
 foreach inst $locked {
@@ -264,7 +314,7 @@ foreach inst [$block getInsts] {
 # differed from those the old wires land on across the whole block, which
 # left 356 spacing markers after two iterations and DRT-1231 on an
 # untouched flop in the third. With ECO_REROUTE = all every signal and
-# clock wire goes and the router works from the kept guides.
+# clock wire goes and the router works from the kept or rebuilt guides.
 if {$::env(ECO_REROUTE) eq "all"} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {

@@ -54,9 +54,13 @@ export SCAN_CHAINS_CLK          =  4
 export MIN_ROUTING_LAYER        =  M2
 export MAX_ROUTING_LAYER        =  M5
 
-# In asym, the router's pin access crashed (signal 11 in FlexPA) on the
-# cells that repair at global route had moved, at 4 and at 6 threads, so
-# that repair is left to the ECO stage on the routed database.
+# In asym, setup repair at global route crashed the router's pin access
+# (signal 11 in FlexPA, a freed instance still in a row's access patterns)
+# once buffer and clone moves had created and undone cells and the repair
+# legalized. Setup repair there is held to sizing, Vt and pin swaps, which
+# create no cell, and the clock tree stage, where the router is not yet
+# loaded, repairs setup to a 50 ps margin so less is left for it.
 ifeq ($(FLOW_VARIANT),asym)
-export SKIP_INCREMENTAL_REPAIR  =  1
+do-4_1_cts: export SETUP_SLACK_MARGIN   =  50
+do-5_1_grt: export SETUP_MOVE_SEQUENCE  =  vt_swap,sizeup,swap
 endif
