@@ -34,3 +34,20 @@ trk,setup_slack_ns,0.005689
 trk,synth_cells,35260
 trk,timed_endpoints,11478
 trk,wire_length_um,147342
+trk_asym,bench_cycles,9393
+trk_asym,bench_track_samples_per_cycle,2
+trk_asym,bench_window_end_ns,9423
+trk_asym,bench_window_start_ns,7904.5
+trk_asym,cell_area_um2,5114.93
+trk_asym,core_area_um2,9520.62
+trk_asym,die_area_um2,9795.89
+trk_asym,excepted_endpoints,5096
+trk_asym,exceptions,10
+trk_asym,hold_slack_ns,0.006232
+trk_asym,max_delays_ns,10.8888
+trk_asym,period_ns,0.8888
+trk_asym,power_mw,31.3109
+trk_asym,setup_slack_ns,0.006992
+trk_asym,synth_cells,38341
+trk_asym,timed_endpoints,12236
+trk_asym,wire_length_um,160888
