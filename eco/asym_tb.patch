@@ -235,7 +235,7 @@
    endtask
  
    // ====================================================================
-@@ -1005,6 +1028,20 @@
+@@ -1005,6 +1028,22 @@
          run_case("workload", 1'b1);
          report_throughput();
        end
@@ -250,13 +250,15 @@
 +        report_coefficient("asym_strong", 127, 127);
 +        run_symmetric("asym_symmetric");
 +        run_case("asym_limits", 1'b0);
++        run_fixed("asym_fixed");
++        run_case("asym_tap_load", 1'b0);
 +      end
 +      "asym_symmetric_bad":
 +        run_symmetric(test);
        "cross_converge": begin
          run_case("cross_converge", 1'b0);
          check_cross_range();
-@@ -1018,6 +1055,26 @@
+@@ -1018,6 +1057,38 @@
      endcase
    endtask
  
@@ -280,10 +282,22 @@
 +    report_coefficient(name, -SYMMETRIC_BOUND, SYMMETRIC_BOUND);
 +  endtask
 +
++  // With ENABLE set and ADAPT clear, every stream is corrected with COEFF
++  // and the accumulator still holds COEFF <<< 8 after the last one
++  task automatic run_fixed(input string name);
++    logic [15:0] control;
++    run_case(name, 1'b0);
++    control = '0;
++    for (int i = 0; i < write_count; i++)
++      if (write_memory[i][21:16] == ASYM_CONTROL)
++        control = write_memory[i][15:0];
++    expect_asym(control, {name, " with ADAPT clear"});
++  endtask
++
    function automatic void check_slips(input string name);
      $display("%s: at least %0d slips", name, case_slips);
      if (case_slips < 20)
-@@ -1101,10 +1158,10 @@
+@@ -1101,10 +1172,10 @@
        queue_frame(1'b1, config_address(i), pattern(config_address(i)));
      for (int a = 6'h20; a < 64; a++)
        queue_frame(1'b1, 6'(a), 16'hFFFF ^ 16'(a));
@@ -296,7 +310,7 @@
        if (!reply_respond[i])
          error($sformatf("write %0d was not taken", i));
  
-@@ -1146,7 +1203,7 @@
+@@ -1146,7 +1217,7 @@
        queue_frame(1'b0, config_address(i) + 6'h20, MARKER);
      queue_frame(1'b0, STATUS, MARKER);
      queue_frame(1'b0, FREQUENCY, MARKER);
@@ -305,7 +319,7 @@
        queue_frame(1'b0, 6'(a), MARKER);
      run_batch();
  
-@@ -1180,10 +1237,32 @@
+@@ -1180,10 +1251,32 @@
      if (reply_value[index][1:0] !== 2'b00 || reply_value[index + 1] !== 16'h0000)
        error($sformatf("STATUS %04h FREQUENCY %04h after writes", reply_value[index],
                        reply_value[index + 1]));
@@ -340,7 +354,7 @@
    endtask
  
    // ====================================================================
-@@ -1273,6 +1352,8 @@
+@@ -1273,6 +1366,8 @@
      logic [15:0] old_east;
      logic [15:0] new_tap;
      logic [15:0] new_cross;
@@ -349,7 +363,7 @@
      bit          east_taken;
      logic        respond;
      logic [27:0] bits;
-@@ -1293,8 +1374,11 @@
+@@ -1293,8 +1388,11 @@
      ring_read(FIR_TAP + 6'(tap), old_tap, respond);
      ring_read(CROSS_TAP_W + 6'(lag), old_cross, respond);
      ring_read(CROSS_TAP_E, old_east, respond);
@@ -361,7 +375,7 @@
      ring_write(FIR_TAP + 6'(tap), new_tap);
      wait_ring(60);
      ring.send(1'b1, 4'd1, CROSS_TAP_W + 6'(lag), new_cross);
-@@ -1334,6 +1418,7 @@
+@@ -1334,6 +1432,7 @@
        if (reply_value[20 + i] !== in_use(config_address(i + 3), reply_value[i]))
          error($sformatf("after the core reset status %02h reads %04h, holding %04h",
                          config_address(i + 3) + 6'h20, reply_value[20 + i], reply_value[i]));
@@ -369,7 +383,7 @@
  
      // Back to the start state and replay
      stim_mode = STIM_IDLE;
-@@ -1345,6 +1430,8 @@
+@@ -1345,6 +1444,8 @@
      wait_ring(300);
      ring_write(CROSS_TAP_E, old_east);
      wait_ring(300);
@@ -378,7 +392,7 @@
      repeat (2000) @(posedge clk);
      replay(reset_point);
    endtask
-@@ -1454,12 +1541,14 @@
+@@ -1454,12 +1555,14 @@
      for (int round = 0; round < 2; round++) begin
        queue_frame(1'b1, CONTROL, CONTROL_NO_LMS);
        queue_frame(1'b1, FIR_TAP + 6'(tap), new_tap);

@@ -886,6 +886,51 @@ def case_trk_asym_limits(command):
     return figures
 
 
+# ENABLE without ADAPT, at a coefficient of about half what the channel
+# needs, so that any adaptation would move it within the first sector.
+# The same stimulus with ADAPT set is run to show that it does.
+ASYM_FIXED_COEFF = 48
+
+
+def case_trk_asym_fixed(command):
+    skew = [17.2, 2.9, 11.4, 23.6, 8.5, 14.8, 0.6, 19.7]
+    control = asym_control(coefficient=ASYM_FIXED_COEFF, step=ASYM_STEP, adapt=False)
+    figures = sector_run(47, skew, -50.0, 3, 2000, 2700, 250, 'trk_asym_fixed', command,
+                         ring=asym_ring(control), asymmetry=0.10, asym=True)
+    unit = figures['units'][LANE]
+    held = [s.coefficient for s in unit.streams] + [unit.asym_coefficient()]
+    if any(c != ASYM_FIXED_COEFF for c in held) or unit.asym_acc != ASYM_FIXED_COEFF << 8:
+        raise RuntimeError('trk_asym_fixed: coefficient moved without ADAPT: %s' % held)
+
+    stimulus = figures['stimulus']
+    stimulus.channel.rng = np.random.default_rng(stimulus.seed + 1000)
+    adapting, _, _ = run_array(stimulus, figures['loads'],
+                               asym_ring(control | model.ASYM_ADAPT), asym=True)
+    moved = [s.coefficient for s in adapting[LANE].streams] + [adapting[LANE].asym_coefficient()]
+    print('  coefficients with ADAPT set: %s' % moved)
+    if moved[1:] == held[1:]:
+        raise RuntimeError('trk_asym_fixed: adaptation would not change the case')
+    return figures
+
+
+# FIR tap 5 is the last register loaded before the streams, at 0 against
+# its default of -41, so LMS must take it well away from its loaded value.
+ASYM_TAP_LOADED = 5
+
+
+def case_trk_asym_tap_load(command):
+    skew = [6.1, 18.8, 27.5, 9.0, 13.7, 4.4, 22.3, 15.9]
+    ring = asym_ring(asym_control(step=ASYM_STEP))
+    ring.append(ring_word(1, model.ADDR_FIR_TAP + ASYM_TAP_LOADED, 0))
+    figures = sector_run(48, skew, 70.0, 3, 2000, 2700, 250, 'trk_asym_tap_load', command,
+                         ring=ring, asymmetry=0.10, asym=True)
+    tap = figures['units'][LANE].fir_taps_now()[ASYM_TAP_LOADED]
+    print('  FIR tap %d loaded at 0, final %d' % (ASYM_TAP_LOADED, tap))
+    if abs(tap) < 8:
+        raise RuntimeError('trk_asym_tap_load: tap %d stays near its load' % ASYM_TAP_LOADED)
+    return figures
+
+
 # The second sector is 8,200 bits long, so the step is one below that of
 # the partition cases to keep the coefficient off its end.
 def case_tdmr_asym_workload(command):
@@ -937,6 +982,8 @@ CASES = {
     'trk_asym_symmetric':  case_trk_asym_symmetric,
     'trk_asym_limits':     case_trk_asym_limits,
     'trk_asym_symmetric_bad': case_trk_asym_symmetric_bad,
+    'trk_asym_fixed':      case_trk_asym_fixed,
+    'trk_asym_tap_load':   case_trk_asym_tap_load,
     'tdmr_asym_workload':  case_tdmr_asym_workload,
 }
 

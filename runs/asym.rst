@@ -135,3 +135,18 @@ removed RSZ-0074 in a replay and took the worst slack from -137.4 ps to
 -8.5 ps. That change is in ``flow/scripts/eco_repair.tcl``. It acts only when
 setup fails, so RA2's ECO stage did not use it, and it has not run through
 a whole ECO stage.
+
+A whole ``signoff run`` of ``signoff/trk_asym.toml`` on RA2 after its ECO
+stage gave SIGNOFF PASS (30 checks passed, with ``antenna``, ``rebuilt``,
+``levels`` and ``record`` not applicable) and was recorded in
+``runs/signoff.csv``. Its figures at SS are +7.0 ps setup and +13.6 ps hold,
+at FF +6.2 ps hold, 0.38% static IR drop and no DRC marker outside the
+stock rules. The clock reaches the registers at 211.2 ps at SS, against
+212.1 ps in R7, so the tree matches the base insertion delay. The
+``mutants`` check caught 27 of 30 and 20 of 20. Survivor 18 holds
+``ren_in`` of ``u_ram0`` at 1, the equivalent mutant of the verification
+plan's section 12.1 (``trk`` 17). Survivors 23 (the load of FIR tap 5
+inverted in ``lms_update``) and 29 (``cfg_asym_adapt`` stuck at 1) led to
+two new cases in the bench's asym run (verification plan, section 12.4).
+With them, ``signoff run signoff/trk_asym.toml --only bench,mutants`` caught
+29 of 30 and 20 of 20. The recorded run above is on the bench before them.
