@@ -533,16 +533,19 @@ repair      ``remove_fillers``, ``global_route -start_incremental``,
             ``repair_timing -setup`` and ``-hold`` with the margins of section
             9.2, then delay cells by ``insert_buffer -load_pins`` on any hold
             endpoint that repair leaves (RSZ-0064), one at a time while the
-            pin keeps its setup margin
+            pin keeps its setup margin. An endpoint that failed the pass
+            before gets at least one cell, and a pass that changes nothing
+            stops.
 legalize    every other placed cell LOCKED around ``detailed_placement``, and
             PLACED again after it, so only new and resized cells move
 route       wires destroyed on the nets whose pins changed and on the nets of
             new, resized or moved cells, or on every signal and clock net
             (``ECO_REROUTE``), then ``global_route -end_incremental`` and
-            ``detailed_route``, run once more after the wires of any pin named
-            in DRT-1231 are destroyed
-finish      ``check_antennas``, filler cells, ``global_connect``,
-            ``check_placement``, and the pass's database
+            ``detailed_route``, run once more after the touched wires and
+            those of any pin named in DRT-1231 are destroyed
+finish      ``check_antennas``, the router's markers (a pass that leaves one
+            stops), filler cells, ``global_connect``, ``check_placement``, and
+            the pass's database
 ==========  ================================================================
 
 The ICG arcs to ``GCLK`` in the platform's sequential Liberty carry the
@@ -560,6 +563,18 @@ than 50 um from the two new cells. ``ECO_REROUTE`` is therefore ``all`` by defau
 signal and clock wire and routes again from the kept guides, at the cost of a
 full detailed route. ``touched`` reroutes only the touched nets and the signal
 nets of cells within ``ECO_NEIGHBOUR_UM`` of a changed cell.
+
+The top used ``touched`` until run T10, to keep its trunk and spine wires as
+routed. T10's ECO found 457 spacing markers on M1 and M2 after the first
+iteration, between the pins of untouched gated clock buffers and the rails,
+and stopped in the second with DRT-1231 on a scan flop of the ring master's
+status shadows. The top therefore also reroutes ``all``, and the trunk and
+spine are routed again inside their kept guides with their triple spacing.
+
+With every wire rerouted and setup failing, the guides are built afresh
+before the repair, because the kept guides follow the flow's access points
+and a pin can lie outside them, which stopped the repair with RSZ-0074 on
+run RA1.
 
 9.2 Commands and settings
 -------------------------
@@ -593,8 +608,7 @@ setting               default                meaning
 ``ECO_DELAY_CELL``    ``BUFx2_ASAP7_75t_L``  delay cell for endpoints that repair leaves; the ``HB``
                                              cells are barred by the platform's ``*xp*``
 ``ECO_DELAY_LIMIT``   4                      delay cells an endpoint at most
-``ECO_REROUTE``       ``all`` (trk),         ``all`` or ``touched`` (section 9.1); the top keeps its
-                      ``touched`` (tdmr)     trunk and spine wires as routed
+``ECO_REROUTE``       ``all``                ``all`` or ``touched`` (section 9.1)
 ``ECO_NEIGHBOUR_UM``  0.5 um                 reach of ``touched`` around a changed cell
 ====================  =====================  ==========================================================
 

@@ -14,7 +14,7 @@ ECO_DELAY_CELL   ?= BUFx2_ASAP7_75t_L
 ECO_DELAY_LIMIT  ?= 4
 ECO_NEIGHBOUR_UM ?= 0.5
 ECO_REROUTE_trk  ?= all
-ECO_REROUTE_tdmr ?= touched
+ECO_REROUTE_tdmr ?= all
 
 eco_work          = $(BUILD_ABS)/$(1)/objects/asap7/$(1)/$(ECO_VARIANT)/eco
 eco_orfs          = $(call orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT)

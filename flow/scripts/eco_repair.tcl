@@ -348,8 +348,10 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 # An untouched net can still lose its access point (DRT-1231). The error
-# names the pin only in the log, so the pins are read back from there;
-# their wires go and the router runs once more.
+# names the pin only in the log, so the pins are read back from there. The
+# stopped router has already written part of its wires, and in T10's ECO a
+# second run on them kept 281 spacing markers for 64 iterations, so every
+# touched wire goes again with those of the named pins.
 if {[catch {detailed_route {*}$route_args} message]} {
     set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
     set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $log]]
@@ -359,15 +361,28 @@ if {[catch {detailed_route {*}$route_args} message]} {
     }
     foreach {all inst_name pin_name} $pins {
         set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+        dict set touched [$net getName] 1
         puts "eco: wire of [$net getName] destroyed after DRT-1231"
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$mode.log
+
+# Router violations left
+set report [open $::env(REPORTS_DIR)/eco_route_drc_$mode.rpt]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+if {$markers} {
+    puts "eco: $markers routing violations left"
+    eco_status unrouted
+    exit
+}
 
 # ----------------------------------------------------------------------
 # Fill and supplies
