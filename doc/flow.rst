@@ -610,6 +610,9 @@ setting               default                meaning
 ``ECO_DELAY_LIMIT``   4                      delay cells an endpoint at most
 ``ECO_REROUTE``       ``all``                ``all`` or ``touched`` (section 9.1)
 ``ECO_NEIGHBOUR_UM``  0.5 um                 reach of ``touched`` around a changed cell
+``ECO_START``         empty                  a saved pass database to resume from instead of
+                                             ``6_final.odb``
+``ECO_FIRST_PASS``    1                      number of the first pass, 2 when resuming after pass 1
 ====================  =====================  ==========================================================
 
 Sign-off reads the ECO with ``-D variant=base_eco``, which points the

@@ -13,6 +13,8 @@ ECO_HOLD_MARGIN  ?= 5
 ECO_DELAY_CELL   ?= BUFx2_ASAP7_75t_L
 ECO_DELAY_LIMIT  ?= 4
 ECO_NEIGHBOUR_UM ?= 0.5
+ECO_START        ?=
+ECO_FIRST_PASS   ?= 1
 ECO_REROUTE_trk  ?= all
 ECO_REROUTE_tdmr ?= all
 
@@ -31,7 +33,9 @@ tdmr-eco:         $(TDMR_ECO)/6_final.gds
 # Each mode gets passes until one finds nothing failing at any loaded
 # corner; a final check of every mode closes the stage. Parasitics are
 # extracted afresh whenever the database changed, and each pass writes
-# its line of figures to eco/summary.txt.
+# its line of figures to eco/summary.txt. ECO_START and ECO_FIRST_PASS
+# resume from a saved pass database, kept outside eco/, which each start
+# empties.
 eco_session       = $(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_$(2).tcl \
                       ECO_INPUT=$$database ECO_SPEF=$$spef
 
@@ -49,9 +53,9 @@ eco_pass          = $(call eco_session,$(1),repair) RUN_LOG_NAME_STEM=6_eco_$${m
                       ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REROUTE=$(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 
 eco_passes        = rm -rf $(call eco_work,$(1)) && mkdir -p $(call eco_work,$(1)) $(dir $(3)) && \
-                    database=$(abspath $(2)); spef=; extracted=; \
+                    database=$(abspath $(or $(ECO_START),$(2))); spef=; extracted=; \
                     for mode in $(ECO_MODES); do \
-                      for pass in $$(seq 1 $(ECO_PASSES)); do \
+                      for pass in $$(seq $(ECO_FIRST_PASS) $(ECO_PASSES)); do \
                         output=$(call eco_work,$(1))/$${mode}_$${pass}.odb; \
                         $(call eco_extract,$(1)); \
                         $(call eco_pass,$(1)) ECO_REPAIR=1 || exit 1; \

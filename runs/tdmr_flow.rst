@@ -644,3 +644,82 @@ Only the groups named above were run on T9R. ``drc``, ``lvs``, ``routing``,
 ``antenna``, ``ir``, ``power``, the function checks, ``scan_flush.py`` and
 ``flat_timing.py`` were not. The changed scripts have not yet run from a
 placement other than T9's.
+
+13 T10
+======
+
+T10 built the top of ``base`` on the views and GDS of R8, the partition
+after its ECO stage, with the scripts of T9R and the ``clk`` trunk row moved
+to 23.76 um, midway between the M6 supply pairs (section 12.4). It ran with
+4 threads to GDS with no routing violation, and then through the top's ECO
+stage with 7 threads (``make tdmr-eco``). A whole ``signoff run
+signoff/tdmr.toml`` on the result gave SIGNOFF PASS and was recorded.
+
+13.1 ECO stage
+--------------
+
+The first attempt rerouted only the touched nets, as the top had done on
+T9. After the first iteration the router held 457 spacing markers on M1 and
+M2, between the pins of untouched gated clock buffers and the rails, and in
+the second it stopped::
+
+    [ERROR DRT-1231] Pin u_ring_master.u_registers.u_status.g_shadow\[1\].value\[10\]$_DFF_P_/SE
+    does not have access point
+
+The second router run, on the wires that the first had written, kept 281
+markers for 64 iterations, and nothing then stopped the stage. Three changes
+followed in ``eco_repair.tcl`` and ``eco.mk``: the top reroutes every wire,
+as the partition does; after DRT-1231 every touched wire goes again before
+the router runs once more; and a pass that leaves a router marker stops.
+The second attempt went as shown below (``eco/summary.txt``).
+
+====== ===== ============ ========== ========= ===============
+mode   pass  corner       setup ps   hold ps   hold ends < 0
+====== ===== ============ ========== ========= ===============
+func   1     SS           +91.9      +8.0      0
+func   1     FF           +278.6     -9.2      5
+func   2     SS           +91.9      +9.6      0
+func   2     FF           +278.6     +2.0      0
+shift  1     SS           +344.1     +9.6      0
+shift  1     FF           +604.2     +2.0      0
+====== ===== ============ ========== ========= ===============
+
+Pass 1 changed 7 cells for the five scan hops into offset control, and the
+full detailed route ended with no marker. Pass 2 found nothing failing, so
+the stage ended there.
+
+13.2 Sign-off
+-------------
+
+The sign-off figures of T9 and T10 after its ECO stage are given below. The
+partition clock-pin skew is from ``clock_skew.py``, and the flat figures from
+``flat_timing.py`` with R8 inside.
+
+==================================== ================ ================ =======
+figure                               T9               T10              limit
+==================================== ================ ================ =======
+verdict                              OPEN             PASS             PASS
+setup WNS at SS (ps)                 +81.3            +91.9            0
+hold WNS at SS / TT / FF (ps)        -2.8 / -3.8 /    +9.6 / +5.6 /    0
+                                     -6.9             +2.0
+partition ``clk`` pins, SS (ps)      18.2             12.9             15
+partition ``clk`` pins, FF (ps)      15.8             11.1             15
+partition ``ring_clk`` pins, SS (ps) 21.5             19.0             --
+port registers ``clk``, SS (ps)      7.8              7.7              44.4
+flat setup / hold at SS (ps)         --               +5.7 / +9.6      0
+flat hold at FF, func / shift (ps)   -6.9 / -3.0      +2.0 / +2.0      0
+IR drop VDD / VSS, sum (%)           1.50 / 1.51      1.50 / 1.51      2.5
+DRC markers outside stock rules      0                0                0
+``levels``                           open (R7)        PASS (R8)        PASS
+==================================== ================ ================ =======
+
+``scan_flush.py`` passed on all five chains through the eight partitions,
+``reset_xcheck.py`` found none of 15 outputs unknown with 9 of 9 ring frames
+answered, ``slvt_share.py`` gave 20.4% in the partition and 11.0% in the top,
+and every channel is 10.368 um by ``channel_width.py``.
+
+The ``clk`` pins now lie within 12.9 ps at SS, inside the 15 ps of the plan,
+with the trunk routed again by the ECO stage inside its kept guides. The
+``ring_clk`` pins are 19.0 ps apart. The plan's 15 ps applies to ``clk``,
+which carries the cross-track path, and the ring and scan hops between the
+partitions met hold in the same run.

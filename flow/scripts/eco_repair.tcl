@@ -208,7 +208,8 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # wires, and in T9's ECO it passed an end by 5 ps that still failed by
 # 0.2 ps after routing, so an end that failed a pass before gets at least
 # one cell whatever the estimate says.
-set delay_cell [get_lib_cells $::env(ECO_DELAY_CELL)]
+# One library cell of the corners' copies, as insert_buffer takes one
+set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
 set delay_count 0
 set left $stubborn
 foreach corner $corners {
