@@ -13,11 +13,10 @@ Maewo-TDMR is delivered to chip integration as one hard block, ``tdmr``, with
 the eight track partitions ``u_trk0`` to ``u_trk7`` already placed inside it.
 The block is a rectangle with every signal pin on its south and west edges and
 its supply pins on M9. It routes signals on M1 to M7 and uses M8 and M9 for its
-own power mesh. The figures below come from the partition run R8 (R7 with its ECO stage)
-and the top run T9 of the ``base`` revision (Maewo-TDMR Run Records, section
-1), unless a section names another run. Neither level is signed off yet, and
-the misses that concern integration are named in the sections where they
-apply.
+own power mesh. The figures below come from the partition run R8 (R7 with
+its ECO stage) and the top run T10 with its ECO stage, of the ``base``
+revision (Maewo-TDMR Run Records, section 1), unless a section names another
+run. Both levels of ``base`` passed sign-off in those runs.
 
 2 Hand-off Views
 ================
@@ -209,9 +208,8 @@ in ``shift``) with no hold requirement, so the chip needs no timing
 relationship between a reset and either clock. ``scan_mode`` is held
 constant in both modes.
 
-At T9 every port budget is met at setup. Hold misses inside the block by up
-to 6.9 ps on three scan hops between port registers and offset control,
-which the chip does not see at its pins.
+At T10 every port budget is met at setup and hold, at SS and FF and in both
+modes.
 
 5 Supplies and IR Drop
 ======================
@@ -247,7 +245,7 @@ pins.
 The measured drops are given below, in percent of the 0.70 V supply.
 
 ======  ===========================  ============================  ============================
-rail    top (T9, limit 1.5%)         partition (R8, limit 1.0%)    sum (``ir_sum.py``, 2.5%)
+rail    top (T10, limit 1.5%)        partition (R8, limit 1.0%)    sum (``ir_sum.py``, 2.5%)
 ======  ===========================  ============================  ============================
 VDD     0.98% (6.9 mV)               0.51% (3.6 mV)                1.50%
 VSS     1.03% (7.2 mV)               0.48% (3.4 mV)                1.51%
@@ -282,24 +280,23 @@ uncertainty on both clocks, and 5% OCV on cells and nets.
 
 The insertion delay is the clock's arrival at the clock pins of the top's
 port registers and at the partitions' clock pins, measured from the block's
-clock pin on the extracted top of run T9 by ``scripts/clock_skew.py``. The
+clock pin on the extracted top of run T10 by ``scripts/clock_skew.py``. The
 mean arrival of the port registers is the reference of every port budget in
 section 4.
 
 ============  ======  ============================  ===============================
 clock         corner  port registers (ps)           partition clock pins (ps)
 ============  ======  ============================  ===============================
-``clk``       SS      436.2, 432.6 to 440.4         203.0, 195.4 to 213.5
-``clk``       FF      263.6, 259.9 to 267.4         132.5, 125.3 to 141.1
-``ring_clk``  SS      572.3, 565.1 to 615.2         357.4, 349.4 to 370.8
-``ring_clk``  FF      354.4, 349.2 to 386.2         242.2, 234.8 to 253.6
+``clk``       SS      437.6, 433.7 to 441.4         223.4, 216.9 to 229.8
+``clk``       FF      264.8, 261.4 to 268.1         140.7, 135.3 to 146.3
+``ring_clk``  SS      571.7, 566.9 to 608.0         369.9, 362.2 to 381.2
+``ring_clk``  FF      353.9, 350.0 to 379.5         241.7, 235.2 to 251.3
 ============  ======  ============================  ===============================
 
 Each entry gives the mean and the range. Sign-off limits a port register's
-distance from the mean to 5% of the period (44.4 ps on ``clk``), which T9
-meets at every corner. The partitions' ``clk`` pins lie 18.2 ps apart at SS
-and 15.8 ps at FF, against the 15 ps that the cross-track budget allows, an
-open item that concerns timing inside the block only (``signoff/pending``).
+distance from the mean to 5% of the period (44.4 ps on ``clk``), which T10
+meets at every corner. The partitions' ``clk`` pins lie 12.9 ps apart at SS
+and 11.1 ps at FF, within the 15 ps that the cross-track budget allows.
 
 7 Resets
 ========
@@ -372,15 +369,15 @@ the ``shift`` mode of the constraints. The reset synchronizers are not
 scanned, and the clock gates open on ``scan_en``.
 
 The chain lengths are given below, as traced and flushed by
-``scripts/scan_flush.py`` on T9 with R7 inside.
+``scripts/scan_flush.py`` on T10 with R8 inside.
 
 =====  ============  ==============  ===========  ================
 chain  clock         per partition   top's own    total (flops)
 =====  ============  ==============  ===========  ================
 0      ``clk``       563             450          4,954
 1      ``clk``       563             449          4,953
-2      ``clk``       563             449          4,953
-3      ``clk``       563             449          4,953
+2      ``clk``       563             451          4,955
+3      ``clk``       563             447          4,951
 4      ``ring_clk``  483             211          4,075
 =====  ============  ==============  ===========  ================
 
