@@ -17,6 +17,24 @@ tdmr,setup_slack_ns,0.091878
 tdmr,synth_cells,9508
 tdmr,timed_endpoints,9236
 tdmr,wire_length_um,107740
+tdmr_asym,bench_cycles,5617
+tdmr_asym,bench_samples_per_cycle,16
+tdmr_asym,bench_track_samples_per_cycle,2
+tdmr_asym,bench_window_end_ns,37599.3
+tdmr_asym,bench_window_start_ns,34081
+tdmr_asym,cell_area_um2,1901.26
+tdmr_asym,core_area_um2,108290
+tdmr_asym,die_area_um2,109455
+tdmr_asym,excepted_endpoints,1990
+tdmr_asym,exceptions,12
+tdmr_asym,hold_slack_ns,0.000825
+tdmr_asym,max_delays_ns,10.8888
+tdmr_asym,period_ns,0.8888
+tdmr_asym,power_mw,253.48
+tdmr_asym,setup_slack_ns,0.114517
+tdmr_asym,synth_cells,9508
+tdmr_asym,timed_endpoints,9236
+tdmr_asym,wire_length_um,108120
 trk,bench_cycles,4133
 trk,bench_track_samples_per_cycle,2
 trk,bench_window_end_ns,6386.1
