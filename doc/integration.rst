@@ -252,8 +252,8 @@ VSS     1.03% (7.2 mV)               0.48% (3.4 mV)                1.51%
 ======  ===========================  ============================  ============================
 
 Both levels keep within their shares, and the block within its 2.5%, on both
-rails. The ``asym`` revision reads 1.06% and 1.11% at the top (TA1) and 0.38%
-and 0.37% in the partition (RA1), 1.44% and 1.48% in all. The top's figure
+rails. The ``asym`` revision reads 1.06% and 1.11% at the top (TA2) and 0.38%
+and 0.37% in the partition (RA2), 1.44% and 1.48% in all. The top's figure
 draws each partition's power at the partition's centre, so it also counts
 the partition's own straps between the landing rows and that point.
 
@@ -411,6 +411,6 @@ The figures of each revision are listed below.
 revision     runs                    setup at SS (ps)        IR drop VDD      pin order and
                                      ``trk`` / ``tdmr``      (sum)            SRAM placement
 ===========  ======================  ======================  ===============  ==============
-``base``     R8, T9                  +5.7 / +81.3            1.50%            reference
-``asym``     RA1, TA1                -137.4 / +108.7         1.44%            identical
+``base``     R8, T10                 +5.7 / +91.9            1.50%            reference
+``asym``     RA2, TA2                +7.0 / +114.5           1.44%            identical
 ===========  ======================  ======================  ===============  ==============

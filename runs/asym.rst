@@ -2,9 +2,9 @@
 .. asym.rst                Revision asym: partition and top runs
 .. ----------------------------------------------------------------------
 
-====================================
-Revision asym: Runs RA1, TA1 and RA2
-====================================
+=============================================
+Revision asym: Runs RA1, TA1, RA2 and TA2
+=============================================
 
 1 Partition RA1
 ===============
@@ -150,3 +150,67 @@ inverted in ``lms_update``) and 29 (``cfg_asym_adapt`` stuck at 1) led to
 two new cases in the bench's asym run (verification plan, section 12.4).
 With them, ``signoff run signoff/trk_asym.toml --only bench,mutants`` caught
 29 of 30 and 20 of 20. The recorded run above is on the bench before them.
+
+4 Top TA2
+=========
+
+TA2 built ``tdmr`` of ``asym`` from synthesis on the views and GDS of RA2
+after its ECO stage (``asym_eco``), with the scripts of T10 and 8 threads, to
+GDS with no routing violation. At the tree stage the partition ``clk`` pins
+were 259.8 to 261.5 ps at SS, against 257.8 to 259.5 ps in T10, so the tree
+is balanced to RA2's views as it is to R8's. The ECO stage ran with 7 threads
+and every wire rerouted. Its first run stopped in pass 2, in the delay cells
+of the two endpoints that repair left::
+
+    [ERROR STA-0116] -buffer_cell must be a single lib cell.
+
+since the delay cell is found in the library of each loaded corner. The
+script now takes the first, and the stage was resumed from pass 1's
+database (``ECO_START``, ``ECO_FIRST_PASS=2``). The passes are given below.
+
+====== ===== ====== ========== ========= ===============
+mode   pass  corner setup ps   hold ps   hold ends < 0
+====== ===== ====== ========== ========= ===============
+func   1     SS     +113.4     -3.2      1
+func   1     FF     +280.2     -7.8      11
+func   2     SS     +110.3     +2.0      0
+func   2     FF     +279.5     -1.6      2
+func   3     SS     +114.5     +10.0     0
+func   3     FF     +279.6     +0.8      0
+shift  2     SS     +351.8     +10.0     0
+shift  2     FF     +608.0     +0.8      0
+====== ===== ====== ========== ========= ===============
+
+In pass 2, repair judged both remaining ends met on its estimate without a
+change (-1.6 ps before, +4.0 ps after), and each got one forced
+``BUFx2`` on its scan input. Both detailed routes ended with no marker.
+
+A whole ``signoff run signoff/tdmr_asym.toml`` on the result, with RA2
+inside, gave SIGNOFF PASS (31 checks passed, ``frozen`` and ``levels``
+among them) and was recorded. The project's scripts gave the figures below
+on the same outputs.
+
+====================================== ================ ========
+figure                                 TA2              limit
+====================================== ================ ========
+setup WNS at SS (ps)                   +114.5           0
+hold WNS at SS / TT / FF (ps)          +10.0 / +7.7 /   0
+                                       +0.8
+flat setup / hold at SS (ps)           +7.0 / +10.0     0
+flat hold at FF, func / shift (ps)     +0.8 / +0.8      0
+partition ``clk`` pins, SS / FF (ps)   7.3 / 6.3        15
+port registers ``clk``, SS (ps)        15.4             44.4
+IR drop VDD, top + partition (%)       1.06 + 0.38      2.5
+IR drop VSS, top + partition (%)       1.11 + 0.37      2.5
+SLVT share, partition / top (%)        25.7 / 11.2      35
+====================================== ================ ========
+
+``scan_flush.py`` passed on all five chains at both levels,
+``reset_xcheck.py`` found none of 15 outputs unknown at the top (9 of 9 ring
+frames answered) and none of 10 in the partition, ``channel_width.py`` found
+every channel at 10.368 um, ``pin_order.py`` found the 342 top pins and 86
+partition pins of the committed pin order files, and ``sram_placement.py``
+found both SRAMs of RA2 placed as in R8. The ``mutants`` check caught 29 of
+30 and 18 of 20. The survivors (0, 91 and 104) name the same lines and
+signals as ``tdmr`` 0, 91 and 103 of the verification plan's section 12,
+shifted by the patch, and were not examined further.

@@ -60,11 +60,13 @@ T10  tdmr on R8's views, trunk row midway  sign-off   +91.9    0        +2.0    
 RA2  RA1's placement, tree repair to a     sign-off   +7.0     0        +6.2     0       0     39,583       54.5% / 60.1%
      50 ps margin, no new cells at global
      route, with its ECO stage (asym_eco)
+TA2  tdmr asym on RA2's views, T10's       sign-off   +114.5   0        +0.8     0       0     (top) 9,508  -- / 74.2%
+     scripts, with its ECO stage (asym_eco)
 ==== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
 to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
-``trk_power_grid.rst`` (R7) and ``asym.rst`` (RA1, RA2 and the asym tops). Cell counts of placement runs include
+``trk_power_grid.rst`` (R7) and ``asym.rst`` (RA1, TA1, RA2, TA2). Cell counts of placement runs include
 scan flops and repair buffers and exclude taps. Hold is before the clock tree
 and before hold repair.

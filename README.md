@@ -10,73 +10,73 @@ decisions per track per cycle to the read detector. It is built in ASAP7 at
 partitions (`trk`, two `fakeregfile_128x64` each) under one top (`tdmr`), in
 two revisions: `base`, and `asym` with reader asymmetry correction.
 
-![trk routed](runs/trk_route.png)
+![tdmr routed](runs/tdmr_route.png)
 
-The partition `trk` of the `base` revision after routing (run R7): the two
-SRAMs sit flush with the north edge with their pins facing the centre line,
-and the bus pins are on the south edge. The routed top is in
-[runs/tdmr_route.png](runs/tdmr_route.png).
+The top `tdmr` of the `base` revision after routing and its ECO stage (run
+T10): the eight partitions stand in one row with track 0 at the west, and the
+strip along the south edge holds the bus pins, the retiming registers, the
+correlators and offset control. The routed partition is in
+[runs/trk_route.png](runs/trk_route.png).
 
 ## Status
 
-**Not signed off.** Every level and revision has been routed to GDS in the
-one outline and judged by a whole `signoff run`, with the verdicts below.
-Every miss stands in `signoff/pending` with its figure. The figures come
-from the runs of [runs/runs.rst](runs/runs.rst) (R8, T9, RA1, TA1), made with
-the RTL and flow scripts of commit ffba180; later commits change documents
-and sign-off configurations only.
+Every level of both revisions has passed a whole `signoff run` in the one
+outline with identical pins, and every project script passes on both
+revisions. `signoff/pending` is empty. The figures come from the runs of
+[runs/runs.rst](runs/runs.rst), made with the RTL and flow scripts of commit
+01ef515; later commits change documents only.
 
-| level and revision | run | verdict | what is open |
-|---|---|---|---|
-| `trk` `base` | R8 (R7 and its ECO stage) | **SIGNOFF PASS** | nothing |
-| `tdmr` `base` | T9 (on R7's views) | SIGNOFF OPEN (28 checks pass; its drop is from the first of two runs, since the recorded run counted no partition power) | hold -6.9 ps at FF and -2.8 ps at SS on 3 scan hops (no top ECO yet); `levels` (the top is built on R7, not on R8's ECO) |
-| `trk` `asym` | RA1 | FAIL (26 checks pass) | setup -137.4 ps at SS on 174 endpoints and 10 slews of 0.335 ns, because the repair at global route crashed the router and was skipped, and the ECO stage stopped (RSZ-0074); hold -0.7 ps at FF |
-| `tdmr` `asym` | TA1 (on RA1's views) | FAIL (29 checks pass) | hold -14.3 ps at FF and -6.1 ps at SS on 16 scan hops; `levels` (RA1 is not PASS) |
+| level and revision | run | verdict |
+|---|---|---|
+| `trk` `base` | R8 (R7 with its ECO stage) | **SIGNOFF PASS** |
+| `tdmr` `base` | T10 with its ECO stage, on R8 | **SIGNOFF PASS** |
+| `trk` `asym` | RA2 with its ECO stage | **SIGNOFF PASS** |
+| `tdmr` `asym` | TA2 with its ECO stage, on RA2 | **SIGNOFF PASS** |
+
+**The design is not yet signed off as a release.** These runs built each
+level by its make targets, one level at a time, partly from earlier stages
+kept in the build folder. `make signoff` has not yet run in one piece from a
+clean checkout, and `signoff run --release` has not been run on its results,
+so Release 1.0 is not made.
 
 ## Targets and measured figures
 
 Figures that rest on the SRAM model, which has a typical view only, are
-estimates.
+estimates. Flat figures are from `scripts/flat_timing.py` with eight copies
+of the partition's extracted netlist inside the top.
 
 | target | limit | `base` | `asym` | runs |
 |---|---|---|---|---|
-| core clock 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup slack >= 0 | `trk` +5.7 ps, `tdmr` met, flat +2.8 ps | `trk` -137.4 ps | R8, T9, RA1, `flat_timing.py` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | `trk` +6.3 ps (FF); `tdmr` -6.9 ps (FF), -2.8 ps (SS) | `trk` -0.7 ps (FF) | R8, T9, RA1 |
-| ring clock 100 MHz, scan shift 100 MHz | slack >= 0 | met; shift setup +179 ps (`trk`), +289 ps flat | shift +199 ps (`trk`) | R8, T9, RA1 |
-| AFE input 445 ps, detector output 400 ps, ring ports 4 ns | budgets at the top | met (setup); port registers within 44.4 ps of their mean | met (setup +108.7 ps at SS) | T9 |
-| throughput, block and lowest track | 16 and 2 samples a cycle | 16.0 and 2.0 | 16.0 and 2.0 | benches, CI |
+| core clock 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup slack >= 0 | `trk` +5.7 ps, `tdmr` +91.9 ps, flat +5.7 ps | `trk` +7.0 ps, `tdmr` +114.5 ps, flat +7.0 ps | R8, T10, RA2, TA2 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | `trk` +6.3 ps (FF); `tdmr` +2.0 ps (FF), +9.6 ps (SS); flat +2.0 ps | `trk` +6.2 ps (FF); `tdmr` +0.8 ps (FF), +10.0 ps (SS); flat +0.8 ps | R8, T10, RA2, TA2 |
+| ring clock 100 MHz, scan shift 100 MHz | slack >= 0 | met; shift setup +179 ps (`trk`), +287 ps flat | met; shift setup +201 ps (`trk`), +229 ps flat | R8, T10, RA2, TA2 |
+| AFE input 445 ps, detector output 400 ps, ring ports 4 ns | budgets at the top | met; port registers within 7.7 ps of their mean (44.4 ps) | met; within 15.4 ps | T10, TA2 |
+| throughput, block and lowest track | 16 and 2 samples a cycle | 16.0 and 2.0 | 16.0 and 2.0 | benches |
 | timing loop | <= 14 cycles | 12 (RTL assertion) | 12 | benches |
-| partition utilization | 51% (`base`), about 55% (`asym`) | 50.6% (35,260 cells) | 54.5% (38,343 cells) | R7, RA1, `check_floorplan.py` |
-| static IR drop per rail, both levels | <= 2.5% (1.0% + 1.5%) | VDD 1.50% (0.51% + 0.98%), VSS 1.51% (0.48% + 1.03%) | `trk` 0.38% / 0.37% | R8, T9, RA1, `ir_sum.py` |
-| skew between partition clock pins | < 15 ps | 18.2 ps at SS, 15.8 ps at FF (missed) | not measured | T9, `clock_skew.py` |
-| channels between partitions | <= 12 um | 10.368 um | same outline | T9, `channel_width.py` |
-| SLVT share | <= 35% of cells | `trk` 20.4%, `tdmr` 11.1% | | R7, T9, `slvt_share.py` |
-| identical outline, pins and SRAM placement | exact | reference | 86 pins, outline and both SRAMs as `base` | `pin_order.py`, `sram_placement.py`, sign-off `frozen` |
-| no control output unknown after minimum resets, with ring traffic | all known | `trk` 10 of 10, `tdmr` 15 of 15, every frame answered | | `reset_xcheck.py` |
-| scan flush through every chain | all chains | 5 of 5 at both levels | | `scan_flush.py` |
-| coverage, lines and branches | >= 90% | `trk` 98.9% and 95.5% | `trk` 99.0% and 95.9% | R8, RA1 |
+| partition utilization | 51% (`base`), about 55% (`asym`) | 50.6% (35,260 cells) | 54.5% (38,343 cells) | R7, RA1 synthesis, `check_floorplan.py` |
+| static IR drop per rail, both levels | <= 2.5% (1.0% + 1.5%) | VDD 1.50% (0.51% + 0.98%), VSS 1.51% (0.48% + 1.03%) | VDD 1.44% (0.38% + 1.06%), VSS 1.48% (0.37% + 1.11%) | R8, T10, RA2, TA2, `ir_sum.py` |
+| skew between partition clock pins | < 15 ps | 12.9 ps at SS, 11.1 ps at FF | 7.3 ps at SS, 6.3 ps at FF | T10, TA2, `clock_skew.py` |
+| channels between partitions | <= 12 um | 10.368 um | 10.368 um | T10, TA2, `channel_width.py` |
+| SLVT share | <= 35% of cells | `trk` 20.4%, `tdmr` 11.0% | `trk` 25.7%, `tdmr` 11.2% | R8, T10, RA2, TA2, `slvt_share.py` |
+| identical outline, pins and SRAM placement | exact | reference | 86 and 342 pins, outlines and both SRAMs as `base` | `pin_order.py`, `sram_placement.py`, sign-off `frozen` |
+| no control output unknown after minimum resets, with ring traffic | all known | `trk` 10 of 10, `tdmr` 15 of 15, every frame answered | the same | `reset_xcheck.py` |
+| scan flush through every chain | all chains | 5 of 5 at both levels | 5 of 5 at both levels | `scan_flush.py` |
+| coverage, lines and branches | >= 90% | `trk` 98.9% and 95.5% | `trk` 99.0% and 95.9% | R8, RA2 |
 
 ## Open
 
-* At the top, hold misses by up to 6.9 ps (`base`) and 14.3 ps (`asym`) at FF
-  on scan hops from the port registers into offset control. The top's ECO
-  stage (`make tdmr-eco`) has not yet run on a top.
-* The partition clock pins are 18.2 ps apart at SS and 15.8 ps at FF against
-  15 ps (T9), after the top's denser M7 power pairs came in among the trunks
-  (9.4 ps in T6).
-* The `asym` partition misses setup by 137.4 ps: the repair at global route
-  crashed the router (signal 11 in pin access) three times and is skipped
-  for `asym`, and the ECO stage stopped on RSZ-0074 (`runs/asym.rst`).
-* `levels`: the `base` top is built on R7, whose ECO stage gave R8, the
-  passing partition. `make signoff` does not yet chain the ECO stage into the
-  top, and it has not been run from a clean checkout, so Release 1.0 is not
-  made.
+* `make signoff` from a clean checkout, and `signoff run --release` on its
+  results, have not been run, so there is no Release 1.0 yet.
 * The correction of `asym` sits on the write side, two samples wide, not
   after the unpacker three wide as first planned (design review A1).
 * Per-sector alignment under a frequency offset can move a lane by one bit
   between sync marks (specification, section 8); the model and the RTL
   detect underflow and overflow at different times (verification plan,
   section 12.3).
+* Surviving mutants: `tdmr` 0 survives (verification plan, section 12.2);
+  the others are shown equivalent there. The survivors of `tdmr_asym`
+  (0, 91, 104) name the same lines as `tdmr` 0, 91 and 103 and were not
+  examined further.
 * SRAM figures rest on a typical-only view and are estimates.
 
 ## Tools and commands
@@ -107,7 +107,9 @@ synthesis; and `signoff run --early` on both levels.
 
 `build/` is not committed. `make signoff` takes hours and has not yet been
 run in one piece from a clean checkout: the runs in `runs/` built the same
-stages by their make targets, one level at a time.
+stages by their make targets, one level at a time. Each level's ECO stage
+can be resumed from a saved pass with `ECO_START` and `ECO_FIRST_PASS`
+(`doc/flow.rst`, section 9.2).
 
 Folders: `doc/` (specification, interface, review, verification plan, flow
 notes, integration notes, pin order), `rtl/`, `model/`, `tb/`, `tests/`
