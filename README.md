@@ -38,8 +38,8 @@ level by its make targets, one level at a time, partly from earlier stages
 kept in the build folder. `make signoff` has not yet run in one piece from a
 clean checkout, and `signoff run --release` has not been run on its results,
 so Release 1.0 is not made. As a preview, `signoff run --release` on the
-databases above passed the release bars for `trk` (R8) and `trk_asym`
-(RA2); the previews of both tops had not finished when this was written.
+databases above gave SIGNOFF PASS with the release bars for all four
+configurations (R8, T10, RA2, TA2).
 
 ## Targets and measured figures
 
