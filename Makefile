@@ -143,24 +143,24 @@ ci-place: $(TRK)/3_place.odb
 # Scan flush through every chain, and the same on a chain with one stage
 # broken, which must fail
 trk-scan-flush: $(TRK)/3_place.odb
-	$(PYTHON) scripts/scan_flush.py --level trk --database $(or $(SCAN_DB),$<) --work $(BUILD)/checks/trk/scan_flush
-	! $(PYTHON) scripts/scan_flush.py --level trk --database $(or $(SCAN_DB),$<) --work $(BUILD)/checks/trk/scan_flush_bad \
+	$(PYTHON) scripts/scan_flush.py --level trk --database $(or $(SCAN_DB),$<) --work $(BUILD)/checks/$(VARIANT)/trk/scan_flush
+	! $(PYTHON) scripts/scan_flush.py --level trk --database $(or $(SCAN_DB),$<) --work $(BUILD)/checks/$(VARIANT)/trk/scan_flush_bad \
 	  --case tests/cases/scan_flush_se_low
 
 # Four-state reset simulation of the synthesized netlist, and the same with
 # the core reset left out, which must fail
 trk-xcheck: $(TRK)/1_synth.odb
-	$(PYTHON) scripts/reset_xcheck.py --level trk --netlist $(TRK)/1_2_yosys.v --work $(BUILD)/checks/trk/reset_x
-	! $(PYTHON) scripts/reset_xcheck.py --level trk --netlist $(TRK)/1_2_yosys.v --work $(BUILD)/checks/trk/reset_x_bad \
+	$(PYTHON) scripts/reset_xcheck.py --level trk --netlist $(TRK)/1_2_yosys.v --work $(BUILD)/checks/$(VARIANT)/trk/reset_x
+	! $(PYTHON) scripts/reset_xcheck.py --level trk --netlist $(TRK)/1_2_yosys.v --work $(BUILD)/checks/$(VARIANT)/trk/reset_x_bad \
 	  --case tests/cases/reset_x_no_core_reset
 
 tdmr-scan-flush: $(TDMR_ECO)/6_final.odb $(TRK_ECO)/6_final.odb
 	$(PYTHON) scripts/scan_flush.py --level tdmr --database $(TDMR_ECO)/6_final.odb --database $(TRK_ECO)/6_final.odb \
-	  --work $(BUILD)/checks/tdmr/scan_flush
+	  --work $(BUILD)/checks/$(VARIANT)/tdmr/scan_flush
 
 tdmr-xcheck: $(TDMR)/1_2_yosys.v $(TRK)/1_synth.odb
 	$(PYTHON) scripts/reset_xcheck.py --level tdmr --netlist $(TDMR)/1_2_yosys.v --netlist $(TRK)/1_2_yosys.v \
-	  --work $(BUILD)/checks/tdmr/reset_x
+	  --work $(BUILD)/checks/$(VARIANT)/tdmr/reset_x
 
 trk-early: $(TRK)/3_place.odb
 	signoff run signoff/trk.toml --early $< -D build=$(BUILD)
@@ -177,14 +177,20 @@ REVISION     := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
 TRK_RUN      := $(SIGNOFF_OUT)/trk$(REVISION)
 TDMR_RUN     := $(SIGNOFF_OUT)/tdmr$(REVISION)
 
+# SIGNOFF_FLAGS passes flags to every sign-off run, such as --release for
+# the release bars; SIGNOFF_CORES is each run's core count.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= $(NUM_CORES)
+signoff_run   = signoff run signoff/$(1)$(REVISION).toml -D build=$(BUILD) -D variant=$(ECO_VARIANT) $(2) \
+                  -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)$(REVISION); \
+                echo $$? > $(SIGNOFF_OUT)/$(1)$(REVISION).status
+
 trk-signoff: $(TRK_ECO)/6_final.odb
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/trk$(REVISION).toml -D build=$(BUILD) -D variant=$(ECO_VARIANT) \
-	  --out $(TRK_RUN); echo $$? > $(TRK_RUN).status
+	$(call signoff_run,trk)
 
 tdmr-signoff: $(TDMR_ECO)/6_final.odb trk-signoff
-	signoff run signoff/tdmr$(REVISION).toml -D build=$(BUILD) -D variant=$(ECO_VARIANT) -D trk_variant=$(ECO_VARIANT) \
-	  --out $(TDMR_RUN); echo $$? > $(TDMR_RUN).status
+	$(call signoff_run,tdmr,-D trk_variant=$(ECO_VARIANT))
 
 # Every level of one revision to GDS and through its ECO stage, the
 # sign-off command on each, then the project's own checks
@@ -198,12 +204,26 @@ signoff-revision: tdmr-signoff
 	done; \
 	exit $$status
 
-# Both revisions; asym also compares its pins and SRAMs with base
+# Both revisions. No flow stage of asym reads a base result, so the two
+# revisions are built side by side, each with NUM_CORES threads, and then
+# signed off side by side; asym also compares its pins and SRAMs with
+# base. Each half writes its own log, shown when it fails.
+SIGNOFF_LOGS := $(BUILD)/logs/signoff
+
+signoff_half  = ( $(MAKE) --no-print-directory VARIANT=$(1) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; rc=$$?; \
+                  echo "make signoff: $(3) exit $$rc, log $(SIGNOFF_LOGS)/$(3).log"; \
+                  [ $$rc = 0 ] || tail -n 40 $(SIGNOFF_LOGS)/$(3).log; exit $$rc )
+
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory VARIANT=base signoff-revision || status=1; \
-	$(MAKE) --no-print-directory asym-src && \
-	$(MAKE) --no-print-directory VARIANT=asym signoff-revision pin-order-check sram-placement || status=1; \
+	$(MAKE) --no-print-directory asym-src || status=1; \
+	$(call signoff_half,base,tdmr-eco,flow_base) & base=$$!; \
+	$(call signoff_half,asym,tdmr-eco,flow_asym) & asym=$$!; \
+	wait $$base || status=1; wait $$asym || status=1; \
+	$(call signoff_half,base,signoff-revision,signoff_base) & base=$$!; \
+	$(call signoff_half,asym,signoff-revision pin-order-check sram-placement,signoff_asym) & asym=$$!; \
+	wait $$base || status=1; wait $$asym || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
