@@ -622,3 +622,36 @@ trk_asym 18 is the one survivor. ``signoff run signoff/tdmr_asym.toml --only
 bench`` still passes with the changed bench patch. The simulation time of all
 ``trk_tb`` runs that sign-off reports was 2.8 s with ``--only bench`` before
 the change and 2.9 s in the run above, on a shared machine.
+
+The ``mutants`` check of the whole ``signoff run signoff/tdmr_asym.toml`` of
+run TA2 (``runs/asym.rst``, section 4) left three survivors, 0 of the draw
+over all modules and 91 and 104 of the control draw. Their changes, read from
+that run's ``mutants/mutants.csv``, are the same mutations as tdmr 0, 91 and
+103 above, at lines that the RTL patch of the revision moved: one line down
+in ``read_controller.sv`` below line 119, and three down in
+``alignment_buffer.sv`` below line 15.
+
+============= ====== ============================================================ ==========================
+level         mutant change                                                       outcome
+============= ====== ============================================================ ==========================
+tdmr_asym     0      ``read_controller.sv`` line 77, ``|read_enable`` inverted in survives (12.2, as tdmr 0)
+                     the overflow test of ``u_trk0``
+tdmr_asym     91     ``alignment_buffer.sv`` line 48, ``load_pin`` of ``u_trk5``  equivalent at the top
+                     reset to 1                                                   (as tdmr 91, see below)
+tdmr_asym     104    ``read_controller.sv`` line 160, bit 25 of ``current``       equivalent (12.1, as
+                     (bit 0 of the first word) inverted in ``u_trk7`` in every    tdmr 103)
+                     cycle without a retire
+============= ====== ============================================================ ==========================
+
+The arguments of 12.1 and 12.2 were read again against the patched RTL, and
+no run was made for them. The patch changes only the start delay of the read
+controller (``arriving.delay``), so the overflow test and the slot logic of
+tdmr 0 and 103 are the code of ``base``. For 91 the patch puts one more
+register stage on the offset load: ``load_held`` (reset to 0) follows
+``load_pin``, and the offset loads ``offset_held``, which follows
+``offset_pin`` one cycle later and has no reset. With the mutant the partition
+therefore loads in the second cycle after a core reset, from ``align_offset``
+as it stood in the cycle of the release. The registers of
+``u_offset_control`` that drive ``align_offset`` hold ``OFFSET_RESET`` (1,024)
+through that cycle and change only in step 6 of an offset update, after a sync
+mark is measured, so the load writes the reset value again, as in ``base``.
