@@ -426,6 +426,16 @@ The top reads the partition's views and GDS from the partition's ECO variant
 that the top is timed on, and merged with, the partition that signs off.
 ``make VARIANT=asym signoff-revision`` runs one revision alone.
 
+No flow stage of ``asym`` reads a result of ``base``: only the sign-off of
+``asym`` does (``[frozen]``, the pin order and the SRAM placement). ``make
+signoff`` therefore builds the two revisions side by side, each through
+``tdmr-eco`` with ``NUM_CORES`` threads and its log under
+``build/logs/signoff``, and then runs the two ``signoff-revision`` targets
+side by side. ``SIGNOFF_FLAGS`` is passed to every ``signoff run`` (for
+example ``--release --record``) and ``SIGNOFF_CORES`` (default
+``NUM_CORES``) is each run's ``-j``. The check folders of the scan flush and
+the reset check are kept per revision, so that the two halves write apart.
+
 ``make handoff`` builds the views for chip integration from both routed
 databases, and ``make pin-order-check`` and ``make sram-placement`` compare a
 revision's pins and SRAMs with the base revision's. They are described in the
