@@ -75,10 +75,10 @@ of the partition's extracted netlist inside the top.
   between sync marks (specification, section 8); the model and the RTL
   detect underflow and overflow at different times (verification plan,
   section 12.3).
-* Surviving mutants: `tdmr` 0 survives (verification plan, section 12.2);
-  the others are shown equivalent there. The survivors of `tdmr_asym`
-  (0, 91, 104) name the same lines as `tdmr` 0, 91 and 103 and were not
-  examined further.
+* Surviving mutants: `tdmr` 0 and `tdmr_asym` 0 survive (verification plan,
+  section 12.2); the other survivors are argued equivalent there and in
+  section 12.4 (`tdmr_asym` 91 and 104 are the mutations of `tdmr` 91 and
+  103, read again against the patched RTL, without a run).
 * SRAM figures rest on a typical-only view and are estimates.
 
 ## Tools and commands
