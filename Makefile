@@ -189,7 +189,9 @@ trk-signoff: $(TRK_ECO)/6_final.odb
 	mkdir -p $(SIGNOFF_OUT)
 	$(call signoff_run,trk)
 
-tdmr-signoff: $(TDMR_ECO)/6_final.odb trk-signoff
+# The top is built on the partition's slow and fast views; its sign-off
+# also reads the typical one.
+tdmr-signoff: $(TDMR_ECO)/6_final.odb $(ECO_VIEWS)/trk_typical.lib trk-signoff
 	$(call signoff_run,tdmr,-D trk_variant=$(ECO_VARIANT))
 
 # Every level of one revision to GDS and through its ECO stage, the
@@ -218,8 +220,8 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory asym-src || status=1; \
-	$(call signoff_half,base,tdmr-eco,flow_base) & base=$$!; \
-	$(call signoff_half,asym,tdmr-eco,flow_asym) & asym=$$!; \
+	$(call signoff_half,base,tdmr-eco trk-eco-abstract,flow_base) & base=$$!; \
+	$(call signoff_half,asym,tdmr-eco trk-eco-abstract,flow_asym) & asym=$$!; \
 	wait $$base || status=1; wait $$asym || status=1; \
 	$(call signoff_half,base,signoff-revision,signoff_base) & base=$$!; \
 	$(call signoff_half,asym,signoff-revision pin-order-check sram-placement,signoff_asym) & asym=$$!; \
