@@ -54,19 +54,24 @@ T9   T7's synthesis, top grid M6 4.32 um,   sign-off   +81.3    0        -6.9   
      M7-M9 x4, spine 25 ps late
 RA1  asym partition on R7's floorplan       sign-off   -137.4   -4.70    -0.7     0       0     39,266       54.5% / 56.2%
 TA1  tdmr asym on RA1's views, T9's flow    sign-off   +108.7   0        -14.3    0       0     (top) 9,508  --
-T10  tdmr on R8's views, trunk row midway  sign-off   +91.9    0        +2.0     0       0     (top) 9,508  -- / 74.2%
+T10  tdmr on R8's views, trunk row midway   sign-off   +91.9    0        +2.0     0       0     (top) 9,508  -- / 74.2%
      between M6 pairs, ECO stage rerouting
      every wire (base_eco)
-RA2  RA1's placement, tree repair to a     sign-off   +7.0     0        +6.2     0       0     39,583       54.5% / 60.1%
+RA2  RA1's placement, tree repair to a      sign-off   +7.0     0        +6.2     0       0     39,583       54.5% / 60.1%
      50 ps margin, no new cells at global
      route, with its ECO stage (asym_eco)
-TA2  tdmr asym on RA2's views, T10's       sign-off   +114.5   0        +0.8     0       0     (top) 9,508  -- / 74.2%
+TA2  tdmr asym on RA2's views, T10's        sign-off   +114.5   0        +0.8     0       0     (top) 9,508  -- / 74.2%
      scripts, with its ECO stage (asym_eco)
+REL  make signoff from a clean clone, both  sign-off   +5.7     0        +6.3     0       0     36,421       --
+     revisions side by side, --release;     (release)  +91.9             +2.0     0       0     (top) 9,508
+     rows: trk, tdmr, trk_asym, tdmr_asym              +7.0              +6.2     0       0     39,583
+     (same figures as R8, T10, RA2, TA2)               +114.5            +0.8     0       0     (top) 9,508
 ==== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
 to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
-``trk_power_grid.rst`` (R7) and ``asym.rst`` (RA1, TA1, RA2, TA2). Cell counts of placement runs include
+``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2) and
+``release.rst`` (REL). Cell counts of placement runs include
 scan flops and repair buffers and exclude taps. Hold is before the clock tree
 and before hold repair.

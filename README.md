@@ -18,28 +18,32 @@ strip along the south edge holds the bus pins, the retiming registers, the
 correlators and offset control. The routed partition is in
 [runs/trk_route.png](runs/trk_route.png).
 
-## Status
+## Release 1.0
 
-Every level of both revisions has passed a whole `signoff run` in the one
-outline with identical pins, and every project script passes on both
-revisions. `signoff/pending` is empty. The figures come from the runs of
-[runs/runs.rst](runs/runs.rst), made with the RTL and flow scripts of commit
-01ef515; later commits change documents only.
+Release 1.0 is commit 8e62a23. `make signoff NUM_CORES=7
+SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/` built
+every level of both revisions, their ECO stages and views, and gave SIGNOFF
+PASS with the release bars (`signoff run --release`) on all four
+configurations; every project script passed on both revisions. The run is
+REL, recorded in [runs/release.rst](runs/release.rst). It took three tries in
+the one clone and build folder: the first built all flow results (2 h 34 min)
+and its sign-off runs refused `--record` with `--release`; the second found
+the top's sign-off missing the partition's typical view, which commit
+8e62a23 now builds; the third signed off. The flow results of REL equal those
+of the recorded runs R8, T10, RA2 and TA2 (same netlists, same ECO figures,
+and layouts that klayout finds identical).
 
-| level and revision | run | verdict |
+| level and revision | release run | verdict |
 |---|---|---|
-| `trk` `base` | R8 (R7 with its ECO stage) | **SIGNOFF PASS** |
-| `tdmr` `base` | T10 with its ECO stage, on R8 | **SIGNOFF PASS** |
-| `trk` `asym` | RA2 with its ECO stage | **SIGNOFF PASS** |
-| `tdmr` `asym` | TA2 with its ECO stage, on RA2 | **SIGNOFF PASS** |
+| `trk` `base` | REL (as R8) | **SIGNOFF PASS**, release bars |
+| `tdmr` `base` | REL (as T10) | **SIGNOFF PASS**, release bars |
+| `trk` `asym` | REL (as RA2) | **SIGNOFF PASS**, release bars |
+| `tdmr` `asym` | REL (as TA2) | **SIGNOFF PASS**, release bars |
 
-**The design is not yet signed off as a release.** These runs built each
-level by its make targets, one level at a time, partly from earlier stages
-kept in the build folder. `make signoff` has not yet run in one piece from a
-clean checkout, and `signoff run --release` has not been run on its results,
-so Release 1.0 is not made. As a preview, `signoff run --release` on the
-databases above gave SIGNOFF PASS with the release bars for all four
-configurations (R8, T10, RA2, TA2).
+`signoff/pending` is empty, so the release has no open row. Each
+configuration's whole `signoff run` is recorded in `runs/signoff.csv` (runs
+R8, T10, RA2, TA2); the release runs compare their figures with that record.
+The figures below come from those runs and REL repeated them.
 
 ## Targets and measured figures
 
@@ -67,8 +71,9 @@ of the partition's extracted netlist inside the top.
 
 ## Open
 
-* `make signoff` from a clean checkout, and `signoff run --release` on its
-  results, have not been run, so there is no Release 1.0 yet.
+* REL was one clone and one build folder but not one uninterrupted `make
+  signoff`: the flow results were built by its first try and signed off by
+  its third (runs/release.rst, section 5).
 * The correction of `asym` sits on the write side, two samples wide, not
   after the unpacker three wide as first planned (design review A1).
 * Per-sector alignment under a frequency offset can move a lane by one bit
@@ -105,11 +110,10 @@ synthesis; and `signoff run --early` on both levels.
 | `make VARIANT=asym tdmr-final` | the same for `asym`, from the patches in `eco/` applied to a copy |
 | `make trk-eco`, `make tdmr-eco` | the ECO stage on a level's routed database |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels for integration |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, then the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 
-`build/` is not committed. `make signoff` takes hours and has not yet been
-run in one piece from a clean checkout: the runs in `runs/` built the same
-stages by their make targets, one level at a time. Each level's ECO stage
+`build/` is not committed. `make signoff` took 2 h 34 min for the flow and
+1 h for sign-off with 7 threads for each revision (run REL). Each level's ECO stage
 can be resumed from a saved pass with `ECO_START` and `ECO_FIRST_PASS`
 (`doc/flow.rst`, section 9.2).
 
