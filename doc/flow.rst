@@ -435,6 +435,11 @@ side by side. ``SIGNOFF_FLAGS`` is passed to every ``signoff run`` (for
 example ``--release --record``) and ``SIGNOFF_CORES`` (default
 ``NUM_CORES``) is each run's ``-j``. The check folders of the scan flush and
 the reset check are kept per revision, so that the two halves write apart.
+The top's flow reads the partition's slow and fast views, and its sign-off
+the typical one too, so each half also builds ``trk-eco-abstract``, and
+``tdmr-signoff`` depends on the typical view. The release run REL
+(``runs/release.rst``) took 2 h 34 min for the two flows and 1 h for the
+sign-off of both revisions, with ``NUM_CORES=7``.
 
 ``make handoff`` builds the views for chip integration from both routed
 databases, and ``make pin-order-check`` and ``make sram-placement`` compare a
