@@ -69,25 +69,30 @@ metal_route       = $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RU
                       METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1))
 
 # Hold misses of the routed patch get spare buffers, found on its own
-# extraction and routed as the patch was. Without a miss the patch is the
-# stage's result.
+# extraction and routed as the patch was. The route of one round's buffers
+# moves nearby ends, so the rounds go on until no miss is left below the
+# margin. Without a miss the last database is the stage's result.
+METAL_HOLD_ROUNDS ?= 3
+
 metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && \
-                    cp $(2)/6_final.sdc $(3)/6_1_patch.sdc && \
-                    $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-                      RUN_LOG_NAME_STEM=6_metal_hold_extract ECO_INPUT=$(abspath $(3))/6_1_patch.odb \
-                      ECO_SPEF=$$hold/patch.spef && \
-                    $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_hold.tcl \
-                      RUN_LOG_NAME_STEM=6_metal_hold METAL_INPUT=$(abspath $(3))/6_1_patch.odb \
-                      METAL_SPEF=$$hold/patch.spef METAL_HOLD_EDITS=$$hold/edits.tcl \
-                      METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) && \
-                    if grep -q eco_hold_ $$hold/edits.tcl; then \
+                    database=$(abspath $(3))/6_1_patch && cp $(2)/6_final.sdc $$database.sdc && \
+                    for round in $$(seq 1 $(METAL_HOLD_ROUNDS)); do \
+                      $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+                        RUN_LOG_NAME_STEM=6_metal_hold_extract_$$round ECO_INPUT=$$database.odb \
+                        ECO_SPEF=$$hold/round$$round.spef || exit 1; \
+                      $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_hold.tcl \
+                        RUN_LOG_NAME_STEM=6_metal_hold_$$round METAL_INPUT=$$database.odb \
+                        METAL_SPEF=$$hold/round$$round.spef METAL_HOLD_EDITS=$$hold/round$$round.tcl \
+                        METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) || exit 1; \
+                      grep -q eco_hold_ $$hold/round$$round.tcl || break; \
                       $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
-                        RUN_LOG_NAME_STEM=6_metal_hold_route METAL_INPUT=$(abspath $(3))/6_1_patch.odb \
-                        METAL_EDITS=$$hold/edits.tcl METAL_OUTPUT=$(abspath $(3))/6_1_fill.odb \
-                        METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)); \
-                    else \
-                      cp $(3)/6_1_patch.odb $(3)/6_1_fill.odb; \
-                    fi
+                        RUN_LOG_NAME_STEM=6_metal_hold_route_$$round METAL_INPUT=$$database.odb \
+                        METAL_EDITS=$$hold/round$$round.tcl METAL_OUTPUT=$(abspath $(3))/6_1_hold$$round.odb \
+                        METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) || exit 1; \
+                      cp $$database.sdc $(abspath $(3))/6_1_hold$$round.sdc; \
+                      database=$(abspath $(3))/6_1_hold$$round; \
+                    done && \
+                    cp $$database.odb $(3)/6_1_fill.odb
 
 # The final report reads 6_1_fill with the spare stage's SDC; the
 # synthesized netlist in the folder stays the patched one.

@@ -54,7 +54,15 @@ foreach inst [$block getInsts] {
 # can pay for the buffer. The edits are written for metal_eco.tcl.
 set lines [list "set block \[ord::get_db_block\]" "set eco_touched {}" ""]
 set done [dict create]
+
+# New nets are numbered after those of earlier rounds
 set count 0
+foreach net [$block getNets] {
+    if {[string match eco_hold_* [$net getName]]} {
+        incr count
+    }
+}
+set first $count
 foreach end [lsort -real -index 1 $ends] {
     lassign $end pin slack corner
     set pin_name [get_full_name $pin]
@@ -106,4 +114,4 @@ lappend lines "set eco_touched \[lsort -unique \$eco_touched\]"
 set file [open $::env(METAL_HOLD_EDITS) w]
 puts $file [join $lines \n]
 close $file
-puts "metal_hold: $count spare buffers placed, [llength $free] left free"
+puts "metal_hold: [expr {$count - $first}] spare buffers placed, [llength $free] left free"
