@@ -1072,9 +1072,14 @@ The patch is extracted and timed in ``func`` at both corners
 below ``METAL_HOLD_MARGIN`` (6 ps) and whose setup slack at SS is above
 ``METAL_HOLD_SETUP_MIN`` (60 ps) gets the nearest free spare ``BUFx2`` or
 ``BUFx4`` in front of it, and the edits are routed by ``metal_eco.tcl`` as
-the patch was. The result is ``6_1_fill.odb``, which the stock report and
-GDS merge finish. Without a miss the routed patch is the result. Setup
-misses have no repair by spares yet.
+the patch was. The route of one round's buffers moves the wires of nearby
+nets, and in the partition it took ``u_buffer.sample[3]`` from +7.3 ps on
+the routed patch to -4.4 ps and -2.5 ps at FF (runs MP5 and MP6). The rounds
+therefore go on, each on the previous round's extraction, until no input is
+left below the margin, at most ``METAL_HOLD_ROUNDS`` (3) times. The last
+database is ``6_1_fill.odb``, which the stock report and GDS merge finish.
+Without a miss the routed patch is the result. Setup misses have no repair
+by spares yet.
 
 Timing is checked in both modes at both corners by the ECO stage's
 extraction and checking pass (section 9) on the final database.
