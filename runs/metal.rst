@@ -266,11 +266,10 @@ neighbours: 1,492 nets were free, and the route took five iterations from
 ended at -2.5 ps, again on ``sample[3]``. Its capture clock arrives at
 142.7 ps in MP5 and 142.9 ps in MP6, and its data at 149.6 and 151.3 ps,
 so MP6 moved it by 1.9 ps; what moved it by 11.7 ps from the patch to MP5
-was not traced, since the patch's path was not reported. The partition's
-metal ECO therefore still misses hold by 2.5 ps at FF in ``func`` and
-``shift``, and its sign-off has not been run. The next steps are to trace
-that move and to give every AFE input the same treatment, since all
-sixteen capture registers stand on the late branch.
+was not traced, since the patch's path was not reported. MP6 therefore
+still missed hold by 2.5 ps at FF in ``func`` and ``shift``. Rather than
+trace each move, the stage now repeats the hold pass on each round's own
+extraction (section 5.5).
 
 =====  ===============================================  =============  =============
 run    database                                         setup SS ps    hold FF ps
@@ -281,7 +280,42 @@ MP5    patch and hold pass, 6 ps                        +9.9           -4.4 (1)
 MP6    as MP5, tie nets without neighbours              +10.1          -2.5 (1)
 =====  ===============================================  =============  =============
 
-5.5 The top's patch (MT3, MT4)
+5.5 Hold rounds (MP7)
+--------------------
+
+The hold pass now runs in rounds (flow notes, section 11.3). MP7 is the
+second round on MP6, made with the same scripts as the stage's loop. It
+gave ten more spare buffers to the inputs below 6 ps: ``sample[3]``
+(-2.5 ps), ``sample[2]``, ``sample[9]`` and ``sample[15]``, and six address
+and read-enable pins of the SRAMs (0.8 to 5.5 ps), from 10.2 to 37.9 um
+away. The route freed 1,670 neighbour nets and took five iterations from
+3,740 markers to none (6 min 47 s at 8 threads).
+
+=====  ===============================================  =============  =============
+run    database                                         setup SS ps    hold FF ps
+=====  ===============================================  =============  =============
+MP6    first hold round, 9 buffers                      +10.1          -2.5 (1)
+MP7    second hold round, 10 more buffers               +10.1          +7.4
+=====  ===============================================  =============  =============
+
+The figures are from the ECO stage's extraction and checking pass, and
+``shift`` gives the same hold. The worst end is above the 6 ps margin, so
+the stage's loop ends after this round.
+
+A whole ``signoff run`` of ``trk_metal`` on MP7 (3 cores, 15 minutes, with
+``--record``) passed every check. Its figures are in ``signoff.csv``::
+
+    PASS  frozen       5 of 5 items passed, 50 s
+    PASS  slack        42 of 42 items passed, 269 s
+    PASS  equiv        6 of 6 items passed, 436 s
+    PASS  drc          3 of 3 items passed, 813 s
+    figures: ... setup_slack_ns=0.010084 hold_slack_ns=0.007427 ...
+    SIGNOFF PASS trk_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The project's own scripts (scan flush, four-state reset, flat timing) were
+not run on MP7; ``make signoff`` runs them.
+
+5.6 The top's patch (MT3, MT4)
 ------------------------------
 
 MT3's patch of 57 gates was a borrow ripple of 26 levels on spares from

@@ -105,6 +105,9 @@ MP6  trk base, as MP5, tie nets without     metal ECO  +10.1    --       -2.5   
      neighbours
 MT4  tdmr base, prefix-tree patch on SP9,   metal ECO  -253.7   --       +6.3    --       0     --           --
      hold pass (7 spare buffers)
+MP7  trk base, second hold round on MP6    sign-off   +10.1    0        +7.4    0        0     35,379       --
+     (10 more spare buffers); ``trk_metal``
+     SIGNOFF PASS
 ==== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
@@ -112,7 +115,7 @@ to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
 ``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2),
 ``release.rst`` (REL), ``offset_bound.rst`` (OB1 to OB5),
-``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP10, MP1 to MP6, MA1, MA2,
+``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP10, MP1 to MP7, MA1, MA2,
 MT1 to MT4, MTA1) and ``spare.rst``
 (SP1 to SP5, with the sign-off checks of the spare databases). Cell counts
 of placement runs include scan flops and repair buffers and exclude taps.

@@ -69,3 +69,20 @@ trk_asym,setup_slack_ns,0.006992
 trk_asym,synth_cells,38341
 trk_asym,timed_endpoints,12236
 trk_asym,wire_length_um,160888
+trk_metal,bench_cycles,4133
+trk_metal,bench_track_samples_per_cycle,2
+trk_metal,bench_window_end_ns,6386.1
+trk_metal,bench_window_start_ns,2960.1
+trk_metal,cell_area_um2,4772.57
+trk_metal,core_area_um2,9520.62
+trk_metal,die_area_um2,9795.89
+trk_metal,excepted_endpoints,4800
+trk_metal,exceptions,10
+trk_metal,hold_slack_ns,0.007427
+trk_metal,max_delays_ns,10.8888
+trk_metal,period_ns,0.8888
+trk_metal,power_mw,29.0622
+trk_metal,setup_slack_ns,0.010084
+trk_metal,synth_cells,35379
+trk_metal,timed_endpoints,11478
+trk_metal,wire_length_um,147504

@@ -62,14 +62,14 @@ builds with `make signoff STAGE=eco`.
 
 | configuration | state in this work | record |
 |---|---|---|
-| `trk_metal` (base) | bench, coverage, mutants pass (OB4); spare stage SP7 and patch routed clean with released wires kept except near the spares and the patch; nine spare buffers for hold (MP6): setup +10.1 ps, hold -2.5 ps at FF on one AFE input | runs/metal.rst |
+| `trk_metal` (base) | **SIGNOFF PASS** (whole run on MP7, recorded): spare stage SP7 and patch routed clean with released wires kept except near the spares and the patch; two hold rounds of 9 and 10 spare buffers; setup +10.1 ps, hold +7.4 ps at FF | runs/metal.rst |
 | `tdmr_metal` (base) | bench, coverage, mutants pass (OB4); spare stage SP9 with four more groups at the offset control; prefix-tree patch of 53 spares and seven hold buffers (MT4): hold +6.3 ps at FF, setup -253.7 ps at SS on `high_limit`, whose adder leaves the patch 138 ps | runs/metal.rst |
 | `trk_asym_metal` | bench, coverage, mutants pass (OB4); full reroutes miss setup (MA1 -4.5 ps, MA2 -11.0 ps); the ripup spare stage (SP8) stopped at 1,182 markers | runs/metal.rst |
 | `tdmr_asym_metal` | bench, coverage, mutants pass (OB4); spare stage SP10 clean; ripple patch (MTA1) missed setup by 1,268 ps; the prefix-tree patch not yet routed | runs/metal.rst |
 
-No Release 1.1 configuration has had a whole `signoff run`, so none is
-signed off. Release 1.1 is one uninterrupted `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone, which has not been run.
+Only `trk_metal` has passed a whole `signoff run`, outside a release run.
+Release 1.1 is one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone, which has not been run.
 
 ## Targets and measured figures
 
@@ -112,9 +112,9 @@ of the partition's extracted netlist inside the top.
 * Release 1.1: the spare stage and the metal ECO keep the released wires
   except within 1 um of the spares and of the patch, because full reroutes
   moved the partition's timing by up to 13 ps (runs/metal.rst, section 5).
-  Hold misses get spare buffers, but their route moves other AFE inputs by
-  several picoseconds, and `trk_metal` still misses hold by 2.5 ps.
-  Setup misses have no repair by spares.
+  Hold misses get spare buffers in rounds, because the route of one round's
+  buffers moves other AFE inputs by several picoseconds. Setup misses have
+  no repair by spares.
 * Release 1.1: the top's spare plan gained four groups at the offset control
   after the first top patch missed setup by 1,042 ps; the plan was thus
   revised after the patch was known (flow notes, section 10.3).
