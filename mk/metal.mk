@@ -32,6 +32,11 @@ METAL_COPY       := $(METAL_SRC)/$(VARIANT)/src
 METAL_HOLD_MARGIN    ?= 6
 METAL_HOLD_SETUP_MIN ?= 60
 
+# Setup misses below this slack (ps) have the signal nets of their worst
+# path routed again in the same round, for at most this many ends
+METAL_SETUP_MARGIN   ?= 2
+METAL_SETUP_ENDS     ?= 20
+
 metal_work        = $(BUILD_ABS)/$(1)/objects/asap7/$(1)/$(METAL_VARIANT)/metal
 metal_files       = $(patsubst build/metal/%,$(BUILD)/metal/%,$(call rtl_files,$(1)$(REVISION)_metal))
 
@@ -69,9 +74,10 @@ metal_route       = $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RU
                       METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1))
 
 # Hold misses of the routed patch get spare buffers, found on its own
-# extraction and routed as the patch was. The route of one round's buffers
-# moves nearby ends, so the rounds go on until no miss is left below the
-# margin. Without a miss the last database is the stage's result.
+# extraction and routed as the patch was, and setup misses get their
+# paths' nets routed again. The route of one round moves nearby ends, so
+# the rounds go on until no miss is left below the margins. Without a miss
+# the last database is the stage's result.
 METAL_HOLD_ROUNDS ?= 3
 
 metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && \
@@ -83,8 +89,9 @@ metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && \
                       $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_hold.tcl \
                         RUN_LOG_NAME_STEM=6_metal_hold_$$round METAL_INPUT=$$database.odb \
                         METAL_SPEF=$$hold/round$$round.spef METAL_HOLD_EDITS=$$hold/round$$round.tcl \
-                        METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) || exit 1; \
-                      grep -q eco_hold_ $$hold/round$$round.tcl || break; \
+                        METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) \
+                        METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS) || exit 1; \
+                      grep -q '^lappend eco_touched' $$hold/round$$round.tcl || break; \
                       $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
                         RUN_LOG_NAME_STEM=6_metal_hold_route_$$round METAL_INPUT=$$database.odb \
                         METAL_EDITS=$$hold/round$$round.tcl METAL_OUTPUT=$(abspath $(3))/6_1_hold$$round.odb \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# metal_hold.tcl          Spare buffers in front of hold misses
+# metal_hold.tcl          Hold buffers and setup reroutes of a round
 # ----------------------------------------------------------------------
 suppress_message STA 1010
 suppress_message STA 1111
@@ -109,6 +109,35 @@ foreach end [lsort -real -index 1 $ends] {
         "\$iterm connect \[\$block findNet $new_net\]" \
         "lappend eco_touched {$net_name} $new_net" ""
 }
+# ----------------------------------------------------------------------
+# Setup misses
+# ----------------------------------------------------------------------
+# A net beside the spares can come back from its fresh global route much
+# longer than it was released (asym: 30 um to 85 um on the worst path of
+# SP11). The signal nets of each failing end's worst path are routed again
+# with the round's edits, so that the timing-driven global route, which
+# now sees them as critical, can take them back.
+set rerouted [dict create]
+set setup_ends [sta::find_timing_paths -path_delay max -scenes slow -group_path_count $::env(METAL_SETUP_ENDS) \
+                    -endpoint_path_count 1 -slack_max [expr {$::env(METAL_SETUP_MARGIN) - 1e-3}]]
+foreach path $setup_ends {
+    set count_before [dict size $rerouted]
+    foreach pin [[$path path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set rerouted [$net getName] 1
+        }
+    }
+    puts [format "metal_hold: setup %.1f ps at %s: %d nets of its path routed again" \
+        [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]] [expr {[dict size $rerouted] - $count_before}]]
+}
+foreach name [dict keys $rerouted] {
+    lappend lines "lappend eco_touched {$name}"
+}
+
 lappend lines "set eco_touched \[lsort -unique \$eco_touched\]"
 
 set file [open $::env(METAL_HOLD_EDITS) w]
