@@ -1064,8 +1064,8 @@ router once more. The script then checks that no cell was added, moved or
 changed and that every touched net is routed. The routed patch is
 ``6_1_patch.odb``.
 
-11.3 Hold
----------
+11.3 Hold and setup rounds
+--------------------------
 
 The patch is extracted and timed in ``func`` at both corners
 (``flow/scripts/metal_hold.tcl``). Every data input whose hold slack is
@@ -1076,10 +1076,18 @@ the patch was. The route of one round's buffers moves the wires of nearby
 nets, and in the partition it took ``u_buffer.sample[3]`` from +7.3 ps on
 the routed patch to -4.4 ps and -2.5 ps at FF (runs MP5 and MP6). The rounds
 therefore go on, each on the previous round's extraction, until no input is
-left below the margin, at most ``METAL_HOLD_ROUNDS`` (3) times. The last
+left below the margins, at most ``METAL_HOLD_ROUNDS`` (3) times. The last
 database is ``6_1_fill.odb``, which the stock report and GDS merge finish.
-Without a miss the routed patch is the result. Setup misses have no repair
-by spares yet.
+Without a miss the routed patch is the result.
+
+Setup misses are repaired by routing only. In ``asym`` the spare stage gave
+the worst path's net from ``_22640_`` 84.8 um of wire against 30.3 um in
+Release 1.0, and that fresh global route had no timing (GRT-0300; run
+SP11, -6.4 ps at SS). In each round, the signal nets on the worst path of every end
+whose setup slack is below ``METAL_SETUP_MARGIN`` (2 ps, at most
+``METAL_SETUP_ENDS`` = 20 ends) are routed again with the round's buffers.
+The stage's global route reads Liberty and the SDC, so it now treats those
+nets as critical. No cell is resized or added for setup.
 
 Timing is checked in both modes at both corners by the ECO stage's
 extraction and checking pass (section 9) on the final database.
