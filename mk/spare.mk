@@ -21,8 +21,10 @@ SPARE_DENSE_trk  ?=
 SPARE_DENSE_tdmr ?= 352 469 4
 
 # Released nets whose pins or guides come this close to a group may be
-# rerouted
-SPARE_NEIGHBOUR_UM_trk  ?= 1.0
+# rerouted. The asym partition at 1 um stopped on pins without access
+# points (DRT-1231) and then at 1,182 markers (run SP8), and at 2 um it
+# routed clean (SP11).
+SPARE_NEIGHBOUR_UM_trk  ?= $(if $(REVISION),2.0,1.0)
 SPARE_NEIGHBOUR_UM_tdmr ?= 1.0
 
 # How much is routed again: the tie nets and the nets beside them within

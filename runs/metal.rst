@@ -228,7 +228,22 @@ SP7 against 19,215 for SP1, and 339 for SP9. ``cells_added`` is 570 and
 SP8 tried the same on ``asym``. The router stopped twice with DRT-1231 on
 ``u_chain.u_interpolator/outer_first_2[15]``'s ``SI`` pin. The retry freed
 212 and then 477 nets around it, and the route then stayed at 1,182
-markers, so ``asym`` has no ripup spare database yet.
+markers.
+
+SP11 repeated SP8 with a reach of 2 um (``SPARE_NEIGHBOUR_UM_trk=2.0`` on
+make's command line). It freed 14,099 nets against 9,462 and routed clean
+in 16 iterations (13 min 28 s at 8 threads) with no DRT-1231. Setup at SS
+is -6.4 ps on one end and hold at FF +6.1 ps. The end is
+``u_buffer.u_reader.u_fifo.window_position[0]``, from
+``fetch_pointer[1]``, and its path's net ``_03176_`` (from ``_22640_``)
+has 84.8 um of wire against 30.3 um in Release 1.0::
+
+    _22640_/Y (AND3x2_ASAP7_75t_SL)   fanout 2  16.8 fF  slew 106.2  951.0 ps
+    _28022_/B (XNOR2x2_ASAP7_75t_SL)            wire 29.8 ps           980.8
+    window_position[0]/D                        required 1053.6        1060.0
+
+SP11 is the ``asym`` spare database on which the metal stage now runs, and
+2 um is now the ``asym`` partition's reach in ``mk/spare.mk``.
 
 Earlier starts of SP6 and of the top's spare stage failed because the flow
 script was edited while they ran: OpenROAD reads a script as it goes, so

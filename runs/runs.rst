@@ -97,6 +97,7 @@ SP8  trk asym, as SP7; two DRT-1231         spare      --       --       --     
 SP9  tdmr base, spare stage with four more  spare      --       --       --      --       0     (top) 12,748 --
      groups, held route
 SP10 tdmr asym, as SP9                      spare      --       --       --      --       0     (top) 12,648 --
+SP11 trk asym, as SP8 with a 2 um reach     spare      -6.4     --       +6.1    --       0     --           --
 MP4  trk base, ripup patch on SP7, hold     metal ECO  +9.9     --       -0.6    --       0     --           --
      pass 2 ps (7 spare buffers)
 MP5  trk base, as MP4, hold pass 6 ps (9    metal ECO  +9.9     --       -4.4    --       0     --           --
@@ -115,7 +116,7 @@ to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
 ``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2),
 ``release.rst`` (REL), ``offset_bound.rst`` (OB1 to OB5),
-``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP10, MP1 to MP7, MA1, MA2,
+``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP11, MP1 to MP7, MA1, MA2,
 MT1 to MT4, MTA1) and ``spare.rst``
 (SP1 to SP5, with the sign-off checks of the spare databases). Cell counts
 of placement runs include scan flops and repair buffers and exclude taps.
