@@ -330,7 +330,42 @@ A whole ``signoff run`` of ``trk_metal`` on MP7 (3 cores, 15 minutes, with
 The project's own scripts (scan flush, four-state reset, flat timing) were
 not run on MP7; ``make signoff`` runs them.
 
-5.6 The top's patch (MT3, MT4)
+5.6 The asym partition (MA3)
+----------------------------
+
+MA3 is the partition's metal stage on SP11, with the setup reroutes of the
+rounds in place. The patch of 11 spares (4 NOR2, 4 NAND2, a NOR3, an
+inverter and an OAI21) touched 25 nets and freed 947 neighbours, and
+routed clean in seven iterations (9 min at 8 threads). Its worst setup end
+stood above the 2 ps margin, so no round rerouted a path. The rounds gave
+one spare buffer and then two to ``u_buffer.offset_pin`` scan inputs
+(2.6 to 5.8 ps), and the third found nothing.
+
+=====  ===============================================  =============  =============
+run    database                                         setup SS ps    hold FF ps
+=====  ===============================================  =============  =============
+REL    Release 1.0, as RA2 (sign-off)                   +7.0           +6.2
+SP11   spare stage, ripup at 2 um                       -6.4 (1)       +6.1
+MA3    patch and three rounds (3 buffers)               +2.6           +6.3
+=====  ===============================================  =============  =============
+
+The patch sits in the read controller, beside SP11's worst path, and its
+ripup route, whose global route reads the timing, also rerouted that
+path's net ``_03176_``: 31.5 um of wire in MA3, against 84.8 um in SP11 and
+30.3 um in Release 1.0. The figures are from the ECO stage's extraction and
+checking pass.
+
+A whole ``signoff run`` of ``trk_asym_metal`` on MA3 (3 cores, with
+``--record``) passed every check::
+
+    PASS  frozen       5 of 5 items passed, 46 s
+    PASS  slack        42 of 42 items passed, 144 s
+    PASS  equiv        6 of 6 items passed, 231 s
+    PASS  drc          3 of 3 items passed, 871 s
+    figures: ... setup_slack_ns=0.002565 hold_slack_ns=0.006287 ...
+    SIGNOFF PASS trk_asym_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+5.7 The top's patch (MT3, MT4)
 ------------------------------
 
 MT3's patch of 57 gates was a borrow ripple of 26 levels on spares from

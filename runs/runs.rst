@@ -109,6 +109,9 @@ MT4  tdmr base, prefix-tree patch on SP9,   metal ECO  -253.7   --       +6.3   
 MP7  trk base, second hold round on MP6    sign-off   +10.1    0        +7.4    0        0     35,379       --
      (10 more spare buffers); ``trk_metal``
      SIGNOFF PASS
+MA3  trk asym, metal stage on SP11, three  sign-off   +2.6     0        +6.3    0        0     38,577       --
+     rounds (3 spare buffers);
+     ``trk_asym_metal`` SIGNOFF PASS
 ==== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
@@ -116,7 +119,7 @@ to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
 ``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2),
 ``release.rst`` (REL), ``offset_bound.rst`` (OB1 to OB5),
-``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP11, MP1 to MP7, MA1, MA2,
+``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP11, MP1 to MP7, MA1 to MA3,
 MT1 to MT4, MTA1) and ``spare.rst``
 (SP1 to SP5, with the sign-off checks of the spare databases). Cell counts
 of placement runs include scan flops and repair buffers and exclude taps.

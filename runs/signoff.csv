@@ -69,6 +69,23 @@ trk_asym,setup_slack_ns,0.006992
 trk_asym,synth_cells,38341
 trk_asym,timed_endpoints,12236
 trk_asym,wire_length_um,160888
+trk_asym_metal,bench_cycles,9393
+trk_asym_metal,bench_track_samples_per_cycle,2
+trk_asym_metal,bench_window_end_ns,9423
+trk_asym_metal,bench_window_start_ns,7904.5
+trk_asym_metal,cell_area_um2,5184.47
+trk_asym_metal,core_area_um2,9520.62
+trk_asym_metal,die_area_um2,9795.89
+trk_asym_metal,excepted_endpoints,5096
+trk_asym_metal,exceptions,10
+trk_asym_metal,hold_slack_ns,0.006287
+trk_asym_metal,max_delays_ns,10.8888
+trk_asym_metal,period_ns,0.8888
+trk_asym_metal,power_mw,31.303
+trk_asym_metal,setup_slack_ns,0.002565
+trk_asym_metal,synth_cells,38577
+trk_asym_metal,timed_endpoints,12236
+trk_asym_metal,wire_length_um,160318
 trk_metal,bench_cycles,4133
 trk_metal,bench_track_samples_per_cycle,2
 trk_metal,bench_window_end_ns,6386.1

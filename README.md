@@ -64,10 +64,11 @@ builds with `make signoff STAGE=eco`.
 |---|---|---|
 | `trk_metal` (base) | **SIGNOFF PASS** (whole run on MP7, recorded): spare stage SP7 and patch routed clean with released wires kept except near the spares and the patch; two hold rounds of 9 and 10 spare buffers; setup +10.1 ps, hold +7.4 ps at FF | runs/metal.rst |
 | `tdmr_metal` (base) | bench, coverage, mutants pass (OB4); spare stage SP9 with four more groups at the offset control; prefix-tree patch of 53 spares and seven hold buffers (MT4): hold +6.3 ps at FF, setup -253.7 ps at SS on `high_limit`, whose adder leaves the patch 138 ps | runs/metal.rst |
-| `trk_asym_metal` | bench, coverage, mutants pass (OB4); full reroutes miss setup (MA1 -4.5 ps, MA2 -11.0 ps); the ripup spare stage (SP8) stopped at 1,182 markers | runs/metal.rst |
+| `trk_asym_metal` | **SIGNOFF PASS** (whole run on MA3, recorded): ripup spare stage at 2 um (SP11), patch and three rounds with three spare buffers; setup +2.6 ps, hold +6.3 ps at FF | runs/metal.rst |
 | `tdmr_asym_metal` | bench, coverage, mutants pass (OB4); spare stage SP10 clean; ripple patch (MTA1) missed setup by 1,268 ps; the prefix-tree patch not yet routed | runs/metal.rst |
 
-Only `trk_metal` has passed a whole `signoff run`, outside a release run.
+Only `trk_metal` and `trk_asym_metal` have passed a whole `signoff run`,
+outside a release run.
 Release 1.1 is one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
 from a clean clone, which has not been run.
 
