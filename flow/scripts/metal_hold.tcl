@@ -134,8 +134,13 @@ foreach path $setup_ends {
     puts [format "metal_hold: setup %.1f ps at %s: %d nets of its path routed again" \
         [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]] [expr {[dict size $rerouted] - $count_before}]]
 }
+# The incremental global route takes only nets whose pins changed, so each
+# net's driver is connected again, or the top's held route leaves it
+# without a wire.
 foreach name [dict keys $rerouted] {
-    lappend lines "lappend eco_touched {$name}"
+    lappend lines "set net \[\$block findNet {$name}\]" \
+        "foreach iterm \[\$net getITerms\] { if {\[\$iterm isOutputSignal\]} { \$iterm disconnect; \$iterm connect \$net } }" \
+        "lappend eco_touched {$name}"
 }
 
 lappend lines "set eco_touched \[lsort -unique \$eco_touched\]"
