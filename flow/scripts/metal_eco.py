@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import random
 import re
@@ -34,6 +35,8 @@ STAND_INS = {
     "OAI21": [("OAI21x1", ["A1", "A2", "B"]), ("OAI22x1", ["A1", "A2", "B1+B2"])],
     "XOR2":  [("XOR2x1", ["A", "B"])],
     "XNOR2": [("XNOR2x1", ["A", "B"])],
+    "BUF":   [("BUFx4", ["A"]), ("BUFx2", ["A"])],
+    "OR2":   [("AO22x1", ["A1+A2", "B1+B2"])],
 }
 
 # Two-gate forms for when no single spare lies near:
@@ -45,6 +48,45 @@ EXPANSIONS = {
 EXPANSION_PENALTY_UM = 5.0
 RANK_PENALTY_UM = 10.0
 CELL_SUFFIX = "_ASAP7_75t_L"
+
+# Delay model of the critical gates' placement: x1 gates and a buffer in
+# ps, their growth per fF of load, the load an adder output drove before
+# the patch, input pin loads in fF and wire load per um of half perimeter,
+# from the SS Liberty and setRC tables. The growth of an x1 gate is
+# 5.5 ps/fF in the tables, and the slower edge it gives the next gate adds
+# about 2 more.
+GATE_PS, GATE_PS_PER_FF = 20.0, 7.5
+BUFFER_PS, BUFFER_PS_PER_FF = 38.0, 1.4
+ADDER_LOAD_FF = 1.5
+WIRE_FF_PER_UM = 0.17
+PIN_FF = {"INVx1": 0.6, "BUFx2": 0.52, "BUFx4": 0.53, "NAND2x1": 0.96, "NOR2x1": 0.98, "NAND3x1": 1.21,
+          "NOR3x1": 1.24, "AOI21x1": 1.03, "OAI21x1": 1.07, "AOI22x1": 1.05, "OAI22x1": 1.05,
+          "XOR2x1": 1.47, "XNOR2x1": 1.47, "register": 0.6}
+
+# Annealing of that placement: moves a run, runs, and the first and last
+# temperature in ps
+ANNEAL_STEPS = 30000
+ANNEAL_RUNS = 8
+ANNEAL_START_PS, ANNEAL_END_PS = 30.0, 0.5
+
+# Late high_limit bits and the reach of their gates from the late registers
+LATE_BIT = 11
+LATE_REACH_UM = 30.0
+
+# Late bits whose last gate takes the two-gate form, and those that read
+# d_k through an inverter
+PAIRED_BITS = (11, 12, 14)
+INVERTED_BITS = (11, 12, 14, 18)
+
+# Bits of lowest whose register output gets a spare buffer
+BUFFERED_LOWEST = (6, 4)
+
+# Arrival at each high_limit D pin in the spare database (SP9, slow corner)
+# against the latest, bit 14. The placement starts each adder output at
+# this time, and its extra load costs the model's x1 rate over the drive
+# of the adder's cell.
+ARRIVAL_PS = {6: -209, 7: -188, 8: -149, 9: -122, 10: -92, 11: -21, 12: -38, 13: -46, 14: 0,
+              15: -11, 16: -21, 17: -27, 18: -11, 19: -24}
 
 
 # ======================================================================
@@ -107,25 +149,33 @@ class Patch:
         self.prefix = prefix
         self.gates = []
         self.moves = []
+        self.lead = {}
         self.count = 0
 
-    def gate(self, function, inputs, anchor, alternatives=(), critical=False):
+    def gate(self, function, inputs, anchor, alternatives=(), critical=False, late=False):
         self.count += 1
         net = f"{self.prefix}_{self.count}"
         self.gates.append({"function": function, "inputs": list(inputs), "output": net, "anchor": anchor,
                            "alternatives": [(name, list(nets)) for name, nets in alternatives]})
         if critical:
             self.gates[-1]["critical"] = True
+        if late:
+            self.gates[-1]["late"] = True
         return net
 
-    def move_loads(self, old_net, new_net, keep=()):
-        self.moves.append({"kind": "loads", "old": old_net, "new": new_net, "keep": list(keep)})
+    def move_loads(self, old_net, new_net, keep=(), stay=()):
+        self.moves.append({"kind": "loads", "old": old_net, "new": new_net, "keep": list(keep),
+                           "stay": [list(item) for item in stay]})
 
     def move_pin(self, instance, pin, new_net):
         self.moves.append({"kind": "pin", "instance": instance, "pin": pin, "new": new_net})
 
 
 def evaluate(function, inputs, mask):
+    if function == "BUF":
+        return inputs[0]
+    if function == "OR2":
+        return inputs[0] | inputs[1]
     if function == "INV":
         return ~inputs[0] & mask
     if function == "NAND2":
@@ -325,50 +375,115 @@ def recipe_tdmr(database, new, library, log):
     if sorted(limit) != list(range(20)):
         raise RuntimeError(f"high_limit registers: found bits {sorted(limit)}")
     data = {bit: database.instances[limit[bit]][1]["D"] for bit in range(6, 20)}
+    for bit, arrival in ARRIVAL_PS.items():
+        master = database.instances[study.old_sim.drivers[data[bit]][0]][0]
+        drive = int(re.search(r"x(\d+)", master).group(1))
+        patch.lead[data[bit]] = (arrival, GATE_PS_PER_FF / drive)
 
-    def limit_gate(function, inputs, bit, alternatives=()):
-        return patch.gate(function, inputs, {"pin": (limit[bit], "D")}, alternatives, critical=True)
+    def limit_gate(function, inputs, bit, late=False):
+        return patch.gate(function, inputs, {"pin": (limit[bit], "D")}, critical=True, late=late or bit >= LATE_BIT)
 
-    # Prefix OR of bits 6 to 18 in four levels
-    # A sparse radix-3 tree: NOR3 groups of three bits meet in NAND hubs at
-    # bits 9, 11 and 14, each hub reaches the next one or two bits through a
-    # single NOR, and bits 17 and 18 close with a NAND over a NOR2 pair: 17
-    # gates, against 22 nodes for a radix-2 Sklansky tree and 37 for Kogge-Stone.
-    clear = {(6, 6): limit_gate("INV", [data[6]], 6)}
-    clear[6, 7] = limit_gate("NOR2", [data[6], data[7]], 8)
-    clear[6, 8] = limit_gate("NOR3", [data[6], data[7], data[8]], 9)
-    clear[8, 9] = limit_gate("NOR2", [data[8], data[9]], 10)
-    clear[9, 11] = limit_gate("NOR3", [data[9], data[10], data[11]], 12)
-    clear[12, 14] = limit_gate("NOR3", [data[12], data[13], data[14]], 15)
+    # Bits 6 to 10 settle 70 to 200 ps before the rest (SP9) and are folded
+    # into any_set(10) near the registers, which then joins the late bits as
+    # one more input. Their own last gates go to farther groups, where they
+    # read the adder's outputs through inverters: the far wires then load
+    # neither the adder nor any_set(10). The inverters of bits 9 and 10 are
+    # placed near the registers, and those of bits 6 to 8, which have 60 ps
+    # more, wherever an inverter is left.
+    inverted = {bit: limit_gate("INV", [data[bit]], bit, late=bit >= 9) for bit in range(6, LATE_BIT)}
+    set_6_7 = limit_gate("OR2", [data[6], data[7]], 8, late=True)
+    clear = {(6, 8): limit_gate("NOR2", [set_6_7, data[8]], 9, late=True)}
+    clear[9, 10] = limit_gate("NOR2", [data[9], data[10]], 11)
+    any_set = {10: limit_gate("NAND2", [clear[6, 8], clear[9, 10]], 11)}
+
+    far = {6: inverted[6]}
+    far[7] = limit_gate("XNOR2", [inverted[7], inverted[6]], 7)
+    set_far = {7: limit_gate("NAND2", [inverted[6], inverted[7]], 8)}
+    far[8] = limit_gate("XOR2", [inverted[8], set_far[7]], 8)
+    set_far[8] = limit_gate("NAND3", [inverted[6], inverted[7], inverted[8]], 9)
+    far[9] = limit_gate("XOR2", [inverted[9], set_far[8]], 9)
+    set_8_9 = limit_gate("NAND2", [inverted[8], inverted[9]], 10)
+    clear[6, 9] = limit_gate("NOR2", [set_far[7], set_8_9], 10)
+    far[10] = limit_gate("XNOR2", [inverted[10], clear[6, 9]], 10)
+
+    # Late bits
+    # Every late input of bits 16 to 19 but d16 and d17 meets one NOR and
+    # one NAND before the last gate. The groups near the registers hold three
+    # NOR3s, one of them 25 um away, so bits 16 to 19 share two through a
+    # buffer each, and d16 and d17, which settle 20 ps earlier, reach bit 19
+    # through a NOR2, an inverter and a NOR2. Bits 11 to 15, whose prefix
+    # starts early or is short, take one more level instead.
+    clear[6, 11] = limit_gate("NOR2", [any_set[10], data[11]], 12)
+    clear[6, 12] = limit_gate("NOR3", [any_set[10], data[11], data[12]], 13)
+    clear[12, 13] = limit_gate("NOR2", [data[12], data[13]], 14)
+    clear[13, 15] = limit_gate("NOR3", [data[13], data[14], data[15]], 16)
     clear[16, 17] = limit_gate("NOR2", [data[16], data[17]], 18)
-    clear[17, 18] = limit_gate("NOR2", [data[17], data[18]], 19)
+    set_16 = limit_gate("INV", [data[16]], 17)
+    set_16_17 = limit_gate("INV", [clear[16, 17]], 19)
+    clear[16, 18] = limit_gate("NOR2", [set_16_17, data[18]], 19)
+    shared = [limit_gate("BUF", [clear[6, 12]], 16), limit_gate("BUF", [clear[13, 15]], 16)]
 
-    any_set = {6: data[6]}
-    any_set[9] = limit_gate("NAND2", [clear[6, 7], clear[8, 9]], 10)
-    any_set[11] = limit_gate("NAND2", [clear[6, 8], clear[9, 11]], 12)
-    any_set[14] = limit_gate("NAND3", [clear[6, 8], clear[9, 11], clear[12, 14]], 15)
-
-    clear[6, 10] = limit_gate("NOR2", [any_set[9], data[10]], 11)
-    clear[6, 12] = limit_gate("NOR2", [any_set[11], data[12]], 13)
-    clear[6, 13] = limit_gate("NOR3", [any_set[11], data[12], data[13]], 14)
-    clear[6, 15] = limit_gate("NOR2", [any_set[14], data[15]], 16)
-    clear[6, 16] = limit_gate("NOR3", [any_set[14], data[15], data[16]], 17)
-
-    any_set[17] = limit_gate("NAND2", [clear[6, 15], clear[16, 17]], 18)
-    any_set[18] = limit_gate("NAND2", [clear[6, 16], clear[17, 18]], 19)
+    any_set[13] = limit_gate("NAND2", [clear[6, 11], clear[12, 13]], 14)
+    any_set[15] = limit_gate("NAND2", shared, 16)
+    any_set[16] = limit_gate("NAND3", shared + [set_16], 17)
+    any_set[17] = limit_gate("NAND3", shared + [clear[16, 17]], 18)
+    any_set[18] = limit_gate("NAND3", shared + [clear[16, 18]], 19)
+    clear[6, 14] = limit_gate("NOR2", [any_set[13], data[14]], 15)
 
     # One XOR or XNOR a bit, by the polarity at hand
-    new_bit = {6: clear[6, 6]}
-    for bit in range(7, 20):
-        forms = []
+    # The three groups near the registers hold three XOR2 and three XNOR2
+    # cells, for bits 13 and 15 to 19. Bits 11, 12 and 14 take the two-gate
+    # form. Bit 18 takes an XOR2, and the two-gate bits read d_k, through an
+    # inverter, which flips the gate and keeps all but one pin load off the
+    # adder's output.
+    new_bit = {bit: far[bit] for bit in range(6, LATE_BIT)}
+    for bit in range(LATE_BIT, 20):
         if bit - 1 in any_set:
-            forms.append(("XNOR2", [data[bit], any_set[bit - 1]]))
-        if (6, bit - 1) in clear:
-            forms.append(("XOR2", [data[bit], clear[6, bit - 1]]))
-        (function, inputs), *alternatives = forms
-        new_bit[bit] = limit_gate(function, inputs, bit, alternatives)
+            function, inputs = "XNOR2", [data[bit], any_set[bit - 1]]
+        else:
+            function, inputs = "XOR2", [data[bit], clear[6, bit - 1]]
+        if bit in INVERTED_BITS:
+            function = "XOR2" if function == "XNOR2" else "XNOR2"
+            inputs = [limit_gate("INV", [data[bit]], bit)] + inputs[1:]
+        if bit in PAIRED_BITS:
+            first, second = EXPANSIONS[function]
+            part = limit_gate(first, inputs, bit)
+            new_bit[bit] = limit_gate(second, inputs + [part], bit)
+        else:
+            new_bit[bit] = limit_gate(function, inputs, bit)
     for bit in range(6, 20):
         patch.move_pin(limit[bit], "D", new_bit[bit])
+
+    # Start registers of the adder
+    # The outputs of lowest[6] and lowest[4] drive 16 and 14 loads at up to
+    # 170 ps slew and start the worst high_limit paths. A spare buffer near
+    # the register takes the loads outside the cone of the late high_limit
+    # bits, which then see a faster edge on their own output.
+    lowest = register_bits(database, r"u_offset_control\.lowest\[(\d+)\]\S*")
+    late_pins = {data[bit] for bit in range(LATE_BIT, 20)}
+
+    def outputs(instance):
+        master, pins = database.instances[instance]
+        return {pins[name] for name in library.outputs(master) if pins.get(name)}
+
+    buffered = {}
+    for bit in BUFFERED_LOWEST:
+        net = database.instances[lowest[bit]][1]["QN"]
+        stay, moved = [], []
+        for instance, pin in study.old_sim.loads.get(net, []):
+            cone = [instance]
+            if instance in study.position:
+                cone += [item for output in outputs(instance) for item in study.cone_after(output)]
+            if instance in study.position and set().union(*map(outputs, cone)) & late_pins:
+                stay.append((instance, pin))
+            else:
+                moved.append((instance, pin))
+        buffer = patch.gate("BUF", [net], {"pin": (lowest[bit], "QN")}, critical=True, late=True)
+        patch.gates[-1]["first"] = True
+        patch.move_loads(net, buffer, stay=stay)
+        buffered[lowest[bit]] = {"net": net, "stay": [f"{instance}/{pin}" for instance, pin in stay],
+                                 "moved": [f"{instance}/{pin}" for instance, pin in moved]}
+    log["buffered_starts"] = buffered
 
     # Bit 6 of each lane: cleared where the clamp chose the high end
     lanes = register_bits(database, r"u_offset_control\.align_offset\[(\d+)\]\S*")
@@ -436,33 +551,50 @@ def anchor_point(gate, study, where, placed):
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
-def shorten_paths(gates, ends, spares, used, where, source):
-    """Move or swap the spares of gates while their longest wire paths shrink.
+def shorten_paths(gates, ends, spares, used, where, source, near, lead):
+    """Move or swap the spares of gates while their slowest paths get faster.
 
     A path runs from an outside driver through the gates to one of ends, a
-    list of (net, register point); its wire is the sum of Manhattan hops.
-    The sorted list of path wires, longest first, must get smaller.
+    list of (net, register point). Each net costs a delay that grows with
+    its pin load and the half perimeter of its pins, and an outside net
+    starts at the time given in lead (0 when missing). The sorted list of
+    path delays, longest first, must get smaller. A late gate only takes
+    spares for which near is true.
     """
     outputs = {gate["output"]: gate for gate in gates}
 
     def point(net):
         return where[outputs[net]["spare"]] if net in outputs else source(net)
 
-    def hop(net, x, y):
-        start = point(net)
-        return abs(start[0] - x) + abs(start[1] - y) if start else 0.0
+    def net_delay(net, loads):
+        points = [point(net) or loads[0][0]] + [item for item, _ in loads]
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        load = sum(cap for _, cap in loads) + WIRE_FF_PER_UM * (max(xs) - min(xs) + max(ys) - min(ys))
+        if net not in outputs:
+            start, slope = lead.get(net, (0.0, GATE_PS_PER_FF))
+            return start + slope * max(load - ADDER_LOAD_FF, 0.0)
+        if outputs[net]["master"].startswith(("BUF", "AO22")):
+            return BUFFER_PS + BUFFER_PS_PER_FF * load
+        return GATE_PS + GATE_PS_PER_FF * load
 
-    def path_wires():
+    def path_delays():
+        loads = {}
+        for gate in gates:
+            master = master_of(gate)
+            for net, pins in zip(gate["inputs"], gate["pins"]):
+                loads.setdefault(net, []).append((where[gate["spare"]], PIN_FF.get(master, 1.0) * len(pins.split("+"))))
+        for net, register in ends:
+            loads.setdefault(net, []).append((register, PIN_FF["register"]))
+        delay = {net: net_delay(net, items) for net, items in loads.items()}
         arrival = {}
 
-        def wire(net):
+        def time(net):
             if net not in outputs:
-                return 0.0
+                return delay.get(net, 0.0)
             if net not in arrival:
-                x, y = point(net)
-                arrival[net] = max(wire(item) + hop(item, x, y) for item in outputs[net]["inputs"])
+                arrival[net] = max(time(item) for item in outputs[net]["inputs"]) + delay[net]
             return arrival[net]
-        return sorted((wire(net) + hop(net, x, y) for net, (x, y) in ends), reverse=True)
+        return sorted((time(net) for net in {net for net, _ in ends}), reverse=True)
 
     def master_of(gate):
         return gate["master"][:-len(CELL_SUFFIX)]
@@ -475,33 +607,108 @@ def shorten_paths(gates, ends, spares, used, where, source):
             put(other, gate["spare"], master_of(gate))
         put(gate, spare, master)
 
-    best = path_wires()
-    improved = True
-    while improved:
-        improved = False
+    def trials_of(gate):
+        stand_ins = dict(STAND_INS[gate["function"]])
+        if gate.get("late"):
+            stand_ins = {master: pins for master, pins in stand_ins.items()
+                         if master not in ("NAND3x1", "NOR3x1") or master == gate["function"] + "x1"}
+        before = (gate["spare"], master_of(gate))
+        trials = [(name, master, None) for master in stand_ins
+                  for name in spares.get(master, []) if name not in used]
+        trials += [(other["spare"], master_of(other), other) for other in gates
+                   if other is not gate and master_of(other) in stand_ins
+                   and before[1] in dict(STAND_INS[other["function"]])
+                   and (not other.get("late") or near(before[0]))]
+        if gate.get("late"):
+            trials = [trial for trial in trials if near(trial[0])]
+        return trials
+
+    def take(gate, choice, before):
+        assign(gate, *choice)
+        if not choice[2]:
+            used.discard(before[0])
+            used.add(choice[0])
+
+    def descend(best):
+        improved = True
+        while improved:
+            improved = False
+            for gate in gates:
+                before = (gate["spare"], master_of(gate))
+                choice = None
+                for spare, master, other in trials_of(gate):
+                    assign(gate, spare, master, other)
+                    trial = path_delays()
+                    if trial < best:
+                        best, choice = trial, (spare, master, other)
+                    if other:
+                        put(other, spare, master)
+                    put(gate, *before)
+                if choice:
+                    take(gate, choice, before)
+                    improved = True
+        return best
+
+    # A descent stops at the first arrangement that no single move or swap
+    # improves, and clusters of gates often need several, so annealing runs
+    # of random moves and swaps follow from there. Single runs end up to
+    # 60 ps apart in STA, so the best of several by the model is kept.
+    def cost(times):
+        return times[0] + 0.1 * sum(times)
+
+    def arrangement():
+        return [(gate["spare"], master_of(gate)) for gate in gates]
+
+    def arrange(chosen):
         for gate in gates:
-            stand_ins = dict(STAND_INS[gate["function"]])
+            used.discard(gate["spare"])
+        for gate, (spare, master) in zip(gates, chosen):
+            put(gate, spare, master)
+            used.add(spare)
+
+    def anneal(seed):
+        generator = random.Random(seed)
+        current = cost(path_delays())
+        kept, kept_cost = arrangement(), current
+        for step in range(ANNEAL_STEPS):
+            temperature = ANNEAL_START_PS * (ANNEAL_END_PS / ANNEAL_START_PS) ** (step / ANNEAL_STEPS)
+            gate = generator.choice(movable)
+            trials = [trial for trial in trials_of(gate) if not trial[2] or trial[2]["output"] in on_path]
+            if not trials:
+                continue
             before = (gate["spare"], master_of(gate))
-            trials = [(name, master, None) for master in stand_ins
-                      for name in spares.get(master, []) if name not in used]
-            trials += [(other["spare"], master_of(other), other) for other in gates
-                       if other is not gate and master_of(other) in stand_ins
-                       and before[1] in dict(STAND_INS[other["function"]])]
-            choice = None
-            for spare, master, other in trials:
-                assign(gate, spare, master, other)
-                trial = path_wires()
-                if trial < best:
-                    best, choice = trial, (spare, master, other)
+            spare, master, other = generator.choice(trials)
+            assign(gate, spare, master, other)
+            trial = cost(path_delays())
+            if trial <= current or generator.random() < math.exp((current - trial) / temperature):
+                current = trial
+                if not other:
+                    used.discard(before[0])
+                    used.add(spare)
+                if current < kept_cost:
+                    kept, kept_cost = arrangement(), current
+            else:
                 if other:
                     put(other, spare, master)
                 put(gate, *before)
-            if choice:
-                assign(gate, *choice)
-                if not choice[2]:
-                    used.discard(before[0])
-                    used.add(choice[0])
-                improved = True
+        arrange(kept)
+        return descend(path_delays())
+
+    best = descend(path_delays())
+    on_path, stack = set(), [net for net, _ in ends]
+    while stack:
+        net = stack.pop()
+        if net in outputs and net not in on_path:
+            on_path.add(net)
+            stack += outputs[net]["inputs"]
+    movable = [gate for gate in gates if gate["output"] in on_path]
+    start, chosen = arrangement(), arrangement()
+    for seed in range(ANNEAL_RUNS if movable else 0):
+        arrange(start)
+        result = anneal(seed)
+        if result < best:
+            best, chosen = result, arrangement()
+    arrange(chosen)
     return best
 
 
@@ -518,11 +725,18 @@ def map_spares(patch, database, study, where, log):
     used = set()
     placed = {}
 
-    def nearest(function, x, y, home=None):
+    def within(name, reach):
+        x, y, limit = reach
+        return abs(where[name][0] - x) + abs(where[name][1] - y) <= limit
+
+    def nearest(function, x, y, home=None, reach=None):
         best = None
         for rank, (master, pins) in enumerate(STAND_INS[function]):
+            # Near the late registers the three-input cells serve only their own function
+            if reach and master in ("NAND3x1", "NOR3x1") and master != function + "x1":
+                continue
             for name in spares.get(master, []):
-                if name in used:
+                if name in used or (reach and not within(name, reach)):
                     continue
                 sx, sy = where[name]
                 distance = abs(sx - x) + abs(sy - y)
@@ -539,21 +753,21 @@ def map_spares(patch, database, study, where, log):
         placed[gate["output"]] = where[name]
         gate.update({"spare": name, "master": master + CELL_SUFFIX, "pins": pins, "distance_um": round(distance, 1)})
 
-    def place(gate, home):
+    def place(gate, home, reach=None):
         options = [(gate["function"], gate["inputs"])] + gate.get("alternatives", [])
         best = None
         for function, inputs in options:
             trial = dict(gate, function=function, inputs=inputs)
             x, y = anchor_point(trial, study, where, placed)
-            single = nearest(function, x, y, home)
+            single = nearest(function, x, y, home, reach)
             if single and (best is None or single[0] < best[0]):
                 best = (single[0], "single", function, inputs, single)
             if function in EXPANSIONS:
                 first_function, second_function = EXPANSIONS[function]
-                first = nearest(first_function, x, y, home)
+                first = nearest(first_function, x, y, home, reach)
                 if first:
                     used.add(first[1])
-                    second = nearest(second_function, where[first[1]][0], where[first[1]][1], home)
+                    second = nearest(second_function, where[first[1]][0], where[first[1]][1], home, reach)
                     used.discard(first[1])
                     if second:
                         cost = first[0] + second[0] + EXPANSION_PENALTY_UM
@@ -570,8 +784,9 @@ def map_spares(patch, database, study, where, log):
         first_function, second_function = EXPANSIONS[function]
         inner = {"function": first_function, "inputs": list(inputs), "output": gate["output"] + "_part",
                  "anchor": gate["anchor"]}
-        if gate.get("critical"):
-            inner["critical"] = True
+        for flag in ("critical", "late"):
+            if gate.get(flag):
+                inner[flag] = True
         take(inner, choice[0])
         gate.update(function=second_function, inputs=list(inputs) + [inner["output"]])
         take(gate, choice[1])
@@ -587,22 +802,34 @@ def map_spares(patch, database, study, where, log):
             for net in inputs:
                 reached.setdefault(net, set()).update(reached.get(gate["output"], ()))
 
-    # Critical gates first, then shorter wire paths for them
+    # Critical gates first, then faster paths for them
     # Gates that reach the most register pins go first, and each spare also
     # pays its distance from the centroid of the critical registers, so shared
     # prefix gates take the nearest spares and the critical gates keep to the
-    # groups around their registers. Moves and swaps then trim the longest
-    # driver-to-pin wire paths, which the one-gate-at-a-time choice leaves
-    # zigzagging between groups.
+    # groups around their registers. Moves and swaps then trim the slowest
+    # driver-to-pin paths by the delay model, which the one-gate-at-a-time
+    # choice leaves zigzagging between groups.
+    # Late gates go before the rest, the start buffers and then higher bits
+    # first, and only onto spares within LATE_REACH_UM of their own
+    # registers, so that the scarce NOR3, NAND3, XOR2 and XNOR2 cells near
+    # the registers serve the latest paths.
     critical = [index for index, gate in enumerate(patch.gates) if gate.get("critical")]
-    critical.sort(key=lambda index: -len(reached.get(patch.gates[index]["output"], ())))
+    critical.sort(key=lambda index: (not patch.gates[index].get("late"), not patch.gates[index].get("first"),
+                                     -len(reached.get(patch.gates[index]["output"], ())), -index))
     mapped = {}
     if critical:
-        points = [where[patch.gates[index]["anchor"]["pin"][0]] for index in critical]
-        home = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        def centroid(indices):
+            points = [where[patch.gates[index]["anchor"]["pin"][0]] for index in indices]
+            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        home = centroid(critical)
+        late = [index for index in critical if patch.gates[index].get("late")]
+        reach = (*centroid(late), LATE_REACH_UM) if late else None
         for index in critical:
-            mapped[index] = place(patch.gates[index], home)
-        gates = [gate for index in critical for gate in mapped[index]]
+            if patch.gates[index].get("late"):
+                mapped[index] = place(patch.gates[index], reach[:2], reach)
+            else:
+                mapped[index] = place(patch.gates[index], home)
+        gates = [gate for index in critical for gate in mapped[index] if not gate.get("first")]
         outputs = {gate["output"] for gate in gates}
         ends = [(move["new"], where[move["instance"]]) for move in patch.moves
                 if move["kind"] == "pin" and move["new"] in outputs]
@@ -610,9 +837,12 @@ def map_spares(patch, database, study, where, log):
         def source(net):
             driver = study.old_sim.drivers.get(net)
             return where.get(driver[0]) if driver else None
-        wires = shorten_paths(gates, ends, spares, used, where, source)
+        wires = shorten_paths(gates, ends, spares, used, where, source, lambda name: within(name, reach),
+                              patch.lead)
         log["critical_home_um"] = [round(home[0], 1), round(home[1], 1)]
-        log["critical_path_wire_um"] = [round(wire, 1) for wire in wires]
+        if reach:
+            log["late_home_um"] = [round(reach[0], 1), round(reach[1], 1)]
+        log["critical_path_ps"] = [round(wire, 1) for wire in wires]
         for gate in gates:
             placed[gate["output"]] = where[gate["spare"]]
         for gate in gates:
@@ -647,9 +877,17 @@ def write_edits(patch, database, study, path):
         if move["kind"] != "loads":
             continue
         lines.append(f"set loads_{index} {{}}")
-        lines.append(f"foreach iterm [[$block findNet {tcl_name(move['old'])}] getITerms] {{")
-        lines.append("    if {[$iterm isInputSignal]} {")
-        lines.append(f"        lappend loads_{index} [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]")
+        if move.get("stay"):
+            stay = " ".join(tcl_name(f"{names[instance]}/{pin}") for instance, pin in move["stay"])
+            lines.append(f"set stay_{index} [list {stay}]")
+            lines.append(f"foreach iterm [[$block findNet {tcl_name(move['old'])}] getITerms] {{")
+            lines.append("    set load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]")
+            lines.append(f"    if {{[$iterm isInputSignal] && [join $load /] ni $stay_{index}}} {{")
+            lines.append(f"        lappend loads_{index} $load")
+        else:
+            lines.append(f"foreach iterm [[$block findNet {tcl_name(move['old'])}] getITerms] {{")
+            lines.append("    if {[$iterm isInputSignal]} {")
+            lines.append(f"        lappend loads_{index} [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]")
         lines.append("    }")
         lines.append("}")
     lines.append("")
