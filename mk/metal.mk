@@ -33,9 +33,12 @@ METAL_HOLD_MARGIN    ?= 6
 METAL_HOLD_SETUP_MIN ?= 60
 
 # Setup misses below this slack (ps) have the signal nets of their worst
-# path routed again in the same round, for at most this many ends
-METAL_SETUP_MARGIN   ?= 2
-METAL_SETUP_ENDS     ?= 20
+# path routed again in the same round, for at most this many ends. The
+# top's misses are the depth of its patch on spares, not detours (run
+# MT5), so it reroutes none.
+METAL_SETUP_MARGIN    ?= 2
+METAL_SETUP_ENDS_trk  ?= 20
+METAL_SETUP_ENDS_tdmr ?= 0
 
 metal_work        = $(BUILD_ABS)/$(1)/objects/asap7/$(1)/$(METAL_VARIANT)/metal
 metal_files       = $(patsubst build/metal/%,$(BUILD)/metal/%,$(call rtl_files,$(1)$(REVISION)_metal))
@@ -90,7 +93,7 @@ metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && \
                         RUN_LOG_NAME_STEM=6_metal_hold_$$round METAL_INPUT=$$database.odb \
                         METAL_SPEF=$$hold/round$$round.spef METAL_HOLD_EDITS=$$hold/round$$round.tcl \
                         METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) \
-                        METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS) || exit 1; \
+                        METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS_$(1)) || exit 1; \
                       grep -q '^lappend eco_touched' $$hold/round$$round.tcl || break; \
                       $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
                         RUN_LOG_NAME_STEM=6_metal_hold_route_$$round METAL_INPUT=$$database.odb \

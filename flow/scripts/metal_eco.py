@@ -826,7 +826,13 @@ def map_spares(patch, database, study, where, log):
         reach = (*centroid(late), LATE_REACH_UM) if late else None
         for index in critical:
             if patch.gates[index].get("late"):
-                mapped[index] = place(patch.gates[index], reach[:2], reach)
+                # asym's groups stand a little farther off, and its late
+                # gates ran out of spares inside the reach
+                try:
+                    mapped[index] = place(patch.gates[index], reach[:2], reach)
+                except RuntimeError:
+                    log.setdefault("late_outside_reach", []).append(patch.gates[index]["output"])
+                    mapped[index] = place(patch.gates[index], reach[:2])
             else:
                 mapped[index] = place(patch.gates[index], home)
         gates = [gate for index in critical for gate in mapped[index] if not gate.get("first")]

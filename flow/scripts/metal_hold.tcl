@@ -118,8 +118,11 @@ foreach end [lsort -real -index 1 $ends] {
 # with the round's edits, so that the timing-driven global route, which
 # now sees them as critical, can take them back.
 set rerouted [dict create]
-set setup_ends [sta::find_timing_paths -path_delay max -scenes slow -group_path_count $::env(METAL_SETUP_ENDS) \
-                    -endpoint_path_count 1 -slack_max [expr {$::env(METAL_SETUP_MARGIN) - 1e-3}]]
+set setup_ends {}
+if {$::env(METAL_SETUP_ENDS) > 0} {
+    set setup_ends [sta::find_timing_paths -path_delay max -scenes slow -group_path_count $::env(METAL_SETUP_ENDS) \
+                        -endpoint_path_count 1 -slack_max [expr {$::env(METAL_SETUP_MARGIN) - 1e-3}]]
+}
 foreach path $setup_ends {
     set count_before [dict size $rerouted]
     foreach pin [[$path path] pins] {
