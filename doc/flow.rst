@@ -1017,24 +1017,53 @@ trk    the stream queue, fetch and head registers of the    one net of the old r
        read controller and the range-error bit              ORed with ``offset > 1936`` (or ANDed with its
                                                             inverse); the offset comparison takes ten gates
 tdmr   ``high_limit`` bits 6 to 19, and bit 6 of each       ``high_limit`` is lowered by 64 at its D pins: a
-       lane's ``align_offset``                              prefix tree of four levels (17 NOR and NAND gates)
-                                                            finds whether any bit from 6 up is set, and one
-                                                            XOR or XNOR a bit flips the higher bits; bit 6 of
-                                                            each lane is cleared where the clamp chose the
-                                                            high end, whose select is found by search
+       lane's ``align_offset``                              tree ordered by arrival finds whether any bit from
+                                                            6 up is set, and one XOR or XNOR a bit flips the
+                                                            higher bits; bit 6 of each lane is cleared where
+                                                            the clamp chose the high end, whose select is
+                                                            found by search
 =====  ===================================================  ======================================================
 
 Because 1,936 differs from 2,000 only in bit 6, the top's clamp changes in one
-bit a lane and its limit by a single power of two. The first form of the
-top's patch, a borrow ripple of 26 gate levels, missed setup by 1,042 ps
-(run MT3). The prefix tree's gates are mapped first, nearest the
-registers, and moves and swaps then shorten their longest wire paths. It
-still misses setup at SS by 254 ps (MT4), because the adder's latest output
-reaches its register only about 140 ps before the register needs it. A
-search of the adder's cone (124 gates) found no single gate, and no pair of
-gates on the same inputs, whose new function alone gives the new sum. The
-8,192 patterns hardly reach a borrow into bits 18 and 19, so that part of
-the check rests on sign-off's ``equiv``.
+bit a lane and its limit by a single power of two. Three forms of the top's
+patch were routed, and each is given below with its setup slack at SS.
+
+=====  ==============================================================  ============
+run    form of the high_limit patch                                    setup SS ps
+=====  ==============================================================  ============
+MT3    borrow ripple of 26 gate levels                                 -1,041.8
+MT4    prefix tree of four levels (17 NOR and NAND gates), one XOR or  -253.7
+       XNOR a bit, mapped nearest the registers first
+MT5    arrival-driven: early bits folded into one signal, late bits    -48.6
+       three levels from the register, start registers buffered
+=====  ==============================================================  ============
+
+The third form follows the arrival times of the spare database. Bits 6 to
+10 of the adder settle 70 to 200 ps before the rest (SP9) and are folded
+into one signal near the registers, and their own last gates go to farther
+groups behind inverters, so that the far wires load neither the adder nor
+that signal. Every late input of bits 16 to 19 then meets one NOR3 and one
+NAND before the last XOR or XNOR, and the two shared NOR3s each drive their
+four NANDs through a spare buffer. Bits 11 to 15 take one more level. The
+six XOR2 and XNOR2 cells near the registers serve bits 13 and 15 to 19, and
+the other bits take the two-gate form. Spare buffers take the loads of
+``lowest[6]`` and ``lowest[4]`` that lie outside the cone of the late bits.
+The 47 gates and 4 buffers of the limit keep to the groups ``g06``, ``g16``
+and ``g17`` within 30 um of the registers (a late gate that finds no spare
+there takes the nearest one), and their placement is trimmed by a delay
+model with annealing at fixed seeds.
+
+MT5 still misses by 48.6 ps on ``high_limit[18]``. The adder's outputs
+settle about 190 ps before the registers need them (SP9), and three logic
+levels and a fan-out buffer on x1 spares take 50 to 65 ps each with the
+hops between groups. A capture clock later by a spare buffer was not tried:
+``high_limit`` reaches the lane clamps with 35 ps to spare and its scan
+inputs hold by 11 ps at FF (MT4), so the delay that setup needs would break
+both. A search of the adder's cone (124 gates) found no single gate, and no
+pair of gates on the same inputs, whose new function alone gives the new
+sum. The 8,192 patterns hardly reach a borrow into bits 18 and 19, so that
+part of the check rests on sign-off's ``equiv``; an exhaustive check of
+bits 6 to 19 over all 2^14 values, run outside the project, matched.
 
 11.2 Spares and routing
 -----------------------
@@ -1085,7 +1114,9 @@ the worst path's net from ``_22640_`` 84.8 um of wire against 30.3 um in
 Release 1.0, and that fresh global route had no timing (GRT-0300; run
 SP11, -6.4 ps at SS). In each round, the signal nets on the worst path of every end
 whose setup slack is below ``METAL_SETUP_MARGIN`` (2 ps, at most
-``METAL_SETUP_ENDS`` = 20 ends) are routed again with the round's buffers.
+``METAL_SETUP_ENDS_trk`` = 20 ends) are routed again with the round's
+buffers. The top reroutes none, because its misses are the depth of its
+patch (section 11.1).
 The stage's global route reads Liberty and the SDC, so it now treats those
 nets as critical. No cell is resized or added for setup.
 

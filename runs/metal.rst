@@ -391,25 +391,67 @@ on eight ``high_limit`` bits, against 1,041.8 ps in MT3::
     spare_g17_nand2_1/Y, nand2_2/Y, oai21_1/Y                  1522.6
     u_offset_control.high_limit[19] D    required 1271.1     slack -253.7
 
-The latest bit of the old sum reaches its register only 138 ps before the
-register needs it, and even one spare gate with its wire takes most of
-that, so no patch on the D side of ``high_limit`` can meet setup at SS
-with these spares. Two attempts have missed (MT3 and MT4). A third needs a
-different place for the change, for example ahead of the adder, where the
-inputs arrive earlier.
+With MT4's loads on it, the latest bit of the old sum reaches its register
+only 138 ps before the register needs it (about 190 ps on SP9, without
+them), and MT4 puts six spare gates after it.
+
+5.8 The third form of the top's patch (MT5, MT6)
+------------------------------------------------
+
+Places for the change other than the D side of ``high_limit`` were
+examined first, and none serves:
+
+* Ahead of the adder. ``lowest - 64`` or ``offset_min + 64`` at its inputs
+  needs bits that synthesis tied to 0 inside the adder (bits 18 and 19 of
+  the ``lowest`` operand, bit 11 upward of ``offset_min``), so it is wrong
+  for some register values and fails a register-by-register proof.
+* After the register. The old sum kept in ``high_limit`` and 64 taken off
+  before the lane clamps changes what the register holds, which ``equiv``
+  compares, and ``high_limit`` reaches the clamps with only 35 ps to spare
+  (MT4, SS).
+* A later capture clock on ``high_limit``. The same 35 ps, and scan
+  inputs of ``high_limit`` and ``base`` that hold by 8.5 to 11 ps at FF.
+
+The third form therefore stays on the D side and follows the arrival
+times instead (flow notes, section 11.1). MT5 is its route on SP9 with the
+partition's MP6 views: 67 spares, of which the limit's 47 gates and 4
+buffers keep within 30 um of the late registers.
+
+=====  ===============================  ==============  ============  ============
+run    database                         setup SS ps     hold FF ps    hold SS ps
+=====  ===============================  ==============  ============  ============
+MT4    prefix tree, one round           -253.7 (8)      +6.3          +13.6
+MT5    arrival-driven, routed patch     -48.6 (9)       +2.5          +11.1
+MT5    after one hold round (5 buffers) -48.6 (9)       +6.1          +13.8
+=====  ===============================  ==============  ============  ============
+
+The nine failing ends are ``high_limit`` bits 12 and 14 to 19 (-27.1 to
+-48.6 ps) and two lane clamps (``align_offset[83]`` -13.3 ps,
+``align_offset[61]`` -8.0 ps), which are mapped last onto far spares. The
+worst path::
+
+    _10205_/Y (XNOR2x2_ASAP7_75t_R)    fanout 3  15.1 fF   992.6 ps   d8
+    spare_g06_aoi22_1/Y (AOI22x1)                          1044.2     bits 6 to 8
+    spare_g16_nand2_2/Y (NAND2x1)      fanout 4            1102.7     any_set(10)
+    spare_g16_nor3_1/Y (NOR3x1)                            1151.0
+    spare_g06_bufx2_1/Y (BUFx2)        fanout 4  14.2 fF   1215.8
+    spare_g06_nand3_1/Y (NAND3x1)                          1269.8
+    spare_g16_xor2_1/Y (XOR2x1)                            1315.6
+    u_offset_control.high_limit[18] D  required 1268.2     slack -48.6
+
+MT6 mapped the clamps before the early gates. The router stopped on
+DRT-1231 (``u_offset_control.g_quad[1].second[13]``'s ``SI`` pin has no
+access point) and the retry left 15 markers, so that mapping was dropped.
+Three forms have now missed (MT3, MT4, MT5), and the top's setup at SS on
+``high_limit`` stays open with MT5's figure: the adder leaves the patch
+about 190 ps, and three levels of x1 spares with the hops between groups
+take more.
 
 6 Not Run
 =========
 
-* The ``asym`` metal ECOs on the current flow: the partition's ripup spare
-  stage (SP8) did not finish, so neither ``asym`` level has a patch on the
-  current spare plan and route. MA1, MA2 and MTA1 were made on the earlier
-  databases.
-* The final report and GDS merge of SP10, whose routed database exists, so
-  the ``asym`` top's spare database in the build is still SP5's. DRC and LVS
-  on any Release 1.1 database.
-* Any Release 1.1 sign-off run, and the single ``make signoff`` of Release
-  1.1.
-* A check of the partition's timing after the spare stage other than the
-  ECO stage's extraction and checking pass, and the flat timing of the ECO
-  databases.
+* DRC and LVS on Release 1.1 databases other than in the sign-off runs of
+  ``trk_metal`` (MP7) and ``trk_asym_metal`` (MA3).
+* The single ``make signoff`` of Release 1.1.
+* The project's own scripts (scan flush, four-state reset, flat timing) on
+  the Release 1.1 databases; ``make signoff`` runs them.
