@@ -447,6 +447,35 @@ Three forms have now missed (MT3, MT4, MT5), and the top's setup at SS on
 about 190 ps, and three levels of x1 spares with the hops between groups
 take more.
 
+5.9 Both tops on the final partitions (MT7, MTA3)
+-------------------------------------------------
+
+MTA2 routed MT4's prefix tree on SP10 clean before the third form was
+ready. Its routed patch missed setup at SS by 223.0 ps, and its first round
+stopped with ``metal: _03579_ is not routed``: the top's incremental global
+route takes only nets whose pins changed, so a net given only for a setup
+reroute had lost its wire and got no new one. Such nets now have their
+driver connected again, and the top reroutes none for setup.
+
+MT5 was timed against the partition's MP6 views, and its GDS holds MP6.
+The same code therefore ran again at both tops in the build on the
+partitions that sign off (MP7 and MA3), with the rounds' setup reroutes
+off at the top (flow notes, section 11.3). The base patch came out as
+MT5's, and on SP10 one late inverter found no spare within 30 um and took
+the nearest one.
+
+=====  ====================================  ============  ===========  ============  ====================
+run    database                              spares        setup SS ps  hold FF ps    route
+=====  ====================================  ============  ===========  ============  ====================
+MT7    base, SP9 on MP7, one hold round      67 + 5 bufs   -48.6 (9)    +6.1          497, 22, 12, 0
+MTA3   asym, SP10 on MA3, one hold round     68 + 4 bufs   -55.4 (7)    +6.2          415, 12, 7, 1, 1, 0
+=====  ====================================  ============  ===========  ============  ====================
+
+Each patch route took about 17 minutes at 4 threads with about 1,400
+neighbour nets free, and each second round found no hold input below the
+margin. Setup at FF passes (+281.2 and +279.3 ps), and so does ``shift``
+(+344.0 and +351.7 ps at SS).
+
 6 Not Run
 =========
 
