@@ -359,9 +359,58 @@ def recipe_trk(database, new, library, log):
     return study, patch
 
 
+def clamp_assignment(database, generator):
+    """Limits and lane offsets near one another for most patterns.
+
+    On uniform patterns two nets of lanes 2 and 5 passed for the clamp's
+    high-end select and sign-off's equiv found the one taken wrong, so the
+    comparisons are driven to their edges: the lane offsets within 3 of
+    either limit and the low limit within 40 of the high one.
+    """
+    high = register_bits(database, r"u_offset_control\.high_limit\[(\d+)\]\S*")
+    low = register_bits(database, r"u_offset_control\.low_limit\[(\d+)\]\S*")
+    lanes = []
+    for pair in range(4):
+        for side in ("first", "second"):
+            bits = register_bits(database, rf"u_offset_control\.g_pair\[{pair}\]\.{side}\[(\d+)\]\S*")
+            if sorted(bits) != list(range(18)):
+                raise RuntimeError(f"lane offset registers g_pair[{pair}].{side}: found bits {sorted(bits)}")
+            lanes.append(bits)
+    if sorted(high) != list(range(20)) or not low:
+        raise RuntimeError("tdmr: clamp limit registers not found")
+
+    # Low-limit bits that synthesis merged into the high limit follow it
+    high_values = [generator.randint(-2 ** 19, 2 ** 19 - 1) if index % 4 == 0 else generator.randint(-100, 4000)
+                   for index in range(PATTERNS)]
+    merged = sum(1 << bit for bit in range(20) if bit not in low)
+    low_values = []
+    for index, value in enumerate(high_values):
+        other = generator.randint(-2 ** 19, 2 ** 19 - 1) if index % 3 == 0 else value + generator.randint(-40, 40)
+        low_values.append((other & ~merged) | (value & merged))
+
+    assigned = {}
+    for registers, width, values in ((high, 20, high_values), (low, 20, low_values)):
+        bits = vector_values(width, [value & ((1 << width) - 1) for value in values])
+        for bit, name in registers.items():
+            assigned[name] = bits[bit]
+    for registers in lanes:
+        offsets = []
+        for index in range(PATTERNS):
+            if generator.random() < 0.8:
+                edge = high_values[index] if generator.random() < 0.5 else low_values[index]
+                offsets.append(max(0, min(2 ** 18 - 1, edge + generator.randint(-3, 3))))
+            else:
+                offsets.append(generator.randint(0, 2 ** 18 - 1))
+        bits = vector_values(18, offsets)
+        for bit, name in registers.items():
+            assigned[name] = bits[bit]
+    return assigned
+
+
 def recipe_tdmr(database, new, library, log):
     """high_limit lowered by 64 at its D pins, and bit 6 of each lane's clamp."""
     assigned = {"scan_en": 0, "scan_mode": 0}
+    assigned.update(clamp_assignment(database, random.Random(13)))
     study = Study(database, new, library, assigned)
     changed = study.changed()
     log["changed"] = [f"{instance}/{pin}" for instance, pin in changed]
