@@ -22,7 +22,11 @@ reason = "Release 1.1 changes the released layout in metal only, by wiring spare
 
 [[macro]]
 name = "trk"
-lef  = "$build/trk/views/$trk_variant/trk.lef"
+# The top's base layers were placed and routed on the partition's Release
+# 1.0 abstract, which the metal-only change keeps. The metal stage's own
+# abstract differs only in the top edge of its obstruction boxes (97.331
+# against 97.565 um), and drc checks the merged GDS with the real partition.
+lef  = "$build/trk/views/base_eco/trk.lef"
 gds  = "$build/trk/results/asap7/trk/$trk_variant/6_final.gds"
 lib  = { slow = "$build/trk/views/$trk_variant/trk_slow.lib", typical = "$build/trk/views/$trk_variant/trk_typical.lib", fast = "$build/trk/views/$trk_variant/trk_fast.lib" }
 
