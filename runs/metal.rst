@@ -476,6 +476,38 @@ neighbour nets free, and each second round found no hold input below the
 margin. Setup at FF passes (+281.2 and +279.3 ps), and so does ``shift``
 (+344.0 and +351.7 ps at SS).
 
+5.10 The top's first sign-off run (MT7)
+---------------------------------------
+
+A whole ``signoff run`` of ``tdmr_metal`` on MT7 (7 cores, 48 minutes)
+ended in FAIL, with setup at SS open under its pending row and three
+checks failed::
+
+    OPEN  slack   setup/func/SS: -0.048554 ns ... high_limit[18]; 9 of 4424 endpoints miss
+    FAIL  equiv   2 of 2012 registers' next states differ from the synthesised netlist:
+                  u_offset_control.align_offset[28], u_offset_control.align_offset[61]
+    FAIL  macros  lef/trk: 11 differences from the LEF that the layout was made with:
+                  the obstructions on LVTN, ... (M1 to M5, and the VT layers)
+    FAIL  rtl     the same two registers as equiv
+    PASS  drc     3 of 3 items passed, 1672 s
+
+The two registers are bit 6 of lanes 2 and 5, whose clamp patch takes the
+select of the high end from a net found by simulation. Each lane had two
+nets that matched on all 8,192 patterns, and for lanes 2 and 5 the one
+taken was wrong in states that uniform register values hardly reach. On
+patterns that put the lane offsets within 3 of either limit and the low
+limit within 40 of the high one, only one net remains for every lane, and
+it is the other one for lanes 2 and 5 (``_07950_`` and ``_06684_`` in
+place of ``_07944_`` and ``_06676_``). The recipe now uses those patterns.
+
+The top's layout carries the partition abstract of Release 1.0, with which
+its base layers were placed and routed, and the configuration named the
+metal stage's abstract. The two have the same pins, and their obstruction
+boxes differ only in the top edge (97.331 um against 97.565 um in base and
+97.673 um in ``asym``). The configurations now name the Release 1.0
+abstract, and ``drc`` on the merged GDS, which holds the real partition,
+passed. Every other check passed, ``levels`` included.
+
 6 Not Run
 =========
 
