@@ -508,6 +508,30 @@ boxes differ only in the top edge (97.331 um against 97.565 um in base and
 abstract, and ``drc`` on the merged GDS, which holds the real partition,
 passed. Every other check passed, ``levels`` included.
 
+5.11 Both tops again (MT8, MTA4)
+--------------------------------
+
+MT8 and MTA4 repeat MT7 and MTA3 with the new clamp selects. Each patch
+route took about 17 minutes at 4 threads (459, 26, 9, 0 and 410, 17, 6, 0
+markers), and one hold round of five and four spare buffers left nothing
+below the margin.
+
+=====  ====================================  ============  ============  ============  ============
+run    database                              setup SS ps   hold FF ps    setup FF ps   shift SS ps
+=====  ====================================  ============  ============  ============  ============
+MT8    base, SP9 on MP7                      -40.4 (8)     +6.2          +281.7        +344.0
+MTA4   asym, SP10 on MA3                     -55.6 (7)     +6.1          +278.9        +351.7
+=====  ====================================  ============  ============  ============  ============
+
+MT8's worst path is MT5's, from ``any_set(10)`` through the shared NOR3,
+its buffer, a NAND3 and the XOR of bit 18::
+
+    spare_g16_nor3_1/Y (NOR3x1)                                1138.1 ps
+    spare_g06_bufx2_1/Y (BUFx2)        fanout 4  14.7 fF      1202.7
+    spare_g06_nand3_1/Y (NAND3x1)                             1262.1
+    spare_g16_xor2_1/Y (XOR2x1)                               1307.0
+    u_offset_control.high_limit[18] D  required 1267.5        slack -40.4
+
 6 Not Run
 =========
 

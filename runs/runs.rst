@@ -122,6 +122,9 @@ MT7  tdmr base, MT5's patch on SP9 with     metal ECO  -48.6    --       +6.1   
      MP7, one hold round (5 buffers)
 MTA3 tdmr asym, the same on SP10 with MA3,  metal ECO  -55.4    --       +6.2    --       0     --           --
      one hold round (4 buffers)
+MT8  tdmr base, MT7 with the clamp selects  metal ECO  -40.4    --       +6.2    --       0     --           --
+     found on edge patterns
+MTA4 tdmr asym, the same on SP10            metal ECO  -55.6    --       +6.1    --       0     --           --
 ==== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
@@ -130,7 +133,7 @@ to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2),
 ``release.rst`` (REL), ``offset_bound.rst`` (OB1 to OB5),
 ``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP11, MP1 to MP7, MA1 to MA3,
-MT1 to MT7, MTA1 to MTA3) and ``spare.rst``
+MT1 to MT8, MTA1 to MTA4) and ``spare.rst``
 (SP1 to SP5, with the sign-off checks of the spare databases). Cell counts
 of placement runs include scan flops and repair buffers and exclude taps.
 Hold is before the clock tree and before hold repair.
