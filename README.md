@@ -111,18 +111,22 @@ of the partition's extracted netlist inside the top.
   in both, compares those cases to their end, and its benches catch `tdmr`
   0; the other survivors are argued equivalent (sections 12.1 and 12.4).
 * Release 1.1: the spare stage and the metal ECO keep the released wires
-  except within 1 um of the spares and of the patch, because full reroutes
-  moved the partition's timing by up to 13 ps (runs/metal.rst, section 5).
-  Hold misses get spare buffers in rounds, because the route of one round's
-  buffers moves other AFE inputs by several picoseconds. Setup misses have
-  no repair by spares.
+  except near the spares and the patch (1 um, 2 um in the `asym`
+  partition), because full reroutes moved the partition's timing by up to
+  13 ps (runs/metal.rst, section 5). Hold misses get spare buffers in
+  rounds, because the route of one round's buffers moves other AFE inputs
+  by several picoseconds. Setup misses in the partition get their paths
+  rerouted, and none gets a spare gate.
 * Release 1.1: the top's spare plan gained four groups at the offset control
   after the first top patch missed setup by 1,042 ps; the plan was thus
   revised after the patch was known (flow notes, section 10.3).
-* Release 1.1: sign-off's `frozen`, `placement` and `routing` checks pass on
-  the spare databases SP1 to SP5 (runs/spare.rst) and on the current SP7
-  and SP9 (runs/metal.rst, section 5.3); SP10 was routed but not finished,
-  and no DRC or LVS was run on any Release 1.1 database.
+* Release 1.1: the tops' setup at SS on `high_limit` stays open after three
+  patch forms (best -40.4 ps, MT8), because the released adder leaves the
+  patch about 190 ps and the spares near it are x1 gates
+  (runs/metal.rst, sections 5.7 to 5.11; `signoff/pending`).
+* Release 1.1: the top configurations name the partition abstract of
+  Release 1.0, with which the tops' base layers were made; the metal
+  stage's abstract differs only in the top edge of its obstruction boxes.
 * Release 1.1: the `trk_bound_1936` margin is read from the model's
   distance figure in the bench; the RTL's own pointers were read only in a
   probe copy (runs/offset_bound.rst).
