@@ -532,6 +532,19 @@ its buffer, a NAND3 and the XOR of bit 18::
     spare_g16_xor2_1/Y (XOR2x1)                               1307.0
     u_offset_control.high_limit[18] D  required 1267.5        slack -40.4
 
+Whole ``signoff run`` of ``tdmr_metal`` on MT8 and ``tdmr_asym_metal`` on
+MTA4 (7 cores each, side by side, with ``--record``) ended OPEN, with only
+setup at SS under its pending row::
+
+    OPEN  slack   setup/func/SS: -0.040427 ns ... high_limit[18]; 8 of 4424 endpoints miss
+    PASS  equiv   6 of 6 items passed
+    PASS  macros  7 of 7 items passed
+    PASS  drc     3 of 3 items passed, 1751 s
+    PASS  levels  1 of 1 items passed
+    SIGNOFF OPEN tdmr_metal (not signed off): 30 passed; open: slack; not applicable: antenna, rebuilt, record
+    OPEN  slack   setup/func/SS: -0.05563 ns ... high_limit[18]; 7 of 4424 endpoints miss
+    SIGNOFF OPEN tdmr_asym_metal (not signed off): 30 passed; open: slack; not applicable: antenna, rebuilt, record
+
 6 Not Run
 =========
 

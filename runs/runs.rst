@@ -122,9 +122,11 @@ MT7  tdmr base, MT5's patch on SP9 with     metal ECO  -48.6    --       +6.1   
      MP7, one hold round (5 buffers)
 MTA3 tdmr asym, the same on SP10 with MA3,  metal ECO  -55.4    --       +6.2    --       0     --           --
      one hold round (4 buffers)
-MT8  tdmr base, MT7 with the clamp selects  metal ECO  -40.4    --       +6.2    --       0     --           --
-     found on edge patterns
-MTA4 tdmr asym, the same on SP10            metal ECO  -55.6    --       +6.1    --       0     --           --
+MT8  tdmr base, MT7 with the clamp selects  sign-off   -40.4    --       +6.2    0        0     (top) 9,704  --
+     found on edge patterns; ``tdmr_metal``
+     SIGNOFF OPEN (setup pending)
+MTA4 tdmr asym, the same on SP10;           sign-off   -55.6    --       +6.1    0        0     (top) 9,704  --
+     ``tdmr_asym_metal`` SIGNOFF OPEN
 ==== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3

@@ -35,6 +35,42 @@ tdmr_asym,setup_slack_ns,0.114517
 tdmr_asym,synth_cells,9508
 tdmr_asym,timed_endpoints,9236
 tdmr_asym,wire_length_um,108120
+tdmr_asym_metal,bench_cycles,5617
+tdmr_asym_metal,bench_samples_per_cycle,16
+tdmr_asym_metal,bench_track_samples_per_cycle,2
+tdmr_asym_metal,bench_window_end_ns,37599.3
+tdmr_asym_metal,bench_window_start_ns,34081
+tdmr_asym_metal,cell_area_um2,1945.31
+tdmr_asym_metal,core_area_um2,108290
+tdmr_asym_metal,die_area_um2,109455
+tdmr_asym_metal,excepted_endpoints,1990
+tdmr_asym_metal,exceptions,12
+tdmr_asym_metal,hold_slack_ns,0.006134
+tdmr_asym_metal,max_delays_ns,10.8888
+tdmr_asym_metal,period_ns,0.8888
+tdmr_asym_metal,power_mw,253.425
+tdmr_asym_metal,setup_slack_ns,-0.05563
+tdmr_asym_metal,synth_cells,9704
+tdmr_asym_metal,timed_endpoints,9236
+tdmr_asym_metal,wire_length_um,110458
+tdmr_metal,bench_cycles,5621
+tdmr_metal,bench_samples_per_cycle,16
+tdmr_metal,bench_track_samples_per_cycle,2
+tdmr_metal,bench_window_end_ns,10176
+tdmr_metal,bench_window_start_ns,6659.6
+tdmr_metal,cell_area_um2,1953.56
+tdmr_metal,core_area_um2,108290
+tdmr_metal,die_area_um2,109455
+tdmr_metal,excepted_endpoints,1990
+tdmr_metal,exceptions,12
+tdmr_metal,hold_slack_ns,0.006183
+tdmr_metal,max_delays_ns,10.8888
+tdmr_metal,period_ns,0.8888
+tdmr_metal,power_mw,235.957
+tdmr_metal,setup_slack_ns,-0.040427
+tdmr_metal,synth_cells,9704
+tdmr_metal,timed_endpoints,9236
+tdmr_metal,wire_length_um,110121
 trk,bench_cycles,4133
 trk,bench_track_samples_per_cycle,2
 trk,bench_window_end_ns,6386.1

@@ -63,11 +63,12 @@ builds with `make signoff STAGE=eco`.
 | configuration | state in this work | record |
 |---|---|---|
 | `trk_metal` (base) | **SIGNOFF PASS** (whole run on MP7, recorded): spare stage SP7 and patch routed clean with released wires kept except near the spares and the patch; two hold rounds of 9 and 10 spare buffers; setup +10.1 ps, hold +7.4 ps at FF | runs/metal.rst |
-| `tdmr_metal` (base) | not signed off: setup at SS misses by 40.4 ps on `high_limit` after three patch forms (MT3 -1,041.8 ps, MT4 -253.7 ps, arrival-driven MT5 to MT8), pending with its cause; hold met after one round of five spare buffers (MT8) | runs/metal.rst |
+| `tdmr_metal` (base) | SIGNOFF OPEN (whole run on MT8, recorded), not signed off: setup at SS misses by 40.4 ps on `high_limit` after three patch forms (MT3 -1,041.8 ps, MT4 -253.7 ps, arrival-driven MT5 to MT8), pending with its cause; hold met after one round of five spare buffers (MT8) | runs/metal.rst |
 | `trk_asym_metal` | **SIGNOFF PASS** (whole run on MA3, recorded): ripup spare stage at 2 um (SP11), patch and three rounds with three spare buffers; setup +2.6 ps, hold +6.3 ps at FF | runs/metal.rst |
-| `tdmr_asym_metal` | not signed off: the same patch on SP10 (MTA4) misses setup at SS by 55.6 ps on `high_limit`, pending; hold met after one round of four spare buffers | runs/metal.rst |
+| `tdmr_asym_metal` | SIGNOFF OPEN (whole run on MTA4, recorded), not signed off: the same patch on SP10 (MTA4) misses setup at SS by 55.6 ps on `high_limit`, pending; hold met after one round of four spare buffers | runs/metal.rst |
 
-Only `trk_metal` and `trk_asym_metal` have passed a whole `signoff run`,
+`trk_metal` and `trk_asym_metal` have passed a whole `signoff run`, and
+both tops' runs are OPEN with setup at SS as their one pending item, all
 outside a release run.
 Release 1.1 is one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
 from a clean clone, which has not been run.
