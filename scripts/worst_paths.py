@@ -129,7 +129,7 @@ def digits_of(slack):
 
 def identity(report):
     name = report["name"]
-    revision = "asym" if name.endswith("_asym") else "base"
+    revision = "asym" if "asym" in name.split("_") else "base"
     return name, report.get("top", name), revision
 
 
@@ -268,8 +268,10 @@ def record(arguments, configurations):
     unreleased = [configuration["name"] for configuration in configurations
                   if configuration["release"] is not True or configuration["verdict"] != "PASS"]
     if unreleased:
-        text += paragraph("The ``report.json`` of " + ", ".join(f"``{name}``" for name in unreleased)
-                          + " does not hold ``release: true`` with a ``PASS`` verdict.")
+        states = [f"``{configuration['name']}`` ({'release' if configuration['release'] is True else 'no release'}"
+                  f" run, verdict {configuration['verdict']})" for configuration in configurations]
+        text += paragraph("Not every ``report.json`` holds ``release: true`` with a ``PASS`` verdict: "
+                          + ", ".join(states) + ".")
     else:
         text += paragraph("Every ``report.json`` holds ``release: true`` with a ``PASS`` verdict.")
     text += paragraph("The TT corner and every path but the worst of each report were not extracted.")
