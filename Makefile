@@ -201,7 +201,11 @@ signoff_run   = signoff run signoff/$(call signoff_name,$(1)).toml -D build=$(BU
                   -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(call signoff_name,$(1)); \
                 echo $$? > $(SIGNOFF_OUT)/$(call signoff_name,$(1)).status
 
-trk-signoff: $(TRK_FINAL)/6_final.odb
+# The metal stage's benches run from the patched copy of tb/, which no
+# flow stage makes (run REL11 stopped every bench on its absence).
+SIGNOFF_SOURCES = $(if $(filter metal,$(STAGE)),$(BUILD)/metal/$(VARIANT)/src/tb/.patched)
+
+trk-signoff: $(TRK_FINAL)/6_final.odb $(SIGNOFF_SOURCES)
 	mkdir -p $(SIGNOFF_OUT)
 	$(call signoff_run,trk)
 
