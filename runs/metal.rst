@@ -550,6 +550,8 @@ setup at SS under its pending row::
 
 * DRC and LVS on Release 1.1 databases other than in the sign-off runs of
   ``trk_metal`` (MP7) and ``trk_asym_metal`` (MA3).
-* The single ``make signoff`` of Release 1.1.
+* The single ``make signoff`` of Release 1.1 that passes. Its first try,
+  REL11, rebuilt every database and stopped at the benches
+  (``release_1.1.rst``).
 * The project's own scripts (scan flush, four-state reset, flat timing) on
   the Release 1.1 databases; ``make signoff`` runs them.

@@ -70,8 +70,18 @@ builds with `make signoff STAGE=eco`.
 `trk_metal` and `trk_asym_metal` have passed a whole `signoff run`, and
 both tops' runs are OPEN with setup at SS as their one pending item, all
 outside a release run.
-Release 1.1 is one uninterrupted `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone, which has not been run.
+
+Run REL11, the first `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--release` of
+Release 1.1 in a fresh clone of e703647, failed
+([runs/release_1.1.rst](runs/release_1.1.rst)). Its flow rebuilt every
+database in 5 h 14 min: Release 1.0's four ECO databases with REL's
+netlists and figures, the spare stages as SP7, SP9, SP10 and SP11, and the
+metal stages as MA3, MT8 and MTA4. The `base` partition's hold rounds took
+9, 8 and 1 spare buffers where MP7 took 9 and 10 (setup +9.9 ps, hold
++5.3 ps). The sign-off runs then stopped every bench, because `make
+signoff` did not make the patched bench copy; commit d26ebfc adds it. Every
+check that does not read the bench passed on both partitions. The release
+run is still to be made.
 
 ## Targets and measured figures
 
