@@ -296,7 +296,7 @@ MP6    as MP5, tie nets without neighbours              +10.1          -2.5 (1)
 =====  ===============================================  =============  =============
 
 5.5 Hold rounds (MP7)
---------------------
+---------------------
 
 The hold pass now runs in rounds (flow notes, section 11.3). MP7 is the
 second round on MP6, made with the same scripts as the stage's loop. It
