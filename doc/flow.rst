@@ -446,7 +446,9 @@ sign-off of both revisions, with ``NUM_CORES=7``.
 hand-off take. With the default ``STAGE=metal`` (Release 1.1) each half builds
 ``tdmr-metal`` and ``trk-metal-abstract``, and sign-off runs the
 configurations ``LEVEL_metal`` and ``LEVEL_asym_metal`` on the ``VARIANT_metal``
-databases. ``STAGE=eco`` builds and signs off Release 1.0 exactly as before,
+databases. Their benches run from the revision's patched copy of ``tb/``
+under ``build/metal``, which no flow stage makes, so the partition's
+sign-off target makes it first. ``STAGE=eco`` builds and signs off Release 1.0 exactly as before,
 with its own configurations.
 
 ``make handoff`` builds the views for chip integration from both routed

@@ -417,13 +417,13 @@ times instead (flow notes, section 11.1). MT5 is its route on SP9 with the
 partition's MP6 views: 67 spares, of which the limit's 47 gates and 4
 buffers keep within 30 um of the late registers.
 
-=====  ===============================  ==============  ============  ============
-run    database                         setup SS ps     hold FF ps    hold SS ps
-=====  ===============================  ==============  ============  ============
-MT4    prefix tree, one round           -253.7 (8)      +6.3          +13.6
-MT5    arrival-driven, routed patch     -48.6 (9)       +2.5          +11.1
-MT5    after one hold round (5 buffers) -48.6 (9)       +6.1          +13.8
-=====  ===============================  ==============  ============  ============
+=====  ================================  ==============  ============  ============
+run    database                          setup SS ps     hold FF ps    hold SS ps
+=====  ================================  ==============  ============  ============
+MT4    prefix tree, one round            -253.7 (8)      +6.3          +13.6
+MT5    arrival-driven, routed patch      -48.6 (9)       +2.5          +11.1
+MT5    after one hold round (5 buffers)  -48.6 (9)       +6.1          +13.8
+=====  ================================  ==============  ============  ============
 
 The nine failing ends are ``high_limit`` bits 12 and 14 to 19 (-27.1 to
 -48.6 ps) and two lane clamps (``align_offset[83]`` -13.3 ps,
