@@ -550,8 +550,10 @@ setup at SS under its pending row::
 
 * DRC and LVS on Release 1.1 databases other than in the sign-off runs of
   ``trk_metal`` (MP7) and ``trk_asym_metal`` (MA3).
-* The single ``make signoff`` of Release 1.1 that passes. Its first try,
-  REL11, rebuilt every database and stopped at the benches
-  (``release_1.1.rst``).
-* The project's own scripts (scan flush, four-state reset, flat timing) on
-  the Release 1.1 databases; ``make signoff`` runs them.
+* A ``make signoff`` of Release 1.1 that passes. The release run REL12
+  rebuilt every database and signed off both partitions, and both tops
+  failed on their pending setup item (``release_1.1.rst``). Its ``asym``
+  top took other spares than MTA4 under Python 3.13, at -70.8 ps.
+* The project's own scripts on MP7, MT8, MA3 and MTA4 themselves. They ran
+  on REL12's databases, whose netlists equal MA3 and MT8 and differ from
+  MP7 and MTA4.

@@ -45,7 +45,7 @@ configuration's whole `signoff run` is recorded in `runs/signoff.csv` (runs
 R8, T10, RA2, TA2); the release runs compare their figures with that record.
 The figures below come from those runs and REL repeated them.
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1 (not signed off)
 
 Release 1.1 lowers the legal offset high end from 2,000 to 1,936 samples
 (specification, section 3.3; design review B1). Two back-to-back
@@ -71,19 +71,55 @@ builds with `make signoff STAGE=eco`.
 both tops' runs are OPEN with setup at SS as their one pending item, all
 outside a release run.
 
-Run REL11, the first `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--release` of
-Release 1.1 in a fresh clone of e703647, failed
-([runs/release_1.1.rst](runs/release_1.1.rst)). Its flow rebuilt every
-database in 5 h 14 min: Release 1.0's four ECO databases with REL's
-netlists and figures, the spare stages as SP7, SP9, SP10 and SP11, and the
-metal stages as MA3, MT8 and MTA4. The `base` partition's hold rounds took
-9, 8 and 1 spare buffers where MP7 took 9 and 10 (setup +9.9 ps, hold
-+5.3 ps). The sign-off runs then stopped every bench, because `make
-signoff` did not make the patched bench copy; commit d26ebfc adds it. Every
-check that does not read the bench passed on both partitions. The release
-run is still to be made.
+Run REL12 is the release run of Release 1.1: one `make signoff
+NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 4e56739
+with an empty `build/`, an empty `HOME` and a clean environment, in one
+piece from 04:47 to 11:32 UTC ([runs/release_1.1.rst](runs/release_1.1.rst)).
+Its flow rebuilt Release 1.0's four ECO databases with REL's netlists, the
+spare stages as SP7, SP9, SP10 and SP11, and the metal stages in 5 h 31 min.
+Release 1.1 is not signed off: both tops fail the release bars on setup at
+SS, their pending item.
 
-## Targets and measured figures
+| configuration | release run | verdict |
+|---|---|---|
+| `trk_metal` (base) | REL12 | **SIGNOFF PASS**, release bars, 31 checks; setup +9.9 ps, hold +5.3 ps at FF |
+| `tdmr_metal` (base) | REL12 (as MT8) | SIGNOFF FAIL, not signed off: 31 passed, failed only `slack`, setup at SS -40.4 ps (pending); hold +6.2 ps at FF |
+| `trk_asym_metal` | REL12 (as MA3) | **SIGNOFF PASS**, release bars, 31 checks; setup +2.6 ps, hold +6.3 ps at FF |
+| `tdmr_asym_metal` | REL12 | SIGNOFF FAIL, not signed off: 31 passed, failed only `slack`, setup at SS -70.8 ps (pending, best -55.6 ps in MTA4); hold +6.7 ps at FF |
+
+REL12's `asym` top is not MTA4. `make` runs the flow's Python steps with
+`python3` from `PATH`, which in the clean environment is Python 3.13, and
+the top's patch mapper then chose other spares than under the 3.11 of MTA4
+and of the earlier try REL11; its setup at SS came out at -70.8 ps against
+MTA4's -55.6 ps. The `base` partition's hold rounds took 9, 8 and 1 spare
+buffers where the hand-made MP7 took 9 and 10, as in REL11.
+
+The project's checks on the Release 1.1 databases passed in both revisions
+except flat setup at SS, which is the tops' pending item seen across the
+hierarchy (-40.43 and -70.84 ps, `flat_func_ss_setup` in `signoff/pending`):
+scan flush 5 of 5 chains at both levels, no control output unknown after
+reset, partition clock pins within 13.4 ps (`base`) and 7.7 ps (`asym`) at
+SS, IR sums of 1.50% and 1.51% (`base`) and 1.44% and 1.48% (`asym`), SLVT
+at most 25.3%, channels of 10.368 um. `make` skipped the `asym` pin order
+and SRAM checks after that half's sign-off failed; run by hand on REL12's
+databases, both passed. `make signoff` exited 2 after 6 h 45 min.
+
+The Release 1.1 targets against the figures of run REL12, both revisions:
+
+| target | limit | `base` | `asym` |
+|---|---|---|---|
+| setup at SS, 1.125 GHz | slack >= 0 | `trk` +9.9 ps; `tdmr` **-40.4 ps**, flat -40.43 ps (pending) | `trk` +2.6 ps; `tdmr` **-70.8 ps**, flat -70.84 ps (pending) |
+| hold at FF and SS | slack >= 0 | `trk` +5.3 / +20.4 ps; `tdmr` +6.2 / +13.9 ps; flat +5.31 ps (FF) | `trk` +6.3 / +14.2 ps; `tdmr` +6.7 / +12.8 ps; flat +6.29 ps (FF) |
+| scan shift 100 MHz | slack >= 0 | flat setup +289.66 ps, hold +5.31 ps | flat setup +233.39 ps, hold +6.29 ps |
+| static IR drop per rail | <= 2.5% | VDD 1.50%, VSS 1.51% | VDD 1.44%, VSS 1.48% |
+| skew between partition clock pins | < 15 ps | 13.37 ps SS, 11.52 ps FF | 7.70 ps SS, 6.64 ps FF |
+| SLVT share | <= 35% | `trk` 20.1%, `tdmr` 10.7% | `trk` 25.3%, `tdmr` 10.8% |
+| channels | <= 12 um | 10.368 um | 10.368 um |
+| identical pins and SRAM placement | exact | reference | 86 and 342 pins, both SRAMs as `base` (by hand on REL12's databases) |
+| scan flush, reset check | all chains, all known | 5 of 5, 10 of 10 and 15 of 15 | the same |
+| coverage, lines and branches | >= 90% | `trk` 98.9%, 95.5% | `trk` 99.0%, 95.9% |
+
+## Targets and measured figures, Release 1.0
 
 Figures that rest on the SRAM model, which has a typical view only, are
 estimates. Flat figures are from `scripts/flat_timing.py` with eight copies
@@ -141,6 +177,11 @@ of the partition's extracted netlist inside the top.
 * Release 1.1: the `trk_bound_1936` margin is read from the model's
   distance figure in the bench; the RTL's own pointers were read only in a
   probe copy (runs/offset_bound.rst).
+* Release 1.1: the flow's Python steps run under `python3` from `PATH`,
+  and the top's patch mapper gives other spares under Python 3.13 than
+  under 3.11 (run REL12, `asym` top -70.8 ps against MTA4's -55.6 ps), so
+  a `make signoff` repeats the recorded runs only under the interpreter
+  that made them (runs/release_1.1.rst, section 2).
 * SRAM figures rest on a typical-only view and are estimates.
 
 ## Tools and commands
@@ -174,7 +215,9 @@ synthesis; and `signoff run --early` on both levels.
 | `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, then the project's own checks; `STAGE=metal` (default, Release 1.1) or `STAGE=eco` (Release 1.0); `SIGNOFF_FLAGS=--release` for the release bars |
 
 `build/` is not committed. `make signoff` took 2 h 34 min for the flow and
-1 h for sign-off with 7 threads for each revision (run REL). Each level's ECO stage
+1 h for sign-off with 7 threads for each revision (run REL, Release 1.0),
+and 5 h 31 min for the flow and 1 h 14 min for sign-off for Release 1.1
+(run REL12). Each level's ECO stage
 can be resumed from a saved pass with `ECO_START` and `ECO_FIRST_PASS`
 (`doc/flow.rst`, section 9.2).
 
