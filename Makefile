@@ -229,7 +229,9 @@ signoff-revision: tdmr-signoff
 # Both revisions. No flow stage of asym reads a base result, so the two
 # revisions are built side by side, each with NUM_CORES threads, and then
 # signed off side by side; asym also compares its pins and SRAMs with
-# base. Each half writes its own log, shown when it fails.
+# base. Each half writes its own log, shown when it fails. The halves run
+# with -k, because a failing sign-off run skipped the pin and SRAM
+# comparisons in run REL12.
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
 signoff_half  = ( $(MAKE) --no-print-directory VARIANT=$(1) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; rc=$$?; \
@@ -243,8 +245,8 @@ signoff:
 	$(call signoff_half,base,tdmr-$(STAGE) trk-$(STAGE)-abstract,flow_base) & base=$$!; \
 	$(call signoff_half,asym,tdmr-$(STAGE) trk-$(STAGE)-abstract,flow_asym) & asym=$$!; \
 	wait $$base || status=1; wait $$asym || status=1; \
-	$(call signoff_half,base,signoff-revision,signoff_base) & base=$$!; \
-	$(call signoff_half,asym,signoff-revision pin-order-check sram-placement,signoff_asym) & asym=$$!; \
+	$(call signoff_half,base,-k signoff-revision pin-order-check,signoff_base) & base=$$!; \
+	$(call signoff_half,asym,-k signoff-revision pin-order-check sram-placement,signoff_asym) & asym=$$!; \
 	wait $$base || status=1; wait $$asym || status=1; \
 	exit $$status
 

@@ -89,6 +89,16 @@ ARRIVAL_PS = {6: -209, 7: -188, 8: -149, 9: -122, 10: -92, 11: -21, 12: -38, 13:
               15: -11, 16: -21, 17: -27, 18: -11, 19: -24}
 
 
+# Python 3.12 made sum() of floats compensated, and the annealing accepts
+# or refuses moves on sums of delays, so sum() chose other spares under
+# other interpreters. Float sums are added one by one instead.
+def float_sum(values):
+    total = 0.0
+    for value in values:
+        total += value
+    return total
+
+
 # ======================================================================
 # Netlists
 # ======================================================================
@@ -597,7 +607,7 @@ def anchor_point(gate, study, where, placed):
             driver = study.old_sim.drivers.get(net)
             if driver and driver[0] in where:
                 points.append(where[driver[0]])
-    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return (float_sum(x for x, _ in points) / len(points), float_sum(y for _, y in points) / len(points))
 
 
 def shorten_paths(gates, ends, spares, used, where, source, near, lead):
@@ -618,7 +628,7 @@ def shorten_paths(gates, ends, spares, used, where, source, near, lead):
     def net_delay(net, loads):
         points = [point(net) or loads[0][0]] + [item for item, _ in loads]
         xs, ys = [x for x, _ in points], [y for _, y in points]
-        load = sum(cap for _, cap in loads) + WIRE_FF_PER_UM * (max(xs) - min(xs) + max(ys) - min(ys))
+        load = float_sum(cap for _, cap in loads) + WIRE_FF_PER_UM * (max(xs) - min(xs) + max(ys) - min(ys))
         if net not in outputs:
             start, slope = lead.get(net, (0.0, GATE_PS_PER_FF))
             return start + slope * max(load - ADDER_LOAD_FF, 0.0)
@@ -703,7 +713,7 @@ def shorten_paths(gates, ends, spares, used, where, source, near, lead):
     # of random moves and swaps follow from there. Single runs end up to
     # 60 ps apart in STA, so the best of several by the model is kept.
     def cost(times):
-        return times[0] + 0.1 * sum(times)
+        return times[0] + 0.1 * float_sum(times)
 
     def arrangement():
         return [(gate["spare"], master_of(gate)) for gate in gates]
@@ -869,7 +879,7 @@ def map_spares(patch, database, study, where, log):
     if critical:
         def centroid(indices):
             points = [where[patch.gates[index]["anchor"]["pin"][0]] for index in indices]
-            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            return (float_sum(x for x, _ in points) / len(points), float_sum(y for _, y in points) / len(points))
         home = centroid(critical)
         late = [index for index in critical if patch.gates[index].get("late")]
         reach = (*centroid(late), LATE_REACH_UM) if late else None
