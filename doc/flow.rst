@@ -1053,7 +1053,10 @@ the other bits take the two-gate form. Spare buffers take the loads of
 The 47 gates and 4 buffers of the limit keep to the groups ``g06``, ``g16``
 and ``g17`` within 30 um of the registers (a late gate that finds no spare
 there takes the nearest one), and their placement is trimmed by a delay
-model with annealing at fixed seeds.
+model with annealing at fixed seeds. The model adds its delays one by one
+in a fixed order rather than with ``sum``, whose float rounding changed in
+Python 3.12. Python 3.11 and 3.13 then take the same spares on the inputs
+of run REL12 at both levels of both revisions.
 
 MT5 still misses by 48.6 ps on ``high_limit[18]``. The adder's outputs
 settle about 190 ps before the registers need them (SP9), and three logic
