@@ -548,12 +548,13 @@ setup at SS under its pending row::
 6 Not Run
 =========
 
-* DRC and LVS on Release 1.1 databases other than in the sign-off runs of
-  ``trk_metal`` (MP7) and ``trk_asym_metal`` (MA3).
-* A ``make signoff`` of Release 1.1 that passes. The release run REL12
-  rebuilt every database and signed off both partitions, and both tops
-  failed on their pending setup item (``release_1.1.rst``). Its ``asym``
-  top took other spares than MTA4 under Python 3.13, at -70.8 ps.
+* DRC and LVS on the spare-stage databases. They ran only within the
+  sign-off runs of the metal databases.
+* A ``make signoff`` of Release 1.1 that passes. The release run REL13
+  rebuilt every database (the ``asym`` partition as MA3, the tops as MT8
+  and MTA4, the ``base`` partition as in REL11 and REL12), signed off both
+  partitions, and both tops failed on their pending setup item
+  (``release_1.1.rst``).
 * The project's own scripts on MP7, MT8, MA3 and MTA4 themselves. They ran
-  on REL12's databases, whose netlists equal MA3 and MT8 and differ from
-  MP7 and MTA4.
+  on REL13's databases, whose netlists equal MA3, MT8 and MTA4 and differ
+  from MP7.

@@ -60,62 +60,44 @@ revisions), and a metal-only ECO wires the change onto them. The RTL and
 bench changes are patches in `eco/` applied to copies, so Release 1.0 still
 builds with `make signoff STAGE=eco`.
 
-| configuration | state in this work | record |
-|---|---|---|
-| `trk_metal` (base) | **SIGNOFF PASS** (whole run on MP7, recorded): spare stage SP7 and patch routed clean with released wires kept except near the spares and the patch; two hold rounds of 9 and 10 spare buffers; setup +10.1 ps, hold +7.4 ps at FF | runs/metal.rst |
-| `tdmr_metal` (base) | SIGNOFF OPEN (whole run on MT8, recorded), not signed off: setup at SS misses by 40.4 ps on `high_limit` after three patch forms (MT3 -1,041.8 ps, MT4 -253.7 ps, arrival-driven MT5 to MT8), pending with its cause; hold met after one round of five spare buffers (MT8) | runs/metal.rst |
-| `trk_asym_metal` | **SIGNOFF PASS** (whole run on MA3, recorded): ripup spare stage at 2 um (SP11), patch and three rounds with three spare buffers; setup +2.6 ps, hold +6.3 ps at FF | runs/metal.rst |
-| `tdmr_asym_metal` | SIGNOFF OPEN (whole run on MTA4, recorded), not signed off: the same patch on SP10 (MTA4) misses setup at SS by 55.6 ps on `high_limit`, pending; hold met after one round of four spare buffers | runs/metal.rst |
-
-`trk_metal` and `trk_asym_metal` have passed a whole `signoff run`, and
-both tops' runs are OPEN with setup at SS as their one pending item, all
-outside a release run.
-
-Run REL12 is the release run of Release 1.1: one `make signoff
-NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 4e56739
+Run REL13 is the release run of Release 1.1: one `make signoff
+NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 3e125ee
 with an empty `build/`, an empty `HOME` and a clean environment, in one
-piece from 04:47 to 11:32 UTC ([runs/release_1.1.rst](runs/release_1.1.rst)).
-Its flow rebuilt Release 1.0's four ECO databases with REL's netlists, the
-spare stages as SP7, SP9, SP10 and SP11, and the metal stages in 5 h 31 min.
-Release 1.1 is not signed off: both tops fail the release bars on setup at
-SS, their pending item.
+piece from 12:14 to 18:47 UTC on 2026-12-26
+([runs/release_1.1.rst](runs/release_1.1.rst)). Its flow rebuilt Release
+1.0's four ECO databases with REL's netlists, the spare stages as SP7, SP9,
+SP10 and SP11, and the metal stages as the recorded runs MA3, MT8 and MTA4
+and, for the `base` partition, as the earlier release tries. Release 1.1 is
+not signed off: both tops fail the release bars on setup at SS, their
+pending item after three patch forms.
 
 | configuration | release run | verdict |
 |---|---|---|
-| `trk_metal` (base) | REL12 | **SIGNOFF PASS**, release bars, 31 checks; setup +9.9 ps, hold +5.3 ps at FF |
-| `tdmr_metal` (base) | REL12 (as MT8) | SIGNOFF FAIL, not signed off: 31 passed, failed only `slack`, setup at SS -40.4 ps (pending); hold +6.2 ps at FF |
-| `trk_asym_metal` | REL12 (as MA3) | **SIGNOFF PASS**, release bars, 31 checks; setup +2.6 ps, hold +6.3 ps at FF |
-| `tdmr_asym_metal` | REL12 | SIGNOFF FAIL, not signed off: 31 passed, failed only `slack`, setup at SS -70.8 ps (pending, best -55.6 ps in MTA4); hold +6.7 ps at FF |
+| `trk_metal` (base) | REL13 | **SIGNOFF PASS**, release bars, 31 checks; setup +9.9 ps, hold +5.3 ps at FF |
+| `tdmr_metal` (base) | REL13 (as MT8) | SIGNOFF FAIL, not signed off: 31 passed, failed only `slack`, setup at SS -40.4 ps (pending); hold +6.2 ps at FF |
+| `trk_asym_metal` | REL13 (as MA3) | **SIGNOFF PASS**, release bars, 31 checks; setup +2.6 ps, hold +6.3 ps at FF |
+| `tdmr_asym_metal` | REL13 (as MTA4) | SIGNOFF FAIL, not signed off: 31 passed, failed only `slack`, setup at SS -55.6 ps (pending); hold +6.1 ps at FF |
 
-REL12's `asym` top is not MTA4. `make` runs the flow's Python steps with
-`python3` from `PATH`, which in the clean environment is Python 3.13, and
-the top's patch mapper then chose other spares than under the 3.11 of MTA4
-and of the earlier try REL11; its setup at SS came out at -70.8 ps against
-MTA4's -55.6 ps. The `base` partition's hold rounds took 9, 8 and 1 spare
-buffers where the hand-made MP7 took 9 and 10, as in REL11.
+Every project check ran within REL13 on the Release 1.1 databases and
+passed except flat setup at SS, which is the tops' pending item seen across
+the hierarchy (-40.43 and -55.63 ps, `flat_func_ss_setup` in
+`signoff/pending`). The earlier try REL12 had found two faults of `make
+signoff`, both fixed in 3e125ee: the top's patch mapper chose other spares
+under Python 3.13 than under 3.11, and the `asym` half skipped the pin and
+SRAM comparisons after a failing sign-off run.
 
-The project's checks on the Release 1.1 databases passed in both revisions
-except flat setup at SS, which is the tops' pending item seen across the
-hierarchy (-40.43 and -70.84 ps, `flat_func_ss_setup` in `signoff/pending`):
-scan flush 5 of 5 chains at both levels, no control output unknown after
-reset, partition clock pins within 13.4 ps (`base`) and 7.7 ps (`asym`) at
-SS, IR sums of 1.50% and 1.51% (`base`) and 1.44% and 1.48% (`asym`), SLVT
-at most 25.3%, channels of 10.368 um. `make` skipped the `asym` pin order
-and SRAM checks after that half's sign-off failed; run by hand on REL12's
-databases, both passed. `make signoff` exited 2 after 6 h 45 min.
-
-The Release 1.1 targets against the figures of run REL12, both revisions:
+The Release 1.1 targets against the figures of run REL13, both revisions:
 
 | target | limit | `base` | `asym` |
 |---|---|---|---|
-| setup at SS, 1.125 GHz | slack >= 0 | `trk` +9.9 ps; `tdmr` **-40.4 ps**, flat -40.43 ps (pending) | `trk` +2.6 ps; `tdmr` **-70.8 ps**, flat -70.84 ps (pending) |
-| hold at FF and SS | slack >= 0 | `trk` +5.3 / +20.4 ps; `tdmr` +6.2 / +13.9 ps; flat +5.31 ps (FF) | `trk` +6.3 / +14.2 ps; `tdmr` +6.7 / +12.8 ps; flat +6.29 ps (FF) |
-| scan shift 100 MHz | slack >= 0 | flat setup +289.66 ps, hold +5.31 ps | flat setup +233.39 ps, hold +6.29 ps |
+| setup at SS, 1.125 GHz | slack >= 0 | `trk` +9.9 ps; `tdmr` **-40.4 ps**, flat -40.43 ps (pending) | `trk` +2.6 ps; `tdmr` **-55.6 ps**, flat -55.63 ps (pending) |
+| hold at FF and SS | slack >= 0 | `trk` +5.3 / +20.4 ps; `tdmr` +6.2 / +13.9 ps; flat +5.31 ps (FF) | `trk` +6.3 / +14.2 ps; `tdmr` +6.1 / +12.8 ps; flat +6.13 ps (FF) |
+| scan shift 100 MHz | slack >= 0 | flat setup +289.66 ps, hold +5.31 ps | flat setup +233.39 ps, hold +6.13 ps |
 | static IR drop per rail | <= 2.5% | VDD 1.50%, VSS 1.51% | VDD 1.44%, VSS 1.48% |
 | skew between partition clock pins | < 15 ps | 13.37 ps SS, 11.52 ps FF | 7.70 ps SS, 6.64 ps FF |
 | SLVT share | <= 35% | `trk` 20.1%, `tdmr` 10.7% | `trk` 25.3%, `tdmr` 10.8% |
 | channels | <= 12 um | 10.368 um | 10.368 um |
-| identical pins and SRAM placement | exact | reference | 86 and 342 pins, both SRAMs as `base` (by hand on REL12's databases) |
+| identical pins and SRAM placement | exact | 86 and 342 pins as committed | 86 and 342 pins, both SRAMs as `base` |
 | scan flush, reset check | all chains, all known | 5 of 5, 10 of 10 and 15 of 15 | the same |
 | coverage, lines and branches | >= 90% | `trk` 98.9%, 95.5% | `trk` 99.0%, 95.9% |
 
@@ -177,11 +159,9 @@ of the partition's extracted netlist inside the top.
 * Release 1.1: the `trk_bound_1936` margin is read from the model's
   distance figure in the bench; the RTL's own pointers were read only in a
   probe copy (runs/offset_bound.rst).
-* Release 1.1: the flow's Python steps run under `python3` from `PATH`,
-  and the top's patch mapper gives other spares under Python 3.13 than
-  under 3.11 (run REL12, `asym` top -70.8 ps against MTA4's -55.6 ps), so
-  a `make signoff` repeats the recorded runs only under the interpreter
-  that made them (runs/release_1.1.rst, section 2).
+* Release 1.1: mutant 29 of `trk_metal` was proved equivalent in REL12
+  and survived in REL13 with the same RTL and bench (28 of 30 caught,
+  limit 85%); why the command decided it differently was not traced.
 * SRAM figures rest on a typical-only view and are estimates.
 
 ## Tools and commands
@@ -216,8 +196,8 @@ synthesis; and `signoff run --early` on both levels.
 
 `build/` is not committed. `make signoff` took 2 h 34 min for the flow and
 1 h for sign-off with 7 threads for each revision (run REL, Release 1.0),
-and 5 h 31 min for the flow and 1 h 14 min for sign-off for Release 1.1
-(run REL12). Each level's ECO stage
+and 5 h 20 min for the flow and 1 h 13 min for sign-off for Release 1.1
+(run REL13). Each level's ECO stage
 can be resumed from a saved pass with `ECO_START` and `ECO_FIRST_PASS`
 (`doc/flow.rst`, section 9.2).
 
