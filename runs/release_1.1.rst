@@ -214,7 +214,12 @@ makes the partition's sign-off target depend on the bench copy too.
 6 Hand-off Views of Release 1.1
 ===============================
 
-@HANDOFF@
+``make handoff-check`` was run for each revision in the clone of REL13
+after the run had ended, on its databases, in the same clean environment
+and with 4 threads each, side by side. It wrote the GDS, LEF, netlists,
+Liberty of three corners, SPEF and the SDC of both modes for both levels,
+read every view back in OpenROAD and the GDS in klayout, and exited 0 for
+both revisions (511 s for ``base`` and 518 s for ``asym``).
 
 7 What This Run Does Not Show
 =============================
