@@ -60,8 +60,8 @@ revisions), and a metal-only ECO wires the change onto them. The RTL and
 bench changes are patches in `eco/` applied to copies, so Release 1.0 still
 builds with `make signoff STAGE=eco`.
 
-Run REL13 is the release run of Release 1.1: one `make signoff
-NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 3e125ee
+Release 1.1 is commit 3e125ee, and run REL13 is its release run: one
+`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of it
 with an empty `build/`, an empty `HOME` and a clean environment, in one
 piece from 12:14 to 18:47 UTC on 2026-12-26
 ([runs/release_1.1.rst](runs/release_1.1.rst)). Its flow rebuilt Release
