@@ -532,6 +532,24 @@ reset value again. A partition run would see it with
 ``align_offset`` held at another value through a reset, which ``trk_tb``
 does not do.
 
+trk_metal 29. Bit 1 of the difference in one west-only slicer of the
+tentative detector (``tentative_detector.sv`` line 83, ``west_only_first``)
+is held at 1. ``bias_first`` and ``west_first`` are signed 12-bit terms and
+``12'sd0`` is signed, so the comparison is signed and 12 bits wide. Yosys
+builds it as a ``$ge`` cell with both inputs signed, the 12-bit difference on
+pin A and a one-bit signed zero on pin B, which extends to zero. The result
+is then the inverse of bit 11 of the difference alone. Bit 1 does not enter
+it, and the carry of the subtraction lies before the mutated pin, so no
+slicer bit changes in any state or under any inputs. The Release 1.1 patch
+leaves this file as it is, and the ``trk`` draw of Release 1.0 holds the
+same mutation, also as mutant 29.
+
+The ``mutants`` check proved it equivalent in run REL (``trk``), in the whole
+sign-off run on MP7 (``trk_metal``) and in REL12, and reported it as a
+survivor in REL13 with the same RTL and bench. In REL13 the proof was
+stopped at its processor-time limit before it gave a verdict (run record
+Release 1.1: Run REL13, section 3). No bench case can catch it.
+
 12.2 Distance between the read and write sides
 ----------------------------------------------
 

@@ -106,11 +106,7 @@ These are MT8's and MTA4's figures. Every other check passed on both tops,
 ``frozen``, ``levels``, ``drc`` and ``lvs`` among them. The worst setup and
 hold path of each mode and corner, cut from these runs' reports, are in
 ``paths_1.1.rst``. The figures below are from the four ``report.json``
-files. The ``base`` partition caught 28 of 30 mutants, against 29 in
-REL12. Mutant 29 (bit 1 of the west-only comparison in
-``tentative_detector.sv`` stuck at 1) was proved equivalent in REL12 and
-survived here, with the same RTL and bench. Why the command decided it
-differently was not traced.
+files.
 
 ======================================= ================= ================= ===========
 figure                                  ``base``          ``asym``          limit
@@ -125,6 +121,53 @@ mutants caught, ``tdmr`` all / control  97%, 90%          100%, 90%
 lines and branches covered, ``trk``     98.9%, 95.5%      99.0%, 95.9%      90%
 router and deck violations              0                 0                 0
 ======================================= ================= ================= ===========
+
+The ``base`` partition caught 28 of 30 mutants, against 29 in REL12.
+Mutant 29 (bit 1 of the west-only comparison in ``tentative_detector.sv``
+stuck at 1) was proved equivalent in REL12 and survived here, with the same
+RTL and bench. The mutation changes no output (Maewo-TDMR Verification Test
+Plan, section 12.1), and the verdicts differ because the command's proof did
+not end in time in REL13. REL13's ``mutants.csv`` and ``report.json`` give::
+
+    29,all,survived,,"build/metal/base/src/rtl/tentative_detector.sv:83: ...
+    survivor 29 (all): build/metal/base/src/rtl/tentative_detector.sv:83: bit 1 of
+      'bias_first[index/16] - west_first[(index/4)%4]' stuck at 1 in 'bias_first[index/16]
+      - west_first[(index/4)%4] >= 12'sd0', in the logic of
+      u_chain.u_tentative_detector.west_only_first (Yosys's $ge, pin A, bit 1 of 12)
+
+A mutant that no run catches is given two proofs in ABC, ``pdr`` with a
+14 s limit and then ``dprove`` with a 20 s limit, both on processor time
+(``prlimit --cpu`` in the ``.cmd`` files of ``mutants/proofs``). It is
+counted as equivalent only if one of them ends with a proof, and otherwise
+it survives. The table gives both proofs of mutant 29 in the runs whose
+reports are still kept, for REL those of its try 3. REL12's reports are not
+kept, so its proof logs were not read and only its verdict is known.
+
+======= ============= ======================== ================================= ============
+run     configuration ``pdr`` at its limit     ``dprove``                        verdict
+======= ============= ======================== ================================= ============
+REL     ``trk``       frame 29, no verdict     ``Networks are equivalent.``,     equivalent
+                                               log ends 13.6 s after start
+MP7     ``trk_metal`` frame 31, no verdict     ``Networks are equivalent.``,     equivalent
+                                               log ends 14.4 s after start
+REL13   ``trk_metal`` frame 20, no verdict     no verdict, ``mutants.csv``       survived
+                                               written 20.0 s after start
+======= ============= ======================== ================================= ============
+
+In REL13 the ``dprove`` log stops after its first two lines::
+
+    No output failed in 0 frames.  Time =     0.02 sec
+    Reached limit on the number of timeframes (8).
+
+All three runs used version 1.6d of the command, and MP7's run and REL13
+gave the prover the same model (``proof.blif`` identical, ``proof.aig``
+different only in ABC's date line). REL13's tools ran slower throughout the
+check. ``pdr`` reached frame 20 against 31, the proof of mutant 16 took
+13.3 s against 7.9 s, and the offsets run with mutant 29 used 1.90 s of
+processor time against 1.56 s, so the same proof ran past its 20 s. Why the
+processor time per proof was higher was not traced. In REL13 ``trk_metal``
+and ``trk_asym_metal`` ran side by side, as ``trk`` and ``trk_asym`` did in
+REL.
 
 4 Project Checks
 ================
@@ -228,7 +271,10 @@ both revisions (511 s for ``base`` and 518 s for ``asym``).
   three patch forms.
 * The Release 1.0 configurations' sign-off on the rebuilt ECO databases.
   Their netlists equal REL's, which passed.
-* Why mutant 29 of ``trk_metal`` was proved equivalent in REL12 and survived
-  in REL13 (section 3).
+* Why REL13's prover needed more processor time than MP7's on the same
+  model, so that mutant 29 of ``trk_metal`` survived there (section 3). The
+  first, quick proof of each mutant, before the bench runs, writes the same
+  log file as the later ``dprove``, so its result for mutant 29 was not read
+  in any run.
 * Figures that rest on the SRAM model, which has a typical view only, stay
   estimates.
