@@ -442,8 +442,7 @@ the typical one too, so each half also builds ``trk-eco-abstract``, and
 (``runs/release.rst``) took 2 h 34 min for the two flows and 1 h for the
 sign-off of both revisions, with ``NUM_CORES=7``.
 
-``STAGE`` chooses the release that ``make signoff``, the figures and the
-hand-off take. With the default ``STAGE=metal`` (Release 1.1) each half builds
+``STAGE`` chooses the release that ``make signoff`` and the figures take. With the default ``STAGE=metal`` (Release 1.1) each half builds
 ``tdmr-metal`` and ``trk-metal-abstract``, and sign-off runs the
 configurations ``LEVEL_metal`` and ``LEVEL_asym_metal`` on the ``VARIANT_metal``
 databases. Their benches run from the revision's patched copy of ``tb/``
@@ -452,8 +451,10 @@ sign-off target makes it first. ``STAGE=eco`` builds and signs off Release 1.0 e
 with its own configurations.
 
 ``make handoff`` builds the views for chip integration from both routed
-databases, and ``make pin-order-check`` and ``make sram-placement`` compare a
-revision's pins and SRAMs with the base revision's. They are described in the
+databases of the release that ``HANDOFF_RELEASE`` names (default 1.0, the
+last release signed off), whatever ``STAGE`` is. ``make pin-order-check`` and
+``make sram-placement`` compare a revision's pins and SRAMs with the base
+revision's, on the databases of ``STAGE``. They are described in the
 Maewo-TDMR Integration Notes, sections 2 and 10.
 
 ``check_place.tcl`` fails on a name in the SDC that matches nothing, an

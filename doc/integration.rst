@@ -24,13 +24,31 @@ run. Both levels of ``base`` passed sign-off in those runs.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of both levels from their routed databases
-into ``build/handoff/VARIANT/LEVEL/``. ``make handoff-trk`` and ``make
-handoff-tdmr`` build one level, and ``VARIANT`` selects the revision (section
-10). The databases are the flow's ``6_final.odb``. ``HANDOFF_DATABASE_trk``
-and ``HANDOFF_DATABASE_tdmr`` can name others, such as those of an ECO stage,
-whose GDS and SPEF must then lie beside them under the same name. None of
-these files is committed.
+The views handed to chip integration are those of Release 1.0, the last
+release that passed sign-off, in run REL (Release 1.0: Run REL, make signoff
+from a clean checkout, section 3). Release 1.1 has not passed, because both
+tops miss setup at SS in its release run REL13 (Release 1.1: Run REL13, make
+signoff from a clean clone, section 3). Its views serve checks only and must
+not be integrated.
+
+``make handoff`` builds the views of both levels into
+``build/handoff/release_RELEASE/VARIANT/LEVEL/`` and writes ``release.txt``
+beside them, which names the release, the revision and the database they
+were written from. ``HANDOFF_RELEASE`` selects the release and defaults to
+1.0. It alone decides the databases, whatever ``STAGE`` ``make signoff`` is
+given. The releases are listed below.
+
+=======  ============  =============================  ====================================
+release  sign-off      databases                      command
+=======  ============  =============================  ====================================
+1.0      passed (REL)  ``VARIANT_eco/6_final.odb``    ``make handoff``
+1.1      not passed    ``VARIANT_metal/6_final.odb``  ``make handoff HANDOFF_RELEASE=1.1``
+=======  ============  =============================  ====================================
+
+``make handoff-trk`` and ``make handoff-tdmr`` build one level, and
+``VARIANT`` selects the revision (section 10). ``HANDOFF_DATABASE_trk`` and
+``HANDOFF_DATABASE_tdmr`` can name other databases, whose GDS and SPEF must
+then lie beside them under the same name. None of these files is committed.
 
 The views of one level are listed below.
 
@@ -80,7 +98,8 @@ therefore written from a copy of its flow-mode constraints without them
 2.2 Read-back
 -------------
 
-``make handoff-check`` reads every view back. LEF and Liberty are read alone.
+``make handoff-check`` reads every view of the release selected by
+``HANDOFF_RELEASE`` back. LEF and Liberty are read alone.
 The netlist is linked with the Liberty of all three corners, its SPEF is read
 at each corner, and each mode's SDC is read on top, and the check fails if a
 driver is left without parasitics. The power netlist is linked over the LEFs,
@@ -399,11 +418,12 @@ and it is built from the base partition's floorplan.
 A revision is selected by ``VARIANT`` on the make command line, for example
 ``make handoff VARIANT=asym``. Each stage then keeps its database under
 ``results/asap7/LEVEL/VARIANT`` of the level's build folder, and the views go
-to ``build/handoff/VARIANT/LEVEL/``. ``make pin-order-check VARIANT=asym``
+to ``build/handoff/release_RELEASE/VARIANT/LEVEL/``. ``make pin-order-check VARIANT=asym``
 compares the revision's pins and outlines with the committed pin order files,
 and ``make sram-placement VARIANT=asym`` compares its partition's SRAM
 placement with the base partition's (``scripts/sram_placement.py``). Both
-must pass before the revision is handed off.
+read the databases of the ``STAGE`` that ``make signoff`` builds, not those
+of ``HANDOFF_RELEASE``, and both must pass before the revision is handed off.
 
 The figures of each revision are listed below.
 

@@ -1,21 +1,29 @@
 # ----------------------------------------------------------------------
 # handoff.mk              Hand-off views of each level and revision
 # ----------------------------------------------------------------------
-# Views come from each level's database after the release's last stage
-# (STAGE in the Makefile: the 1.0 ECO or the 1.1 metal-only ECO).
+# Views come from the databases of one release, HANDOFF_RELEASE, whatever
+# STAGE make signoff builds. The default is the last release that signed
+# off. Release 1.1 is not signed off, and its views serve checks only. A
+# later release adds a line naming the stage it ends on.
+HANDOFF_RELEASE        ?= 1.0
+RELEASE_STAGE_1.0      := eco
+RELEASE_STAGE_1.1      := metal
+HANDOFF_STAGE           = $(or $(RELEASE_STAGE_$(HANDOFF_RELEASE)),$(error no stage is known for release $(HANDOFF_RELEASE)))
+HANDOFF_VARIANT         = $(VARIANT)_$(HANDOFF_STAGE)
+
 # HANDOFF_DATABASE_LEVEL may name another routed database, with its GDS
 # and SPEF beside it under the same name, as the flow leaves 6_final.gds
 # and 6_final.spef.
-HANDOFF                ?= $(BUILD)/handoff/$(FINAL_VARIANT)
-HANDOFF_DATABASE_trk   ?= $(TRK_FINAL)/6_final.odb
-HANDOFF_DATABASE_tdmr  ?= $(TDMR_FINAL)/6_final.odb
+HANDOFF                ?= $(BUILD)/handoff/release_$(HANDOFF_RELEASE)/$(VARIANT)
+HANDOFF_DATABASE_trk   ?= $(BUILD)/trk/results/asap7/trk/$(HANDOFF_VARIANT)/6_final.odb
+HANDOFF_DATABASE_tdmr  ?= $(BUILD)/tdmr/results/asap7/tdmr/$(HANDOFF_VARIANT)/6_final.odb
 HANDOFF_CORNERS        := slow typical fast
 HANDOFF_MODES          := func shift
 HANDOFF_PYTHON         ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SCRIPT         := $(CURDIR)/flow/scripts/write_handoff.tcl
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v $(HANDOFF_CORNERS:%=_%.lib) \
-                  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+                  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc)) $(HANDOFF)/$(1)/release.txt
 
 # One ORFS session on the level's database, logged in the hand-off folder
 handoff_run   = $(call orfs,$(1)) run DATABASE=$(abspath $(HANDOFF_DATABASE_$(1))) \
@@ -42,6 +50,10 @@ handoff-tdmr: $(call handoff_views,tdmr)
 # from. The platform's rules hold one process corner, so the three corner
 # files are the same extraction.
 define handoff_rules
+$(HANDOFF)/$(1)/release.txt: $(HANDOFF_DATABASE_$(1))
+	mkdir -p $$(@D)
+	echo "Maewo-TDMR Release $(HANDOFF_RELEASE), revision $(VARIANT), $(1) from $(HANDOFF_DATABASE_$(1))" > $$@
+
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_DATABASE_$(1))
 	mkdir -p $$(@D)
 	cp $$(basename $$<).gds $$@
@@ -115,25 +127,28 @@ handoff-%-check: handoff-%
 # Pin order and SRAM placement between revisions
 # ----------------------------------------------------------------------
 # The committed pin order files come from the base databases, and every
-# other revision must match them exactly.
-PIN_ORDER     = doc/pin_order_$(1).csv
-PIN_RUN_trk  ?= run R7
-PIN_RUN_tdmr ?= run T9
-SRAM_BASE    ?= $(BUILD)/trk/results/asap7/trk/base_$(STAGE)/6_final.odb
+# other revision must match them exactly. The comparisons judge the
+# databases of STAGE, which make signoff builds, not those of the hand-off.
+PIN_ORDER            = doc/pin_order_$(1).csv
+PIN_RUN_trk         ?= run R7
+PIN_RUN_tdmr        ?= run T9
+FINAL_DATABASE_trk  ?= $(TRK_FINAL)/6_final.odb
+FINAL_DATABASE_tdmr ?= $(TDMR_FINAL)/6_final.odb
+SRAM_BASE           ?= $(BUILD)/trk/results/asap7/trk/base_$(STAGE)/6_final.odb
 
 pin-order:
 	test "$(VARIANT)" = base
-	$(foreach level,$(LEVELS),$(PYTHON) scripts/pin_order.py --level $(level) --database $(HANDOFF_DATABASE_$(level)) \
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/pin_order.py --level $(level) --database $(FINAL_DATABASE_$(level)) \
 	  --write $(call PIN_ORDER,$(level)) --source "$(PIN_RUN_$(level)) (revision base)" &&) true
 
 pin-order-check:
 	status=0; \
-	$(foreach level,$(LEVELS),$(PYTHON) scripts/pin_order.py --level $(level) --database $(HANDOFF_DATABASE_$(level)) \
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/pin_order.py --level $(level) --database $(FINAL_DATABASE_$(level)) \
 	  --check $(call PIN_ORDER,$(level)) || status=1;) \
 	exit $$status
 
 sram-placement:
-	$(PYTHON) scripts/sram_placement.py --base $(SRAM_BASE) --revision $(HANDOFF_DATABASE_trk)
+	$(PYTHON) scripts/sram_placement.py --base $(SRAM_BASE) --revision $(FINAL_DATABASE_trk)
 
 # Each check on its bad case must stop and name its key
 handoff-cases:

@@ -221,6 +221,11 @@ Liberty of three corners, SPEF and the SDC of both modes for both levels,
 read every view back in OpenROAD and the GDS in klayout, and exited 0 for
 both revisions (511 s for ``base`` and 518 s for ``asym``).
 
+``make handoff`` has since been tied to the last release that signed off,
+Release 1.0 (Maewo-TDMR Integration Notes, section 2.1). These views are
+now built with ``make handoff-check HANDOFF_RELEASE=1.1``, into
+``build/handoff/release_1.1/``.
+
 7 What This Run Does Not Show
 =============================
 
