@@ -226,7 +226,117 @@ Release 1.0 (Maewo-TDMR Integration Notes, section 2.1). These views are
 now built with ``make handoff-check HANDOFF_RELEASE=1.1``, into
 ``build/handoff/release_1.1/``.
 
-7 What This Run Does Not Show
+7 Stage Times
+=============
+
+Each half of ``make signoff`` is one ``make`` without ``-j``, so its stages
+ran one after another. A stage ends at the file time of its last log under
+the level's ``logs/asap7/LEVEL/VARIANT`` folders or in its sign-off folder,
+and starts when the stage before it ends. The first start is its log's end
+less the elapsed time that the log states. All times are UTC on 2026-12-26,
+and ``make -n signoff`` in an empty build folder lists the stages of each
+half in the same order.
+
+The flow halves took the times below.
+
+===================================  ==============  ========  =======  ==============  ========  =======
+stage                                ``base`` start  end       time     ``asym`` start  end       time
+===================================  ==============  ========  =======  ==============  ========  =======
+top netlist, ``trk`` as black box    12:14:27        12:14:49  0:22     12:14:27        12:14:49  0:22
+partition synthesis                  12:14:49        12:16:50  2:01     12:14:49        12:16:58  2:09
+partition floorplan to route         12:16:50        13:04:18  47:28    12:16:58        13:07:12  50:14
+partition final and GDS              13:04:18        13:06:26  2:08     13:07:12        13:09:19  2:07
+partition ECO stage                  13:06:26        13:45:02  38:36    13:09:19        13:14:01  4:42
+partition views, SS and FF           13:45:02        13:45:39  0:37     13:14:01        13:14:37  0:36
+top synthesis on the views           13:45:39        13:45:50  0:11     13:14:37        13:14:46  0:09
+top floorplan to route               13:45:50        14:34:14  48:24    13:14:46        13:58:26  43:40
+top final and GDS                    14:34:14        14:36:39  2:25     13:58:26        14:01:18  2:52
+top ECO stage                        14:36:39        15:18:25  41:46    14:01:18        15:19:23  1:18:05
+top spare cells                      15:18:25        15:40:08  21:43    15:19:23        15:38:59  19:36
+partition spare stage                15:40:08        15:57:07  16:59    15:38:59        15:57:13  18:14
+top spare report and GDS             15:57:07        15:59:09  2:02     15:57:13        15:59:14  2:01
+metal RTL copy, top metal synthesis  15:59:09        15:59:29  0:20     15:59:14        15:59:33  0:19
+partition metal synthesis            15:59:29        16:00:49  1:20     15:59:33        16:01:01  1:28
+partition patch, plan and route      16:00:49        16:09:20  8:31     16:01:01        16:11:46  10:45
+partition hold rounds                16:09:20        16:38:13  28:53    16:11:46        16:29:17  17:31
+partition metal report and GDS       16:38:13        16:39:55  1:42     16:29:17        16:32:21  3:04
+partition metal views, SS and FF     16:39:55        16:41:14  1:19     16:32:21        16:33:08  0:47
+top patch, plan and route            16:41:14        17:08:04  26:50    16:33:08        16:59:47  26:39
+top hold rounds                      17:08:04        17:31:48  23:44    16:59:47        17:21:53  22:06
+top metal report and GDS             17:31:48        17:34:22  2:34     17:21:53        17:25:26  3:33
+partition metal view, TT             17:34:22        17:34:40  0:18     17:25:26        17:25:52  0:26
+flow half                            12:14:27        17:34:40  5:20:13  12:14:27        17:25:52  5:11:25
+===================================  ==============  ========  =======  ==============  ========  =======
+
+The partition's hold rounds took 9:38, 9:02 and 10:13 in ``base`` and 8:27,
+8:16 and 0:48 (no buffer) in ``asym``. The tops' first rounds took 23:20 and
+21:43, and their second rounds found no miss. The detailed route alone took
+32:28 and 34:00 in the partitions and 36:17 and 32:45 in the tops. In the
+ECO stage the ``asym`` top needed two repair passes (35:36 and 38:15) and
+the ``base`` top one (37:38). The ``base`` partition needed one (33:55) and
+the ``asym`` partition none.
+
+Both sign-off halves started at 17:34:40, when the ``base`` flow half
+ended, and took the times below.
+
+===============================================  ==============  ========  =======  ==============  ========  =======
+stage                                            ``base`` start  end       time     ``asym`` start  end       time
+===============================================  ==============  ========  =======  ==============  ========  =======
+wait for the other flow half                     17:34:40        17:34:40  0:00     17:25:52        17:34:40  8:48
+bench copy, partition sign-off run               17:34:40        17:53:16  18:36    17:34:40        17:53:38  18:58
+top sign-off run                                 17:53:16        18:33:52  40:36    17:53:38        18:34:37  40:59
+scan flush, reset check, SLVT, channels, IR sum  18:33:52        18:40:21  6:29     18:34:37        18:41:37  7:00
+clock skew, flat timing                          18:40:21        18:45:48  5:27     18:41:37        18:47:39  6:02
+pin order, SRAM placement (``asym``)             18:45:48        18:45:50  0:02     18:47:39        18:47:42  0:03
+sign-off half                                    17:34:40        18:45:50  1:11:10  17:34:40        18:47:42  1:13:02
+===============================================  ==============  ========  =======  ==============  ========  =======
+
+Each top sign-off run was paced by its ``drc`` check, which ended after
+2,313 s (``base``) and 2,324 s (``asym``). ``make signoff`` ended at
+18:47:42, 6 h 33 min 15 s after the start.
+
+The critical path is the whole ``base`` flow half followed by the ``asym``
+sign-off half, because both sign-off halves start when the later flow half
+ends. Every stage of the ``base`` flow half lies on it, because the half runs
+one stage at a time. Its largest items are the top's metal stage (53:08 from
+patch to GDS), the top's ECO stage (41:46), the partition's metal stage with
+three hold rounds (40:26 from synthesis to GDS), the partition's ECO stage
+(38:36) and the two detailed routes.
+
+Every prerequisite in the ``Makefile`` and ``mk/`` names a file that its
+command reads, directly or through the partition views and GDS that the
+top's configuration loads for ``TRK_VARIANT``. No prerequisite is stronger
+than the data flow, so none was changed, and no stage starts earlier. Note
+that the top's configuration loads the partition's views only if
+``trk.lef`` exists when make reads it, so a step of the top must not be
+moved across the views that it does not list. The top's netlist step ran
+before the views existed in REL13.
+
+The time is lost in the way the stages are run. The partition's spare
+stage, metal stage and metal views (58:44 in ``base``, 51:49 in ``asym``)
+read only the partition's ECO database and the patched RTL, and the top
+first reads them in its spare GDS merge and its patch route. The ``asym``
+sign-off half waited 8:48 for the ``base`` flow half, although only its
+SRAM comparison reads a ``base`` database, the partition's, which was ready
+at 16:39:55. The checks that read only databases waited for the top's
+sign-off run. The three changes below were estimated from the tables above
+and were not made. The first runs a partition route (8 threads) beside a
+top route (7 threads) in each half, up to 30 threads on the machine's 15
+cores. The other two change a recipe, and the third also runs 8 threads a
+half.
+
+======================================================  ==============================================  ===========  ============
+change                                                  what it takes                                   run ends     saving
+======================================================  ==============================================  ===========  ============
+partition spare and metal stages beside the top's flow  a second job in each flow half                  about 17:48  about 59 min
+each sign-off half after its own flow half              a change to the recipe of ``make signoff``      18:45:50     1 min 52 s
+database checks beside the top's sign-off run           a change to the recipe of ``signoff-revision``  18:40:42     about 7 min
+======================================================  ==============================================  ===========  ============
+
+The first figure leaves out the slowdown of sharing the cores, and none of
+the three was run.
+
+8 What This Run Does Not Show
 =============================
 
 * Release 1.1 signed off. Both tops miss setup at SS, as pending after
@@ -237,3 +347,7 @@ now built with ``make handoff-check HANDOFF_RELEASE=1.1``, into
   in REL13 (section 3).
 * Figures that rest on the SRAM model, which has a typical view only, stay
   estimates.
+* The threads each stage used. The counts in section 7 are the settings
+  (``NUM_CORES=7``, and the spare and metal routes at 8 in the partition and
+  4 in the top), not measurements.
+* The savings of section 7, which are estimates from this run's times.
