@@ -71,3 +71,46 @@ metal-cases:
 	rm -rf $(BUILD)/metal_cases
 	$(call metal_bad,METAL_RTL,offset_bound_rtl.patch,base/src/rtl,rtl)
 	$(call metal_bad,METAL_TB,offset_bound_tb.patch,asym/src/tb,tb)
+
+# ----------------------------------------------------------------------
+# Read-side distance on the design
+# ----------------------------------------------------------------------
+# Sign-off's bench sees only the pins. Here the offsets run is built again
+# with trk_distance_monitor.sv bound in, so that the bound case also
+# checks the distance that the read controller's own pointers give. The
+# run must print that figure and pass, and the bad case must fail on it.
+# The kit's cell models stand in for the clock gate, as in asym-lint.
+# The C++ is compiled at -O0, because the bench's long main process took
+# over two minutes to compile with optimization and takes under half a
+# minute without. The offsets run then takes about 10 s.
+DISTANCE      := $(BUILD)/metal_distance
+
+metal_design  = $(patsubst build/metal/%,$(METAL_SRC)/%,$(call rtl_files,$(1)))
+distance_name = trk$(if $(filter asym,$(1)),_asym)_metal
+distance_args = $(if $(filter asym,$(1)),+revision=asym)
+
+.PHONY: metal-distance metal-distance-base metal-distance-asym
+
+$(DISTANCE)/%/bench: $(METAL_SRC)/%/src/rtl/.patched $(METAL_SRC)/%/src/tb/.patched
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module trk_tb --x-initial unique --x-assign unique -Mdir $(@D)/obj -o ../bench \
+	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -j $(NUM_CORES) \
+	  $(ASYM_CELLS) rtl/macros/fakeregfile_128x64.sv $(call metal_design,$(call distance_name,$*)) \
+	  $(addprefix $(METAL_SRC)/$*/src/tb/,ring_bfm.sv trk_tb.sv trk_distance_monitor.sv) \
+	  > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+# The bench ends with $$finish after BENCH FAIL too, so its verdict is read
+# from the log and not from its exit status.
+metal-distance-base metal-distance-asym: metal-distance-%: $(DISTANCE)/%/bench
+	$< +test=offsets $(call distance_args,$*) > $(DISTANCE)/$*/offsets.log 2>&1 || true
+	grep '^bound_1936: ' $(DISTANCE)/$*/offsets.log
+	grep -q '^bound_1936: design read side' $(DISTANCE)/$*/offsets.log
+	grep -q '^BENCH PASS$$' $(DISTANCE)/$*/offsets.log
+	! grep -q '^BENCH FAIL$$' $(DISTANCE)/$*/offsets.log
+	$< +test=bound_margin_bad $(call distance_args,$*) > $(DISTANCE)/$*/margin_bad.log 2>&1 || true
+	! grep -q '^BENCH PASS$$' $(DISTANCE)/$*/margin_bad.log
+	grep '^ERROR.*bound_margin_bad: design read side' $(DISTANCE)/$*/margin_bad.log
+
+metal-distance: metal-distance-base metal-distance-asym
