@@ -81,7 +81,7 @@ metal-cases:
 # run must print that figure and pass, and the bad case must fail on it.
 # The kit's cell models stand in for the clock gate, as in asym-lint.
 # The C++ is compiled at -O0, because the bench's long main process took
-# over two minutes to compile with optimization and takes under half a
+# over two minutes to compile with optimization and takes under one
 # minute without. The offsets run then takes about 10 s.
 DISTANCE      := $(BUILD)/metal_distance
 
