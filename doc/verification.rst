@@ -551,7 +551,8 @@ overwrite distance (run OB1, from the read controller's own pointers). This
 is design review finding B1. Release 1.1 lowers the high end to 1,936 (DS
 3.3), and the same streams then come at most 246 words behind, 245 in
 ``asym``. They are the cases ``trk_bound_1936``, ``trk_bound_2000`` and
-``trk_bound_1937`` of section 13.
+``trk_bound_1937`` of section 13. Since run OB6 the bound case also checks
+the read controller's own distance (section 13.1).
 
 DS 3.6 now defines the fetch pointer, so the cycle of an overflow is fixed,
 and the model gives it. ``trk_overflow_1936`` and ``tdmr_overflow`` compare
@@ -700,7 +701,7 @@ same mutation again, and the skew run catches it, as it catches tdmr 0
 13 Release 1.1
 ==============
 
-The runs OB1 to OB5 named in sections 12 and 13 are recorded in the run
+The runs OB1 to OB6 named in sections 12 and 13 are recorded in the run
 record Release 1.1 Offset High End.
 
 13.1 Bench changes
@@ -725,11 +726,20 @@ them for each revision and applies ``eco/offset_bound_tb.patch``, for
   designs pass it to offsets and skew.
 * After ``trk_bound_1936`` the bench prints the largest distance of the read
   side and fails when it lies within 2 words (16 samples, the margin of DS
-  3.3) of the overwrite distance of 255 words. The design's pointers are not
-  at its pins, so the distance is the model's, from ``distance.hex``
-  (``distance_asym.hex`` for ``asym``). It holds for the design only because
-  every output of the case matched the model in every cycle, which the check
-  also requires.
+  3.3) of the overwrite distance of 255 words. The model's distance comes
+  from ``distance.hex`` (``distance_asym.hex`` for ``asym``), and holds for
+  the design only because every output of the case matched the model in
+  every cycle, which the check also requires.
+* The design's pointers are not at its pins, and sign-off's bench may not
+  reach inside the design. ``make metal-distance`` therefore builds
+  ``trk_tb`` once more with ``tb/trk_distance_monitor.sv`` bound in, which
+  forms the distance of DS 3.6 from the write side of ``u_packer`` and the
+  fetch pointer, read port and stream slots of ``u_reader``. The bound case
+  then also requires the design's distance to equal the model's in every
+  cycle and to keep the same margin, and ``trk_bound_margin_bad`` must fail
+  on the design's figure. Without the monitor the bench judges the model's
+  figure alone and says so. In run OB6 the design came 246 words behind
+  (245 in ``asym``), equal to the model in every cycle.
 
 The partition design of ``asym`` already has the 12 runs that sign-off
 allows, so the new cases run inside offsets and skew in both revisions, and
@@ -761,7 +771,9 @@ case                            level stimulus                                  
                                       -6,000 ppm, and ``tdmr_asym_overflow`` for  13,319 (13,372 to 13,488 in ``asym``)
                                       ``asym``
 ``trk_bound_margin_bad``        trk   ``trk_bound_1936`` at -1,100 ppm            bad input of the distance check, 254 words,
-                                                                                  which must fail (not a sign-off run)
+                                                                                  which must fail on the model's and the
+                                                                                  design's figure (``make metal-distance``,
+                                                                                  not a sign-off run)
 =============================== ===== =========================================== =============================================
 
 The Release 1.0 cases stay in ``tests/cases`` for the Release 1.0 benches,
@@ -800,6 +812,8 @@ against the 40 s that sign-off allows, on a machine loaded with other runs.
 The Release 1.1 configurations hold no layout checks, faults or timing yet,
 so ``gatesim``, ``faults`` and every layout and timing check were not run.
 The ``faults`` patches of section 11 were not applied to the Release 1.1
-copies. ``.ci/run`` makes the copies, checks the bad patches and runs
-``--only lock,design,bench`` on ``trk_metal`` and ``tdmr_metal``, but it was
-not run as a whole.
+copies. ``.ci/run`` makes the copies, checks the bad patches, runs ``make
+metal-distance`` and runs ``--only lock,design,bench`` on ``trk_metal`` and
+``tdmr_metal``, but it was not run as a whole. The design's distance is
+checked on the RTL of the partition alone, outside sign-off, so neither
+``gatesim`` nor ``mutants`` sees it.

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------
-.. offset_bound.rst        Release 1.1 offset high end: runs OB1 to OB5
+.. offset_bound.rst        Release 1.1 offset high end: runs OB1 to OB6
 .. ----------------------------------------------------------------------
 
 =============================================
-Release 1.1 Offset High End: Runs OB1 to OB5
+Release 1.1 Offset High End: Runs OB1 to OB6
 =============================================
 
 1 Cause
@@ -46,6 +46,10 @@ OB3  the Release 1.1 benches on the Release 1.0 RTL of both           both level
 OB4  ``signoff run --only lock,design,bench,coverage,mutants`` of     SIGNOFF PARTIAL, all five checks pass on
      the four Release 1.1 configurations                              each
 OB5  every new check on its bad input                                 every one fails
+OB6  ``trk_tb`` with the read controller's pointers monitored in      design 246 words (245 in ``asym``), equal
+     the bound case (``make metal-distance``), and ``signoff run      to the model in every cycle; sign-off
+     --only lock,design,bench`` of ``trk_metal`` and                  passes; the bad inputs fail
+     ``trk_asym_metal``
 ==== ============================================================== ==========================================
 
 3 Model and RTL (OB1)
@@ -192,13 +196,131 @@ Without the mutation the skew run passed in OB4. The by-hand mutation changes
 every partition, while sign-off's changes ``u_trk0`` alone, and both were
 caught.
 
-8 Not run
+8 Design Distance in the Bench (OB6)
+====================================
+
+Up to OB5 the bound case took its distance from the model's
+``distance.hex``, and the read controller's own pointers had been read only
+by the probe copy of OB1. Sign-off's bench may not read them. With the
+monitor below added to the bench's files of a scratch configuration, the
+design check failed::
+
+    FAIL  design       13 of 14 items passed, 4 s
+            fail bench/inside: 10 places where the bench reaches inside the design:
+            build/metal/base/src/tb/trk_distance_monitor.sv:16 dut.u_buffer, ...
+
+``eco/offset_bound_tb.patch`` therefore adds the monitor as a file of its
+own, ``tb/trk_distance_monitor.sv``. It is bound into ``trk_tb`` and reads
+the write enable and write pointer of ``u_buffer.u_packer`` and the fetch
+pointer, read port and stream slots of ``u_buffer.u_reader``. From them it
+forms the distance of DS 3.6 in every cycle with a write, numbered as the
+model's cycles. After the bound case, ``run_bound`` requires the design's
+distance to equal the model's in every cycle and to stay at least 2 words
+short of the overwrite distance. Without the monitor, as in sign-off, the
+bench prints ``design pointers not monitored, distance from the model
+alone`` and judges the model's figure as before. ``make metal-distance``
+builds ``trk_tb`` with the monitor on the patched copy of each revision,
+runs offsets, which must pass and print the design's figure, and runs
+``bound_margin_bad``, which must fail on it. ``.ci/run`` runs the target
+beside the sign-off runs.
+
+The commands below were run on copies made afresh, each sign-off run with
+an output folder of its own.
+
+::
+
+    make metal-src BUILD=build
+    make -j2 metal-distance BUILD=build NUM_CORES=4
+    signoff run signoff/trk_metal.toml --only lock,design,bench -D build=build -j 3 --out build/ob6/final/trk_metal
+    signoff run signoff/trk_asym_metal.toml --only lock,design,bench -D build=build -j 3 --out build/ob6/final/trk_asym_metal
+    signoff run signoff/trk.toml --only bench -j 3 --out build/ob6/final/trk
+    make metal-cases BUILD=build/ob6/final/cases
+
+The offsets run of ``base`` printed::
+
+    bound_1936: read side at most 246 words behind the write side, in cycle 38565; overwrite at 255
+    bound_1936: design read side at most 246 words behind the write side, in cycle 38565; 9 to overwrite
+
+The design's figures are given below. In both revisions the design's
+distance equalled the model's in every one of the case's 41,114 cycles, and
+they are the figures that OB1 read from its probe copy.
+
+======== ================ ====== =====================
+revision largest distance cycle  short of overwrite
+======== ================ ====== =====================
+base     246 words        38,565 9 words (72 samples)
+asym     245 words        23,514 10 words (80 samples)
+======== ================ ====== =====================
+
+The check of the bound case before and after OB6 is compared below.
+
+================================= ============================ ==============================================
+item                              up to OB5                    OB6
+================================= ============================ ==============================================
+distance judged                   the model's ``distance.hex`` the model's, and the read controller's own
+design's pointers read            probe copy of OB1            ``make metal-distance``, both revisions
+design and model equal each cycle OB1 alone                    required by ``run_bound``
+sign-off bench                    passes                       passes, judging what it judged before
+================================= ============================ ==============================================
+
+The sign-off runs ended in SIGNOFF PARTIAL. ``lock`` was N/A in both
+Release 1.1 runs, with nothing to compare in this work area::
+
+    PASS  design       14 of 14 items passed, 4 s        trk_metal
+    PASS  bench        15 of 15 items passed, 32 s       trk_metal
+    PASS  design       14 of 14 items passed, 4 s        trk_asym_metal
+    PASS  bench        16 of 16 items passed, 50 s       trk_asym_metal
+    PASS  bench        15 of 15 items passed, 44 s       trk
+
+The simulation time of all ``trk_tb`` runs was 4.5 s (6.1 s for ``asym``).
+The Release 1.0 bench shares no file with the change and was run as a
+control. ``make metal-cases`` still stopped both copies on the bad patches.
+``make metal-distance`` took 69 s for both revisions side by side, of which
+51 and 57 s went to building the two benches and 9 s to each offsets run.
+
+Each bad input below made the design's check fail. Only the first is kept
+in ``tests/cases`` and run by ``make metal-distance``. The others were made
+in the build folder for this run and not kept.
+
+============================== ===========================================================================
+bad input                      result
+============================== ===========================================================================
+``trk_bound_margin_bad``       both revisions: ``design read side 254 words behind, less than 2 words
+                               from overwrite``, beside the model's error; BENCH FAIL
+``distance.hex`` capped        the model's figures capped at 246 words (245 for ``asym``), so that the
+                               model's check passes: design 254 words and ``design distance differs
+                               from the model's in 4750 cycles`` (4,752 in ``asym``); BENCH FAIL
+Release 1.0 RTL at 2,000       ``rtl/`` with the streams of ``trk_bound_1936`` at 2,000 and the model at
+                               the Release 1.0 high end: design 254 words in cycle 38,597, equal to the
+                               model in every cycle as in OB1, with no output mismatch; fails on the
+                               margin, and on the range error and idle outputs that Release 1.1 expects
+monitor not bound              ``make metal-distance-base`` stops at its check for the design's line,
+                               the bench having printed ``design pointers not monitored``
+monitor in sign-off's bench    design check fails on ``bench/inside``, as shown above
+============================== ===========================================================================
+
+The scratch inputs were played as ``+test=bound_margin_bad +cases=FOLDER``
+on the benches of ``make metal-distance``, the Release 1.0 one on a bench
+built in the same way from ``rtl/``. The last row is ``signoff run --only
+design`` on a configuration whose bench files also named the monitor.
+
+9 Not run
 =========
 
 These runs judged the sources alone. The four configurations do not yet hold
 the layout parts, so no gate-level, layout, timing or faults check was run,
 and the project's fault patches were not applied to the Release 1.1 copies.
 ``.ci/run`` with its new steps was not run as a whole, and ``make metal-src``
-and ``make metal-cases`` were run alone. The distance that the bench prints
-is the model's, because the design's pointers are not at its pins, and only
-the probe copy of OB1 read them.
+and ``make metal-cases`` were run alone. Up to OB5 the distance that the
+bench printed was the model's, and only the probe copy of OB1 read the
+design's pointers.
+
+OB6 reads them on the RTL only, and the monitor was not tried on a netlist.
+``tdmr_tb`` has no monitor. Sign-off's coverage
+and mutants were not run again after the bench patch changed, and they
+never see the monitor, so a mutant that moves the distance without changing
+an output would be caught only by ``make metal-distance``, which was not run
+on mutants. ``make signoff`` does not run the target. The monitor takes the
+oldest unfetched word from the read controller's own slots, so a fault
+shared by the slots and the monitor's reading of them shows only as a
+difference from the model.

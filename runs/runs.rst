@@ -141,13 +141,17 @@ REL13 make signoff, Release 1.1, clean       sign-off   +9.9     --       +5.3  
       --release; rows: trk_metal,                       +2.6              +6.3    0        0     38,577
       tdmr_metal, trk_asym_metal,                       -55.6             +6.1    0        0     (top) 9,704
       tdmr_asym_metal
+OB6   trk_metal, trk_asym_metal RTL, bound   bench      --       --       --      --       --    --           --
+      case with the read controller's own
+      pointers: 246 and 245 words, 9 and 10
+      words short of overwrite
 ===== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
 to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
 ``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2),
-``release.rst`` (REL), ``release_1.1.rst`` (REL11 to REL13), ``offset_bound.rst`` (OB1 to OB5),
+``release.rst`` (REL), ``release_1.1.rst`` (REL11 to REL13), ``offset_bound.rst`` (OB1 to OB6),
 ``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP11, MP1 to MP7, MA1 to MA3,
 MT1 to MT8, MTA1 to MTA4) and ``spare.rst``
 (SP1 to SP5, with the sign-off checks of the spare databases). Cell counts
