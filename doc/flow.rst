@@ -1128,3 +1128,50 @@ nets as critical. No cell is resized or added for setup.
 
 Timing is checked in both modes at both corners by the ECO stage's
 extraction and checking pass (section 9) on the final database.
+
+11.4 Clock plan of the top
+--------------------------
+
+Release 1.2 closes the top's setup at SS, which the three forms of the
+patch missed (section 11.1), with the clock and in metal only. The plan was
+drawn from the stage table of the Release 1.1 tops (run record Release 1.2
+Clock Plan, section 2), which ``make tdmr-clock-table`` writes with
+``flow/scripts/clock_table.tcl`` and ``scripts/clock_table.py``. The table
+shows three things.
+
+* Few registers start the failing paths. Into ``high_limit`` they are bits
+  0 to 6 of ``lowest`` and bits 0 to 4 of the copy of the offset minimum
+  (configuration register 3), which feed the low end of the adder's borrow
+  chain. Into bit 6 of lane 5's ``align_offset``, the clamp bit that the
+  patch clears, they are bits 4 and 5 of lane 5's new offset and bits 1
+  and 11 to 14 of ``high_limit``.
+* The stages ahead of those registers have slack to give. ``quad_min`` to
+  ``lowest`` has +256 ps (``base``) and +231 ps (``asym``) at SS, the copy
+  is loaded across the clock crossing, which is bounded with clock latency
+  ignored, and the new offsets' own inputs have more than +250 ps.
+* A later capture clock needs a spare buffer in the clock path and costs
+  hold on the scan inputs of the delayed registers, which come from other
+  gated branches with 10 to 11 ps of hold at FF. The free spare buffers
+  near the offset control are also the ones that the hold rounds need.
+
+The plan below follows from it. Its targets are set at SS, where the
+registers' own branches give 26 to 61 ps, and a move of a gate to an
+earlier leaf of the register tree another 31 to 69 ps.
+
+====================================  ==========================  ======================================
+registers                             clock change                target at SS
+====================================  ==========================  ======================================
+``lowest`` bits 0 to 6, copy bits     earlier: gate to an         worst path into ``high_limit`` at
+0 to 4                                earlier tree net, then      +25 ps, that is 65 ps (``base``) and
+                                      registers up their branch   81 ps (``asym``) earlier
+lane 5 new offset bits 4 and 5,       earlier: up their branch    worst path into ``align_offset`` at
+``high_limit`` bits 1 and 11 to 14                                +25 ps, within their own data slack
+``high_limit`` ends still short       later: behind one spare     equal slack on both sides of the
+                                      buffer per leaf net         register, at most the margin
+====================================  ==========================  ======================================
+
+The hold paths that the earlier launch clocks shorten are left to the hold
+rounds of section 11.3, within a floor of -20 ps at both corners, which
+the free spare buffers can repair. The partitions' clock pins, the trunk,
+the spine and the root of the register tree are not in any changed branch,
+and no clock uncertainty, derate or exception is changed.
