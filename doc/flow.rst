@@ -1107,7 +1107,11 @@ The patch is extracted and timed in ``func`` at both corners
 below ``METAL_HOLD_MARGIN`` (6 ps) and whose setup slack at SS is above
 ``METAL_HOLD_SETUP_MIN`` (60 ps) gets the nearest free spare ``BUFx2`` or
 ``BUFx4`` in front of it, and the edits are routed by ``metal_eco.tcl`` as
-the patch was. The route of one round's buffers moves the wires of nearby
+the patch was. At the top the spare must lie within
+``METAL_HOLD_REACH_tdmr`` (40 um), or the miss is left: after the clock
+plan, a spare 86 um away loaded its driver with a long wire, which broke
+the slew limit at the spare's input and cost a new offset register 219 ps
+(run CP4). The route of one round's buffers moves the wires of nearby
 nets, and in the partition it took ``u_buffer.sample[3]`` from +7.3 ps on
 the routed patch to -4.4 ps and -2.5 ps at FF (runs MP5 and MP6). The rounds
 therefore go on, each on the previous round's extraction, until no input is
@@ -1175,3 +1179,50 @@ rounds of section 11.3, within a floor of -20 ps at both corners, which
 the free spare buffers can repair. The partitions' clock pins, the trunk,
 the spine and the root of the register tree are not in any changed branch,
 and no clock uncertainty, derate or exception is changed.
+
+11.5 Clock plan stage
+---------------------
+
+``flow/scripts/metal_clock.tcl`` maps the plan on the routed patch of the
+top. It times the database in ``func`` at both corners, collects the launch
+register of every setup path below ``METAL_CLOCK_MARGIN`` (25 ps) at SS,
+and moves clock pins in four steps.
+
+1. A clock gate whose registers need more than their own branch can give
+   moves to a net of the register tree within ``METAL_CLOCK_REACH_UM`` (40
+   um): the latest net that covers the need, or else the earliest that the
+   limits below allow. A net qualifies only where its whole subtree, up to
+   two buffer levels deep, ends on clock gates, so no trunk, spine, root or
+   partition clock pin takes a new load.
+2. Round by round, each launch register still short moves its own clock
+   pin up its gated branch to the nearest buffer net whose earlier arrival
+   covers the miss. The gate's own output net is never used, because the
+   gate is an x1 cell and registers on it slowed the whole branch by more
+   than they gained (run CP1).
+3. An end still below the margin whose register launches with more slack
+   than it captures moves its clock pin behind the nearest free spare
+   buffer, one buffer for the ends of a leaf net. Its launch side must have
+   room for ``METAL_CLOCK_LATER_MIN`` (15 ps), about one buffer's delay,
+   before it falls below the capture side. An end whose worse side does not
+   improve once the buffer is timed is taken back.
+
+4. A register that captures a hold miss of the steps above moves its own
+   clock pin up its branch, where its inputs keep the setup margin and its
+   launched hold paths keep ``METAL_HOLD_MARGIN``. This spares the spare
+   buffers, which are few near the offset control.
+
+A move of steps 1 to 3 is made only where every register that it shifts
+keeps the margin on its own data inputs, and its hold paths stay above
+``METAL_CLOCK_HOLD_FLOOR`` (-20 ps) at both corners, read from the slow
+corner's late and the fast corner's early arrivals. Between steps the
+moved nets take placement parasitics and all others the extraction.
+
+The edits are routed by ``metal_eco.tcl`` like the patch, but only the
+moved nets are routed again (``METAL_NEIGHBOURS = 0``). With the 1,273
+nets beside them free to move as well, the timing came out the same to
+0.1 ps (runs CP3 and CP5). The estimate of a net behind a new buffer
+missed its route by up to 27 ps (CP5), so the stage runs
+``METAL_CLOCK_PASSES`` (2) passes, each planned on the extraction of the
+one before. A pass that moves nothing ends the stage. The result is
+``6_1_clock.odb``, and the hold rounds start from it. The partition's patch
+meets setup, so its stage has no clock plan (``METAL_CLOCK_trk = 0``).

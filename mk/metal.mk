@@ -32,6 +32,10 @@ METAL_COPY       := $(METAL_SRC)/$(VARIANT)/src
 METAL_HOLD_MARGIN    ?= 6
 METAL_HOLD_SETUP_MIN ?= 60
 
+# Reach of a hold buffer (um); 0 takes the nearest free spare anywhere
+METAL_HOLD_REACH_trk  ?= 0
+METAL_HOLD_REACH_tdmr ?= 40
+
 # Setup misses below this slack (ps) have the signal nets of their worst
 # path routed again in the same round, for at most this many ends. The
 # top's misses are the depth of its patch on spares, not detours (run
@@ -50,7 +54,7 @@ metal_orfs        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                       WORK_HOME=$(BUILD_ABS)/$(1) FLOW_VARIANT=$(METAL_VARIANT) \
                       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(METAL_PARTITION_$(1))
 
-.PHONY: trk-metal trk-metal-abstract tdmr-metal trk-metal-timing tdmr-metal-timing
+.PHONY: trk-metal trk-metal-abstract tdmr-metal trk-metal-timing tdmr-metal-timing tdmr-clock-table
 
 trk-metal:          $(TRK_METAL)/6_final.gds
 trk-metal-abstract: $(METAL_VIEWS)/trk.lef $(METAL_VIEWS)/trk_slow.lib $(METAL_VIEWS)/trk_typical.lib $(METAL_VIEWS)/trk_fast.lib
@@ -76,6 +80,52 @@ metal_route       = $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RU
                       METAL_EDITS=$(call metal_work,$(1))/edits.tcl METAL_OUTPUT=$(abspath $(3))/6_1_patch.odb \
                       METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1))
 
+# Clock plan of the top: launch registers of the patch's setup misses
+# move their clock pins up their own gated branch, and their clock gate
+# to an earlier leaf of the tree, before the hold rounds (flow notes,
+# section 11.4). The partition's patch meets setup without it.
+METAL_CLOCK_trk        ?= 0
+METAL_CLOCK_tdmr       ?= 1
+METAL_CLOCK_MARGIN     ?= 25
+METAL_CLOCK_HOLD_FLOOR ?= -20
+METAL_CLOCK_ROUNDS     ?= 5
+METAL_CLOCK_FAST_RATIO ?= 0.6
+METAL_CLOCK_REACH_UM   ?= 40
+METAL_CLOCK_LATER      ?= 1
+METAL_CLOCK_LATER_MIN  ?= 15
+
+metal_start_trk   = 6_1_patch
+metal_start_tdmr  = $(if $(filter 1,$(METAL_CLOCK_tdmr)),6_1_clock,6_1_patch)
+
+# The plan's estimate of a net behind a new buffer missed its route by up
+# to 27 ps (run CP5), so a second pass plans again on the first pass's
+# extraction. A pass that moves nothing ends the stage.
+METAL_CLOCK_PASSES     ?= 2
+
+metal_clock       = clock=$(call metal_work,$(1))/clock && rm -rf $$clock && mkdir -p $$clock && \
+                    database=$(abspath $(3))/6_1_patch && cp $(2)/6_final.sdc $$database.sdc && \
+                    for pass in $$(seq 1 $(METAL_CLOCK_PASSES)); do \
+                      $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+                        RUN_LOG_NAME_STEM=6_metal_clock_extract_$$pass ECO_INPUT=$$database.odb \
+                        ECO_SPEF=$$clock/pass$$pass.spef || exit 1; \
+                      $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_clock.tcl \
+                        RUN_LOG_NAME_STEM=6_metal_clock_$$pass METAL_INPUT=$$database.odb \
+                        METAL_SPEF=$$clock/pass$$pass.spef METAL_CLOCK_EDITS=$$clock/pass$$pass.tcl \
+                        METAL_CLOCK_MARGIN=$(METAL_CLOCK_MARGIN) METAL_CLOCK_HOLD_FLOOR=$(METAL_CLOCK_HOLD_FLOOR) \
+                        METAL_CLOCK_ROUNDS=$(METAL_CLOCK_ROUNDS) METAL_CLOCK_FAST_RATIO=$(METAL_CLOCK_FAST_RATIO) \
+                        METAL_CLOCK_REACH_UM=$(METAL_CLOCK_REACH_UM) METAL_CLOCK_LATER=$(METAL_CLOCK_LATER) \
+                        METAL_CLOCK_LATER_MIN=$(METAL_CLOCK_LATER_MIN) METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) || exit 1; \
+                      grep -q '^lappend eco_touched' $$clock/pass$$pass.tcl || break; \
+                      $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
+                        RUN_LOG_NAME_STEM=6_metal_clock_route_$$pass METAL_INPUT=$$database.odb \
+                        METAL_EDITS=$$clock/pass$$pass.tcl METAL_OUTPUT=$(abspath $(3))/6_1_clock$$pass.odb \
+                        METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) \
+                        METAL_NEIGHBOURS=0 || exit 1; \
+                      cp $$database.sdc $(abspath $(3))/6_1_clock$$pass.sdc; \
+                      database=$(abspath $(3))/6_1_clock$$pass; \
+                    done && \
+                    cp $$database.odb $(3)/6_1_clock.odb
+
 # Hold misses of the routed patch get spare buffers, found on its own
 # extraction and routed as the patch was, and setup misses get their
 # paths' nets routed again. The route of one round moves nearby ends, so
@@ -84,7 +134,7 @@ metal_route       = $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RU
 METAL_HOLD_ROUNDS ?= 3
 
 metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && \
-                    database=$(abspath $(3))/6_1_patch && cp $(2)/6_final.sdc $$database.sdc && \
+                    database=$(abspath $(3))/$(metal_start_$(1)) && cp $(2)/6_final.sdc $$database.sdc && \
                     for round in $$(seq 1 $(METAL_HOLD_ROUNDS)); do \
                       $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
                         RUN_LOG_NAME_STEM=6_metal_hold_extract_$$round ECO_INPUT=$$database.odb \
@@ -93,7 +143,8 @@ metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && \
                         RUN_LOG_NAME_STEM=6_metal_hold_$$round METAL_INPUT=$$database.odb \
                         METAL_SPEF=$$hold/round$$round.spef METAL_HOLD_EDITS=$$hold/round$$round.tcl \
                         METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) \
-                        METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS_$(1)) || exit 1; \
+                        METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS_$(1)) \
+                        METAL_HOLD_REACH_UM=$(METAL_HOLD_REACH_$(1)) || exit 1; \
                       grep -q '^lappend eco_touched' $$hold/round$$round.tcl || break; \
                       $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
                         RUN_LOG_NAME_STEM=6_metal_hold_route_$$round METAL_INPUT=$$database.odb \
@@ -170,7 +221,10 @@ $(TDMR_METAL)/6_1_patch.odb: $(TDMR_SPARE)/6_final.odb $(TDMR_METAL)/1_2_yosys.v
 	$(call metal_plan,tdmr,$(TDMR_SPARE),$(TDMR_METAL))
 	$(call metal_route,tdmr,$(TDMR_SPARE),$(TDMR_METAL))
 
-$(TDMR_METAL)/6_1_fill.odb: $(TDMR_METAL)/6_1_patch.odb flow/scripts/metal_hold.tcl
+$(TDMR_METAL)/6_1_clock.odb: $(TDMR_METAL)/6_1_patch.odb flow/scripts/metal_clock.tcl flow/scripts/eco_extract.tcl
+	$(call metal_clock,tdmr,$(TDMR_SPARE),$(TDMR_METAL))
+
+$(TDMR_METAL)/6_1_fill.odb: $(TDMR_METAL)/$(metal_start_tdmr).odb flow/scripts/metal_hold.tcl
 	$(call metal_hold,tdmr,$(TDMR_SPARE),$(TDMR_METAL))
 
 $(TDMR_METAL)/6_final.gds: $(TDMR_METAL)/6_1_fill.odb $(TRK_METAL)/6_final.gds
@@ -180,3 +234,21 @@ $(TDMR_METAL)/6_final.odb: $(TDMR_METAL)/6_final.gds
 
 tdmr-metal-timing: $(TDMR_METAL)/6_final.gds
 	$(call metal_timing,tdmr,$(TDMR_METAL))
+
+# Offset control stages and their clocks on the top's final database, one
+# corner a session (run record Release 1.2 Clock Plan)
+CLOCK_TABLE_DATABASE ?= $(TDMR_METAL)/6_final.odb
+CLOCK_TABLE_MOVES    ?= $(wildcard $(call metal_work,tdmr)/clock/pass*.tcl)
+
+tdmr-clock-table:
+	table=$(call metal_work,tdmr)/clock_table && mkdir -p $$table && \
+	$(call metal_orfs,tdmr) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_clock_table_extract ECO_INPUT=$(abspath $(CLOCK_TABLE_DATABASE)) \
+	  ECO_SPEF=$$table/final.spef && \
+	for corner in slow fast; do \
+	  $(call metal_orfs,tdmr) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_table.tcl \
+	    RUN_LOG_NAME_STEM=6_clock_table_$$corner TABLE_CORNER=$$corner \
+	    TABLE_INPUT=$(abspath $(CLOCK_TABLE_DATABASE)) TABLE_SPEF=$$table/final.spef \
+	    TABLE_MOVES='$(CLOCK_TABLE_MOVES)' TABLE_OUTPUT=$$table/$$corner.tsv || exit 1; \
+	done && \
+	$(PYTHON) scripts/clock_table.py --table "$(VARIANT)=$$table/slow.tsv,$$table/fast.tsv"

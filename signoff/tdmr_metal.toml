@@ -18,7 +18,7 @@ gds   = "$build/tdmr/results/asap7/tdmr/$variant/6_final.gds"
 [frozen]
 start  = "$build/tdmr/results/asap7/tdmr/base_spare/6_final.odb"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "Release 1.1 changes the released layout in metal only, by wiring spare cells placed in the spare stage"
+reason = "Releases 1.1 and 1.2 change the released layout in metal only, by wiring spare cells placed in the spare stage and, at the top in 1.2, by moving clock pins within the register clock tree"
 
 [[macro]]
 name = "trk"

@@ -112,9 +112,12 @@ stage "from limit"              [pins_named [dict get $g limit] CLK]  {}
 # Clock pins that the clock plan moved
 # ----------------------------------------------------------------------
 if {[info exists ::env(TABLE_MOVES)] && $::env(TABLE_MOVES) ne ""} {
-    set handle [open $::env(TABLE_MOVES)]
-    set edits [read $handle]
-    close $handle
+    set edits ""
+    foreach file $::env(TABLE_MOVES) {
+        set handle [open $file]
+        append edits [read $handle]
+        close $handle
+    }
     set block [ord::get_db_block]
     set moved [dict create]
     foreach {match name} [regexp -all -inline {findInst \{([^\}]+)\}\] findITerm CLK} $edits] {

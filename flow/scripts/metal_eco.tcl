@@ -86,8 +86,14 @@ if {$::env(METAL_REROUTE) eq "all"} {
         }
     }
     # Clock nets keep their wires, so that the tree's latencies stay as
-    # they were signed off.
+    # they were signed off. The clock plan's edits free no neighbours
+    # (METAL_NEIGHBOURS = 0): its nets reach every sink of a branch, so
+    # about 1,200 nets beside them would be free to move, for no gain in
+    # timing (runs CP3 and CP5).
     set neighbours 0
+    if {[info exists ::env(METAL_NEIGHBOURS)] && !$::env(METAL_NEIGHBOURS)} {
+        set areas {}
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $touched [$net getName]]} {
             continue

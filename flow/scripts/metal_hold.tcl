@@ -39,6 +39,14 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------
 # Free spare buffers
 # ----------------------------------------------------------------------
+# With METAL_HOLD_REACH_UM above 0 a miss takes only a spare within that
+# distance, or is left. At the top, a spare 86 um away loaded its driver
+# with a long wire, which broke the slew limit on the spare's input and
+# took 219 ps on a new offset register (run CP4).
+set reach 0
+if {[info exists ::env(METAL_HOLD_REACH_UM)] && $::env(METAL_HOLD_REACH_UM) > 0} {
+    set reach [expr {round($::env(METAL_HOLD_REACH_UM) * $dbu)}]
+}
 set free {}
 foreach inst [$block getInsts] {
     if {[string match spare_g*_bufx* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
@@ -84,9 +92,17 @@ foreach end [lsort -real -index 1 $ends] {
     foreach spare $free {
         lassign [$spare getLocation] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$reach > 0 && $distance > $reach} {
+            continue
+        }
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best [list $spare $distance]
         }
+    }
+    if {$best eq "" && $reach > 0} {
+        puts [format "metal_hold: %s %.1f ps at %s: no free spare buffer within %s um, left" $pin_name $slack \
+                  $corner $::env(METAL_HOLD_REACH_UM)]
+        continue
     }
     if {$best eq ""} {
         error "metal_hold: no free spare buffer for $pin_name"
