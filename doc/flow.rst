@@ -1108,10 +1108,10 @@ below ``METAL_HOLD_MARGIN`` (6 ps) and whose setup slack at SS is above
 ``METAL_HOLD_SETUP_MIN`` (60 ps) gets the nearest free spare ``BUFx2`` or
 ``BUFx4`` in front of it, and the edits are routed by ``metal_eco.tcl`` as
 the patch was. At the top the spare must lie within
-``METAL_HOLD_REACH_tdmr`` (40 um), or the miss is left: after the clock
-plan, a spare 86 um away loaded its driver with a long wire, which broke
-the slew limit at the spare's input and cost a new offset register 219 ps
-(run CP4). The route of one round's buffers moves the wires of nearby
+``METAL_HOLD_REACH_tdmr`` (40 um), or the miss is left. After the clock
+plan, a spare 133 um away loaded its driver with a long wire, so that a
+new offset register lost 219 ps, and spares 208 and 220 um away broke the
+slew limit at their inputs (run CP4). The route of one round's buffers moves the wires of nearby
 nets, and in the partition it took ``u_buffer.sample[3]`` from +7.3 ps on
 the routed patch to -4.4 ps and -2.5 ps at FF (runs MP5 and MP6). The rounds
 therefore go on, each on the previous round's extraction, until no input is

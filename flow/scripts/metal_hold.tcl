@@ -40,9 +40,9 @@ foreach corner {slow fast} {
 # Free spare buffers
 # ----------------------------------------------------------------------
 # With METAL_HOLD_REACH_UM above 0 a miss takes only a spare within that
-# distance, or is left. At the top, a spare 86 um away loaded its driver
-# with a long wire, which broke the slew limit on the spare's input and
-# took 219 ps on a new offset register (run CP4).
+# distance, or is left. At the top, a spare 133 um away loaded its driver
+# with a long wire, which took 219 ps on a new offset register, and spares
+# over 200 um away broke the slew limit at their inputs (run CP4).
 set reach 0
 if {[info exists ::env(METAL_HOLD_REACH_UM)] && $::env(METAL_HOLD_REACH_UM) > 0} {
     set reach [expr {round($::env(METAL_HOLD_REACH_UM) * $dbu)}]
