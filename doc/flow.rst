@@ -1111,7 +1111,9 @@ the patch was. At the top the spare must lie within
 ``METAL_HOLD_REACH_tdmr`` (40 um), or the miss is left. After the clock
 plan, a spare 133 um away loaded its driver with a long wire, so that a
 new offset register lost 219 ps, and spares 208 and 220 um away broke the
-slew limit at their inputs (run CP4). The route of one round's buffers moves the wires of nearby
+slew limit at their inputs (run CP4). Where no spare buffer is left within
+the reach, a free spare AO22 with both A inputs joined, or an XOR2 on one
+input, serves as the buffer, because their other inputs are tied low. The route of one round's buffers moves the wires of nearby
 nets, and in the partition it took ``u_buffer.sample[3]`` from +7.3 ps on
 the routed patch to -4.4 ps and -2.5 ps at FF (runs MP5 and MP6). The rounds
 therefore go on, each on the previous round's extraction, until no input is
@@ -1221,8 +1223,12 @@ The edits are routed by ``metal_eco.tcl`` like the patch, but only the
 moved nets are routed again (``METAL_NEIGHBOURS = 0``). With the 1,273
 nets beside them free to move as well, the timing came out the same to
 0.1 ps (runs CP3 and CP5). The estimate of a net behind a new buffer
-missed its route by up to 27 ps (CP5), so the stage runs
+missed its route by up to 27 ps (CP5), so the stage runs up to
 ``METAL_CLOCK_PASSES`` (2) passes, each planned on the extraction of the
-one before. A pass that moves nothing ends the stage. The result is
+one before. A later pass moves pins only where setup still fails, because
+on a database that meets setup, moves for the margin alone cost more hold
+than they gained (CP6). A pass that moves nothing ends the stage, and a
+route that keeps markers with only the moved nets free is run again with
+their neighbours free as well. The result is
 ``6_1_clock.odb``, and the hold rounds start from it. The partition's patch
 meets setup, so its stage has no clock plan (``METAL_CLOCK_trk = 0``).

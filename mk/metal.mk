@@ -99,7 +99,9 @@ metal_start_tdmr  = $(if $(filter 1,$(METAL_CLOCK_tdmr)),6_1_clock,6_1_patch)
 
 # The plan's estimate of a net behind a new buffer missed its route by up
 # to 27 ps (run CP5), so a second pass plans again on the first pass's
-# extraction. A pass that moves nothing ends the stage.
+# extraction where setup still fails. A pass that moves nothing ends the
+# stage. A route that keeps markers with only the moved nets free is run
+# again with their neighbours free as well.
 METAL_CLOCK_PASSES     ?= 2
 
 metal_clock       = clock=$(call metal_work,$(1))/clock && rm -rf $$clock && mkdir -p $$clock && \
@@ -109,18 +111,21 @@ metal_clock       = clock=$(call metal_work,$(1))/clock && rm -rf $$clock && mkd
                         RUN_LOG_NAME_STEM=6_metal_clock_extract_$$pass ECO_INPUT=$$database.odb \
                         ECO_SPEF=$$clock/pass$$pass.spef || exit 1; \
                       $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_clock.tcl \
-                        RUN_LOG_NAME_STEM=6_metal_clock_$$pass METAL_INPUT=$$database.odb \
+                        RUN_LOG_NAME_STEM=6_metal_clock_$$pass METAL_INPUT=$$database.odb METAL_CLOCK_PASS=$$pass \
                         METAL_SPEF=$$clock/pass$$pass.spef METAL_CLOCK_EDITS=$$clock/pass$$pass.tcl \
                         METAL_CLOCK_MARGIN=$(METAL_CLOCK_MARGIN) METAL_CLOCK_HOLD_FLOOR=$(METAL_CLOCK_HOLD_FLOOR) \
                         METAL_CLOCK_ROUNDS=$(METAL_CLOCK_ROUNDS) METAL_CLOCK_FAST_RATIO=$(METAL_CLOCK_FAST_RATIO) \
                         METAL_CLOCK_REACH_UM=$(METAL_CLOCK_REACH_UM) METAL_CLOCK_LATER=$(METAL_CLOCK_LATER) \
                         METAL_CLOCK_LATER_MIN=$(METAL_CLOCK_LATER_MIN) METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) || exit 1; \
                       grep -q '^lappend eco_touched' $$clock/pass$$pass.tcl || break; \
-                      $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
-                        RUN_LOG_NAME_STEM=6_metal_clock_route_$$pass METAL_INPUT=$$database.odb \
-                        METAL_EDITS=$$clock/pass$$pass.tcl METAL_OUTPUT=$(abspath $(3))/6_1_clock$$pass.odb \
-                        METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) \
-                        METAL_NEIGHBOURS=0 || exit 1; \
+                      for neighbours in 0 1; do \
+                        $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
+                          RUN_LOG_NAME_STEM=6_metal_clock_route_$${pass}_$$neighbours METAL_INPUT=$$database.odb \
+                          METAL_EDITS=$$clock/pass$$pass.tcl METAL_OUTPUT=$(abspath $(3))/6_1_clock$$pass.odb \
+                          METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) \
+                          METAL_NEIGHBOURS=$$neighbours && break; \
+                        [ $$neighbours = 1 ] && exit 1; \
+                      done; \
                       cp $$database.sdc $(abspath $(3))/6_1_clock$$pass.sdc; \
                       database=$(abspath $(3))/6_1_clock$$pass; \
                     done && \

@@ -307,6 +307,19 @@ proc move_pin {iterm net} {
 
 report_worst before
 set buffer_ratio $::env(METAL_CLOCK_FAST_RATIO)
+
+# A later pass only repairs what the route of the one before left failing:
+# on a met database, moves for the margin alone cost more hold than they
+# gain (run CP6).
+set worst_setup [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+                     -group_path_count 1 -endpoint_path_count 1] 0] slack]]
+if {$::env(METAL_CLOCK_PASS) > 1 && $worst_setup >= 0} {
+    set file [open $::env(METAL_CLOCK_EDITS) w]
+    puts $file "set block \[ord::get_db_block\]\nset eco_touched {}"
+    close $file
+    puts [format "metal_clock: setup met (%.1f ps), nothing moved in pass %d" $worst_setup $::env(METAL_CLOCK_PASS)]
+    exit
+}
 set reach      [expr {round($::env(METAL_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron])}]
 set moves      [dict create]
 set touched    [dict create]
@@ -434,7 +447,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # delay of a buffer is taken as METAL_CLOCK_FAST_RATIO of the slow one's.
 set later_min  $::env(METAL_CLOCK_LATER_MIN)
 set late_lines [dict create]
+
+# New nets are numbered after those of an earlier pass
 set late_count 0
+foreach net [$block getNets] {
+    if {[string match clock_late_* [$net getName]]} {
+        incr late_count
+    }
+}
 set free {}
 foreach inst [$block getInsts] {
     if {[string match spare_g*_bufx* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {

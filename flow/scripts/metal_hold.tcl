@@ -54,6 +54,28 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Within a reach, a free AO22 with both A inputs joined, or an XOR2 on
+# one input, serves as a buffer where no spare buffer is left, because
+# their other inputs are tied low. The pins that take the signal follow
+# each master.
+set gates {}
+if {$reach > 0} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_g*_ao22_* [$inst getName]] || [string match spare_g*_xor2_* [$inst getName]]} {
+            if {[[$inst findITerm Y] getNet] eq "NULL"} {
+                lappend gates $inst
+            }
+        }
+    }
+}
+proc spare_inputs {spare} {
+    set master [[$spare getMaster] getName]
+    if {[string match AO22* $master]} {
+        return {A1 A2}
+    }
+    return {A}
+}
+
 # ----------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------
@@ -100,7 +122,19 @@ foreach end [lsort -real -index 1 $ends] {
         }
     }
     if {$best eq "" && $reach > 0} {
-        puts [format "metal_hold: %s %.1f ps at %s: no free spare buffer within %s um, left" $pin_name $slack \
+        foreach spare $gates {
+            lassign [$spare getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+                set best [list $spare $distance]
+            }
+        }
+        if {$best ne ""} {
+            set gates [lsearch -all -inline -not -exact $gates [lindex $best 0]]
+        }
+    }
+    if {$best eq "" && $reach > 0} {
+        puts [format "metal_hold: %s %.1f ps at %s: no free spare within %s um, left" $pin_name $slack \
                   $corner $::env(METAL_HOLD_REACH_UM)]
         continue
     }
@@ -114,11 +148,14 @@ foreach end [lsort -real -index 1 $ends] {
     set new_net eco_hold_[incr count]
     puts [format "metal_hold: %s %.1f ps at %s, setup %.1f ps: %s at %.1f um" $pin_name $slack $corner \
         $setup $spare_name [expr {$distance / double($dbu)}]]
-    lappend lines "odb::dbNet_create \$block $new_net" \
-        "set iterm \[\[\$block findInst {$spare_name}\] findITerm A\]" \
-        "lappend eco_touched \[\[\$iterm getNet\] getName\]" \
-        "\$iterm disconnect" \
-        "\$iterm connect \[\$block findNet {$net_name}\]" \
+    lappend lines "odb::dbNet_create \$block $new_net"
+    foreach input [spare_inputs $spare] {
+        lappend lines "set iterm \[\[\$block findInst {$spare_name}\] findITerm $input\]" \
+            "lappend eco_touched \[\[\$iterm getNet\] getName\]" \
+            "\$iterm disconnect" \
+            "\$iterm connect \[\$block findNet {$net_name}\]"
+    }
+    lappend lines \
         "\[\[\$block findInst {$spare_name}\] findITerm Y\] connect \[\$block findNet $new_net\]" \
         "set iterm \[\[\$block findInst {[[$iterm getInst] getName]}\] findITerm {[[$iterm getMTerm] getName]}\]" \
         "\$iterm disconnect" \
