@@ -193,6 +193,30 @@ if {[catch {detailed_route {*}$route_args} message]} {
     global_route -end_incremental
     detailed_route {*}$route_args
 }
+# A marker that the iterations could not clear names its nets: their
+# wires go, and they are routed again once with a fresh global route. The
+# first hold round of the asym top held a short on M2 between two
+# neighbours of a spare for 64 iterations (run CP6).
+set report [open $::env(REPORTS_DIR)/metal_route_drc.rpt]
+set text [read $report]
+close $report
+set marked [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+if {[llength $marked]} {
+    global_route -start_incremental
+    foreach source $marked {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        puts "metal: wire of [$net getName] destroyed after a marker"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend eco_touched [$net getName]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
 dict for {net rule} $rules {
     $net setNonDefaultRule $rule
 }
