@@ -101,6 +101,53 @@ The Release 1.1 targets against the figures of run REL13, both revisions:
 | scan flush, reset check | all chains, all known | 5 of 5, 10 of 10 and 15 of 15 | the same |
 | coverage, lines and branches | >= 90% | `trk` 98.9%, 95.5% | `trk` 99.0%, 95.9% |
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 takes up the setup at SS that the Release 1.1 tops miss, with
+their clock and in metal only, on the same spare-stage base layers in both
+revisions. The top's metal stage now maps a clock plan before its hold
+rounds: the registers that launch the failing paths move their clock pins
+up their own gated branches, their clock gates move to earlier nets of the
+register tree, and capture registers with room to spare go behind a spare
+buffer (flow notes, sections 11.4 and 11.5; run record
+[runs/clock_plan.rst](runs/clock_plan.rst)). No cell is added or moved, no
+partition clock pin, trunk or spine changes, and no clock uncertainty,
+derate or exception changes. The partitions' metal stages are those of
+Release 1.1.
+
+`make signoff` now builds Release 1.2 (`STAGE=metal`, the default).
+Release 1.1 builds with `make signoff` in a checkout of its commit
+3e125ee, and Release 1.0 with `make signoff STAGE=eco`.
+
+The stage was run on the routed patches of run REL13 in both revisions
+(runs CP1 to CP6 in [runs/clock_plan.rst](runs/clock_plan.rst)). In
+`base` (CP6) it moved 26 clock pins, two of them capture registers behind
+spare buffers, and the sign-off run of `tdmr_metal` on the result met
+setup and hold in both modes at both corners: +1.2 ps at SS and +1.2 ps at
+FF. That run (not `--release`) passed 28 checks and failed three, none on
+the design's own figures: `slack` on the stale pending row of that setup
+(now removed), `levels` because no partition run had judged the
+partition's GDS in that build folder, so the top's power also left the
+partitions out (3.46 mW), and `record` on that power and on the new setup
+slack against Release 1.1's recorded figures. Flat timing met both (+1.21
+and +1.17 ps), and the partition clock-pin skew stayed at 13.37 and 11.51
+ps. The worst paths are in [runs/paths_1.2.rst](runs/paths_1.2.rst).
+In `asym` the first pass met setup after its route (+3.3 ps at SS) with
+hold misses down to -23.0 ps at FF; its first hold round's route held one
+M2 short, the route now frees the marked nets once more, and the `asym`
+hold rounds had not finished when this work ended, so `tdmr_asym_metal`
+has no sign-off run on the clock plan and its setup stays pending.
+
+Release 1.2 is recorded only by one uninterrupted `make signoff
+NUM_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone. None has been
+made, so Release 1.2 is not signed off, and the hand-off of record stays
+Release 1.0.
+
+![tdmr offset control after the clock plan](runs/tdmr_clock_plan.png)
+
+The offset control of the `base` top after the stage (CP6): moved cells in
+green, and the clock nets that gained or lost a pin in yellow.
+
 ## Targets and measured figures, Release 1.0
 
 Figures that rest on the SRAM model, which has a typical view only, are
@@ -149,19 +196,37 @@ of the partition's extracted netlist inside the top.
 * Release 1.1: the top's spare plan gained four groups at the offset control
   after the first top patch missed setup by 1,042 ps; the plan was thus
   revised after the patch was known (flow notes, section 10.3).
-* Release 1.1: the tops' setup at SS on `high_limit` stays open after three
-  patch forms (best -40.4 ps, MT8), because the released adder leaves the
-  patch about 190 ps and the spares near it are x1 gates
-  (runs/metal.rst, sections 5.7 to 5.11; `signoff/pending`).
+* Release 1.1: the tops' setup at SS on `high_limit` stays open in that
+  release after three patch forms (best -40.4 ps, MT8), because the
+  released adder leaves the patch about 190 ps and the spares near it are
+  x1 gates (runs/metal.rst, sections 5.7 to 5.11). Release 1.2 takes it up
+  with the clock plan.
+* Release 1.2: the clock plan leaves thin margins in `base` (+1.2 ps setup
+  at SS and +1.2 ps hold at FF, CP6). Its hold rounds moved the worst setup
+  path from +16.0 to +1.2 ps, which was not traced, and they leave ends
+  between 0 and 6 ps of hold at FF where no spare lies within 40 um.
+* Release 1.2: the plan's estimate of a net behind a new spare buffer
+  missed its route by up to 27 ps (CP5), so the stage plans a second pass
+  on the route of the first where setup still fails.
 * Release 1.1: the top configurations name the partition abstract of
   Release 1.0, with which the tops' base layers were made; the metal
   stage's abstract differs only in the top edge of its obstruction boxes.
-* Release 1.1: the `trk_bound_1936` margin is read from the model's
-  distance figure in the bench; the RTL's own pointers were read only in a
-  probe copy (runs/offset_bound.rst).
-* Release 1.1: mutant 29 of `trk_metal` was proved equivalent in REL12
-  and survived in REL13 with the same RTL and bench (28 of 30 caught,
-  limit 85%); why the command decided it differently was not traced.
+* Release 1.1: sign-off's bench sees only the pins, so the read
+  controller's own distance in `trk_bound_1936` is checked by `make
+  metal-distance`, with a monitor bound into `trk_tb` (246 words in `base`,
+  245 in `asym`, equal to the model in every cycle; run OB6 in
+  runs/offset_bound.rst). `make signoff` does not run it, and mutants and
+  gate-level runs do not see it.
+* Release 1.1: mutant 29 of `trk_metal` (bit 1 of the west-only slicer's
+  difference held at 1) changes no output, because the comparison against a
+  signed zero reads bit 11 alone (verification plan, section 12.1). The two
+  verdicts differ because of the sign-off command, not the design. REL12's
+  report called it equivalent, and its reports are no longer kept. REL13's
+  reads "survivor 29 (all): ... (Yosys's $ge, pin A, bit 1 of 12)" (28 of
+  30 caught, limit 85%). Its `dprove` stopped at the 20 s processor limit
+  after "Reached limit on the number of timeframes (8).", on the same proof
+  model that MP7's run proved ("Networks are equivalent."). Why REL13's
+  tools took more processor time was not traced.
 * SRAM figures rest on a typical-only view and are estimates.
 
 ## Tools and commands
@@ -179,7 +244,7 @@ It runs the reference model's self-checks; `signoff run --only
 lock,design,bench,coverage,mutants` on both levels of `base` and `--only
 lock,design,bench` on both of `asym` and on `trk_metal` and `tdmr_metal`,
 after making the Release 1.1 copies and checking that a bad patch stops
-them; the partition through placement with
+them, and `make metal-distance` on both revisions; the partition through placement with
 its floorplan checks; the scan flush and the four-state reset check on the
 partition; every own script and patch check on its bad input; the top's
 synthesis; and `signoff run --early` on both levels.
@@ -189,10 +254,11 @@ synthesis; and `signoff run --early` on both levels.
 | `make trk-final`, `make tdmr-final` | a level of `base` through routing to GDS under `build/` |
 | `make VARIANT=asym tdmr-final` | the same for `asym`, from the patches in `eco/` applied to a copy |
 | `make trk-eco`, `make tdmr-eco` | the ECO stage on a level's routed database |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels for integration |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of Release 1.0, the last release signed off, under `build/handoff/release_1.0/`; `HANDOFF_RELEASE=1.2` builds Release 1.2's, for checks only |
 | `make trk-spare`, `make tdmr-spare` | the spare stage on a level's 1.0 database |
-| `make trk-metal`, `make tdmr-metal` | the metal-only ECO of Release 1.1 on the spare stage's database |
-| `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, then the project's own checks; `STAGE=metal` (default, Release 1.1) or `STAGE=eco` (Release 1.0); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make trk-metal`, `make tdmr-metal` | the metal-only ECO on the spare stage's database, with the top's clock plan of Release 1.2 |
+| `make tdmr-clock-table` | the offset control's clock arrivals and stage slacks on the top's metal database |
+| `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, then the project's own checks; `STAGE=metal` (default, Release 1.2) or `STAGE=eco` (Release 1.0); `SIGNOFF_FLAGS=--release` for the release bars |
 
 `build/` is not committed. `make signoff` took 2 h 34 min for the flow and
 1 h for sign-off with 7 threads for each revision (run REL, Release 1.0),
