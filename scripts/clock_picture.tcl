@@ -62,6 +62,6 @@ gui::show {
     foreach name [dict keys $nets] {
         select -name $name -type Net -highlight 1
     }
-    save_image -area $area -resolution 0.08 $::env(PICTURE)
+    save_image -area $area -resolution 0.12 $::env(PICTURE)
     exit
 } false
