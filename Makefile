@@ -50,7 +50,7 @@ COMMON_FLOW  := flow/common.mk
 TRK_FLOW     := $(COMMON_FLOW) flow/trk/config.mk flow/constraints/trk.sdc
 TDMR_FLOW    := $(COMMON_FLOW) flow/tdmr/config.mk flow/constraints/tdmr.sdc
 
-.PHONY: help all ci-place signoff signoff-revision $(foreach level,$(LEVELS),$(level)-synth \
+.PHONY: help all ci-place signoff signoff-revision trk-signoff-status signoff-chain-cases $(foreach level,$(LEVELS),$(level)-synth \
         $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-final \
         $(level)-signoff $(level)-early $(level)-scan-flush $(level)-xcheck) trk-global-place trk-abstract clean
 
@@ -206,13 +206,22 @@ signoff_run   = signoff run signoff/$(call signoff_name,$(1)).toml -D build=$(BU
 # flow stage makes (run REL11 stopped every bench on its absence).
 SIGNOFF_SOURCES = $(if $(filter metal,$(STAGE)),$(BUILD)/metal/$(VARIANT)/src/tb/.patched)
 
-trk-signoff: $(TRK_FINAL)/6_final.odb $(SIGNOFF_SOURCES)
+# The partition's run is a file, its exit status, so that make signoff can
+# run it beside the top's last flow stage and the top's run does not repeat
+# it; trk-signoff runs it again each time it is called.
+$(TRK_RUN).status: $(TRK_FINAL)/6_final.odb $(SIGNOFF_SOURCES)
 	mkdir -p $(SIGNOFF_OUT)
 	$(call signoff_run,trk)
 
+trk-signoff-status: $(TRK_RUN).status
+
+trk-signoff:
+	rm -f $(TRK_RUN).status
+	$(MAKE) --no-print-directory $(TRK_RUN).status
+
 # The top is built on the partition's slow and fast views; its sign-off
 # also reads the typical one.
-tdmr-signoff: $(TDMR_FINAL)/6_final.odb $(FINAL_VIEWS)/trk_typical.lib trk-signoff
+tdmr-signoff: $(TDMR_FINAL)/6_final.odb $(FINAL_VIEWS)/trk_typical.lib $(TRK_RUN).status
 	$(call signoff_run,tdmr,-D trk_variant=$(FINAL_VARIANT))
 
 # Every level of one revision to GDS and through its ECO stage, the
@@ -230,25 +239,29 @@ signoff-revision: tdmr-signoff
 # Both revisions. No flow stage of asym reads a base result, so the two
 # revisions are built side by side, each with NUM_CORES threads, and then
 # signed off side by side; asym also compares its pins and SRAMs with
-# base. Each half writes its own log, shown when it fails. The halves run
-# with -k, because a failing sign-off run skipped the pin and SRAM
-# comparisons in run REL12.
+# base. Within a revision, scripts/signoff_chain.sh starts each stage once
+# the stages whose files it reads have ended: the partition's later
+# stages run beside the top's flow, and the partition's sign-off beside
+# the top's last stage. Each step writes its own log, shown when it
+# fails. The sign-off halves run with -k, because a failing sign-off run
+# skipped the pin and SRAM comparisons in run REL12.
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
-signoff_half  = ( $(MAKE) --no-print-directory VARIANT=$(1) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; rc=$$?; \
-                  echo "make signoff: $(3) exit $$rc, log $(SIGNOFF_LOGS)/$(3).log"; \
-                  [ $$rc = 0 ] || tail -n 40 $(SIGNOFF_LOGS)/$(3).log; exit $$rc )
+# The top's stages that read nothing of the partition's stages after its
+# ECO views: through its spare cells for STAGE = metal, through its ECO
+# stage for STAGE = eco
+SIGNOFF_TOP_FIRST = $(if $(filter metal,$(STAGE)),tdmr-spare-cells,tdmr-eco)
+
+# The chain's order and failures, with a stand-in make
+signoff-chain-cases:
+	bash tests/cases/signoff_chain/run.sh $(BUILD)/checks/signoff_chain
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory asym-src || status=1; \
-	$(call signoff_half,base,tdmr-$(STAGE) trk-$(STAGE)-abstract,flow_base) & base=$$!; \
-	$(call signoff_half,asym,tdmr-$(STAGE) trk-$(STAGE)-abstract,flow_asym) & asym=$$!; \
-	wait $$base || status=1; wait $$asym || status=1; \
-	$(call signoff_half,base,-k signoff-revision pin-order-check,signoff_base) & base=$$!; \
-	$(call signoff_half,asym,-k signoff-revision pin-order-check sram-placement,signoff_asym) & asym=$$!; \
-	wait $$base || status=1; wait $$asym || status=1; \
+	bash scripts/signoff_chain.sh flow $(SIGNOFF_LOGS) $(STAGE) $(SIGNOFF_TOP_FIRST) '$(MAKE)' || status=1; \
+	bash scripts/signoff_chain.sh signoff $(SIGNOFF_LOGS) $(STAGE) $(SIGNOFF_TOP_FIRST) '$(MAKE)' || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

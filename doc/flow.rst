@@ -429,18 +429,44 @@ that the top is timed on, and merged with, the partition that signs off.
 
 No flow stage of ``asym`` reads a result of ``base``: only the sign-off of
 ``asym`` does (``[frozen]``, the pin order and the SRAM placement). ``make
-signoff`` therefore builds the two revisions side by side, each through
-``tdmr-eco`` with ``NUM_CORES`` threads and its log under
-``build/logs/signoff``, and then runs the two ``signoff-revision`` targets
+signoff`` therefore builds the two revisions side by side, with ``NUM_CORES``
+threads for each stage, and then runs the two ``signoff-revision`` targets
 side by side. ``SIGNOFF_FLAGS`` is passed to every ``signoff run`` (for
 example ``--release --record``) and ``SIGNOFF_CORES`` (default
 ``NUM_CORES``) is each run's ``-j``. The check folders of the scan flush and
 the reset check are kept per revision, so that the two halves write apart.
 The top's flow reads the partition's slow and fast views, and its sign-off
-the typical one too, so each half also builds ``trk-eco-abstract``, and
-``tdmr-signoff`` depends on the typical view. The release run REL
-(``runs/release.rst``) took 2 h 34 min for the two flows and 1 h for the
-sign-off of both revisions, with ``NUM_CORES=7``.
+the typical one too, and ``tdmr-signoff`` depends on the typical view. The
+release run REL (``runs/release.rst``) took 2 h 34 min for the two flows and
+1 h for the sign-off of both revisions, with ``NUM_CORES=7``.
+
+Within a revision, ``scripts/signoff_chain.sh`` starts a stage once the
+stages whose files it reads have ended, each step one ``make`` with its log
+under ``build/logs/signoff``:
+
+1. ``trk-eco-abstract``: the partition through its ECO stage and views.
+2. Side by side: ``trk-STAGE-abstract`` (for ``STAGE=metal`` the partition's
+   spare stage, metal stage and views) and the top through
+   ``tdmr-spare-cells`` (``STAGE=metal``: the top's flow, ECO stage and
+   spare cells) or ``tdmr-eco`` (``STAGE=eco``). The top's spare cells read
+   nothing of the partition's spare stage; only the top's GDS merge reads its
+   GDS.
+3. Side by side: the partition's sign-off run (``trk-signoff-status``, whose
+   file is the run's exit status, so that ``tdmr-signoff`` does not repeat it)
+   and ``tdmr-STAGE``.
+4. Once both revisions' flows have ended: ``signoff-revision`` and the pin
+   and SRAM comparisons of both revisions, side by side.
+
+A revision stops at its first failing step. Release 1.1's run REL13 ran the
+same stages one after another in each revision (6 h 33 min in all). There the
+partition's stages that step 2 puts beside the top took 58:44 (``base``) and
+51:49 (``asym``), and the partition's sign-off runs that step 3 moves took
+18:35 and 18:57 (``runs/release_1.1.rst``, section 7, and the run's
+folders). Every stage keeps its thread count, so no result
+depends on the order. ``make signoff-chain-cases`` (in CI) runs the chain with
+a stand-in ``make`` and checks the order of its steps for both stages, that a
+failing step stops its revision and fails the chain, and that the order check
+fails a wrong record.
 
 ``STAGE`` chooses the release that ``make signoff`` and the figures take. With the default ``STAGE=metal`` (Release 1.1) each half builds
 ``tdmr-metal`` and ``trk-metal-abstract``, and sign-off runs the

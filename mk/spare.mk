@@ -62,10 +62,14 @@ spare_finish      = cp $(2)/6_final.sdc $(3)/6_1_fill.sdc && cp $(2)/6_final.sdc
                     cp $(2)/1_2_yosys.v $(3)/1_2_yosys.v && \
                     $(call spare_orfs,$(1)) do-6_report do-gds
 
-.PHONY: trk-spare tdmr-spare
+.PHONY: trk-spare tdmr-spare tdmr-spare-cells
 
 trk-spare:  $(TRK_SPARE)/6_final.gds
 tdmr-spare: $(TDMR_SPARE)/6_final.gds
+
+# The top's spare cells wait on nothing of the partition's spare stage,
+# whose GDS only the top's merge reads (make signoff runs them side by side)
+tdmr-spare-cells: $(TDMR_SPARE)/6_1_fill.odb
 
 # ----------------------------------------------------------------------
 # trk

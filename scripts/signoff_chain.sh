@@ -1,0 +1,62 @@
+#!/bin/bash
+# ----------------------------------------------------------------------
+# signoff_chain.sh        Stage chain of make signoff
+# ----------------------------------------------------------------------
+# signoff_chain.sh flow|signoff LOGS STAGE TOP_FIRST MAKE
+#
+# flow: both revisions side by side. In each, the partition through its
+#   ECO views (trk-eco-abstract); then the partition's later stages
+#   (trk-STAGE-abstract) beside the top's flow through TOP_FIRST, which
+#   reads nothing of them; then the partition's sign-off run beside the
+#   top's last stage (tdmr-STAGE). A revision stops at its first failing
+#   step.
+# signoff: both revisions' sign-off halves side by side, once both flows
+#   have ended: the top's run, the project's own checks, and the pin and
+#   SRAM comparisons with base.
+#
+# Each step is one make of the root Makefile with its own log under LOGS;
+# the script fails when any step failed. Every step keeps the thread
+# counts that make gives it, so the results are those of one stage after
+# another.
+set -u
+phase=$1 logs=$2 stage=$3 top_first=$4 make=$5
+
+step() {  # step LOG VARIANT GOAL...
+    local name=$1 variant=$2 rc
+    shift 2
+    echo "make signoff: $name start $(date -u +%T)"
+    $make --no-print-directory VARIANT=$variant "$@" > $logs/$name.log 2>&1
+    rc=$?
+    echo "make signoff: $name exit $rc $(date -u +%T), log $logs/$name.log"
+    [ $rc = 0 ] || tail -n 40 $logs/$name.log
+    return $rc
+}
+
+both() {  # both "LOG VARIANT GOAL..." "LOG VARIANT GOAL...", side by side
+    local a b ra rb
+    $1 & a=$!
+    $2 & b=$!
+    wait $a; ra=$?
+    wait $b; rb=$?
+    [ $ra = 0 ] && [ $rb = 0 ]
+}
+
+flow_revision() {  # flow_revision VARIANT
+    local v=$1
+    step flow_${v}_partition $v trk-eco-abstract || return 1
+    both "step flow_${v}_partition_$stage $v trk-$stage-abstract" \
+         "step flow_${v}_top $v $top_first" || return 1
+    both "step signoff_${v}_partition $v trk-signoff-status" \
+         "step flow_${v}_top_$stage $v tdmr-$stage trk-$stage-abstract"
+}
+
+case $phase in
+    flow)
+        both "flow_revision base" "flow_revision asym" ;;
+    signoff)
+        both "step signoff_base base -k signoff-revision pin-order-check" \
+             "step signoff_asym asym -k signoff-revision pin-order-check sram-placement" ;;
+    *)
+        echo "signoff_chain.sh: unknown phase '$phase'" >&2
+        exit 2 ;;
+esac

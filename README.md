@@ -246,7 +246,8 @@ lock,design,bench` on both of `asym` and on `trk_metal` and `tdmr_metal`,
 after making the Release 1.1 copies and checking that a bad patch stops
 them, and `make metal-distance` on both revisions; the partition through placement with
 its floorplan checks; the scan flush and the four-state reset check on the
-partition; every own script and patch check on its bad input; the top's
+partition; every own script and patch check on its bad input; the order and
+failures of `make signoff`'s stage chain with a stand-in `make`; the top's
 synthesis; and `signoff run --early` on both levels.
 
 | command | result |
@@ -263,7 +264,10 @@ synthesis; and `signoff run --early` on both levels.
 `build/` is not committed. `make signoff` took 2 h 34 min for the flow and
 1 h for sign-off with 7 threads for each revision (run REL, Release 1.0),
 and 5 h 20 min for the flow and 1 h 13 min for sign-off for Release 1.1
-(run REL13). Each level's ECO stage
+(run REL13). Since then each revision starts a stage as soon as the stages
+whose files it reads have ended: the partition's spare and metal stages run
+beside the top's flow, and the partition's sign-off beside the top's metal
+stage (`doc/flow.rst`, section 8); no release run has timed it yet. Each level's ECO stage
 can be resumed from a saved pass with `ECO_START` and `ECO_FIRST_PASS`
 (`doc/flow.rst`, section 9.2).
 
