@@ -9,7 +9,9 @@
 #   (trk-STAGE-abstract) beside the top's flow through TOP_FIRST, which
 #   reads nothing of them; then the partition's sign-off run beside the
 #   top's last stage (tdmr-STAGE). A revision stops at its first failing
-#   step.
+#   step. The partition's later stages take one revision at a time: their
+#   routes and the top's stages hold 11 to 13.5 GB each (run REL13), and
+#   four at once would not fit in the machine's 47 GB.
 # signoff: both revisions' sign-off halves side by side, once both flows
 #   have ended: the top's run, the project's own checks, and the pin and
 #   SRAM comparisons with base.
@@ -41,10 +43,17 @@ both() {  # both "LOG VARIANT GOAL..." "LOG VARIANT GOAL...", side by side
     [ $ra = 0 ] && [ $rb = 0 ]
 }
 
+lane() {  # lane COMMAND...: one revision at a time
+    (
+        flock 9
+        "$@"
+    ) 9> $logs/partition.lane
+}
+
 flow_revision() {  # flow_revision VARIANT
     local v=$1
     step flow_${v}_partition $v trk-eco-abstract || return 1
-    both "step flow_${v}_partition_$stage $v trk-$stage-abstract" \
+    both "lane step flow_${v}_partition_$stage $v trk-$stage-abstract" \
          "step flow_${v}_top $v $top_first" || return 1
     both "step signoff_${v}_partition $v trk-signoff-status" \
          "step flow_${v}_top_$stage $v tdmr-$stage trk-$stage-abstract"

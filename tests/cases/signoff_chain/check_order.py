@@ -36,4 +36,8 @@ for step, before in rules:
     if steps[step][0] < steps[before][1]:
         sys.exit(f"FAIL signoff_chain_order: {step[1]} of {step[0]} started before "
                  f"{before[1]} ended")
+# The partition's later stages take one revision at a time
+lanes = [steps[(v, f"trk-{stage}-abstract", 1 if stage == "eco" else 0)] for v in ("base", "asym")]
+if lanes[0][0] < lanes[1][1] and lanes[1][0] < lanes[0][1]:
+    sys.exit(f"FAIL signoff_chain_order: trk-{stage}-abstract of both revisions at once")
 print(f"signoff_chain_order: {len(steps)} steps in order for STAGE={stage}")

@@ -40,11 +40,14 @@ else
     echo "signoff_chain: a failing sign-off half failed the phase, after both ran"
 fi
 
-# The order check on a wrong record (base's top started before its partition ended)
-if python3 $here/check_order.py $here/wrong_order.calls metal > "$work/wrong.log"; then
-    echo "FAIL signoff_chain: the order check passed a wrong record"; status=1
-else
-    cat "$work/wrong.log"
-    echo "signoff_chain: the order check failed the wrong record"
-fi
+# The order check on wrong records: base's top started before its
+# partition's ECO views ended; both revisions' partition stages at once
+for wrong in wrong_order wrong_lane; do
+    if python3 $here/check_order.py $here/$wrong.calls metal > "$work/$wrong.log"; then
+        echo "FAIL signoff_chain: the order check passed $wrong.calls"; status=1
+    else
+        cat "$work/$wrong.log"
+        echo "signoff_chain: the order check failed $wrong.calls"
+    fi
+done
 exit $status
