@@ -450,7 +450,10 @@ under ``build/logs/signoff``:
    ``tdmr-spare-cells`` (``STAGE=metal``: the top's flow, ECO stage and
    spare cells) or ``tdmr-eco`` (``STAGE=eco``). The top's spare cells read
    nothing of the partition's spare stage; only the top's GDS merge reads its
-   GDS.
+   GDS. The partition's stages here take one revision at a time: in REL13
+   their routes held 12.0 to 13.4 GB and the top's route and ECO passes 11.3
+   to 11.8 GB, so four at once would not fit in the machine's 47 GB, and
+   three do.
 3. Side by side: the partition's sign-off run (``trk-signoff-status``, whose
    file is the run's exit status, so that ``tdmr-signoff`` does not repeat it)
    and ``tdmr-STAGE``.
