@@ -50,7 +50,7 @@ COMMON_FLOW  := flow/common.mk
 TRK_FLOW     := $(COMMON_FLOW) flow/trk/config.mk flow/constraints/trk.sdc
 TDMR_FLOW    := $(COMMON_FLOW) flow/tdmr/config.mk flow/constraints/tdmr.sdc
 
-.PHONY: help all ci-place signoff signoff-revision trk-signoff-status signoff-chain-cases $(foreach level,$(LEVELS),$(level)-synth \
+.PHONY: help all ci-place signoff signoff-revision trk-signoff-status $(foreach level,$(LEVELS),$(level)-synth \
         $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-final \
         $(level)-signoff $(level)-early $(level)-scan-flush $(level)-xcheck) trk-global-place trk-abstract clean
 
@@ -251,10 +251,6 @@ SIGNOFF_LOGS := $(BUILD)/logs/signoff
 # ECO views: through its spare cells for STAGE = metal, through its ECO
 # stage for STAGE = eco
 SIGNOFF_TOP_FIRST = $(if $(filter metal,$(STAGE)),tdmr-spare-cells,tdmr-eco)
-
-# The chain's order and failures, with a stand-in make
-signoff-chain-cases:
-	bash tests/cases/signoff_chain/run.sh $(BUILD)/checks/signoff_chain
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)

@@ -466,10 +466,7 @@ partition's stages that step 2 puts beside the top took 58:44 (``base``) and
 51:49 (``asym``), and the partition's sign-off runs that step 3 moves took
 18:35 and 18:57 (``runs/release_1.1.rst``, section 7, and the run's
 folders). Every stage keeps its thread count, so no result
-depends on the order. ``make signoff-chain-cases`` (in CI) runs the chain with
-a stand-in ``make`` and checks the order of its steps for both stages, that a
-failing step stops its revision and fails the chain, and that the order check
-fails a wrong record.
+depends on the order.
 
 ``STAGE`` chooses the release that ``make signoff`` and the figures take. With the default ``STAGE=metal`` (Release 1.1) each half builds
 ``tdmr-metal`` and ``trk-metal-abstract``, and sign-off runs the

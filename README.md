@@ -246,8 +246,7 @@ lock,design,bench` on both of `asym` and on `trk_metal` and `tdmr_metal`,
 after making the Release 1.1 copies and checking that a bad patch stops
 them, and `make metal-distance` on both revisions; the partition through placement with
 its floorplan checks; the scan flush and the four-state reset check on the
-partition; every own script and patch check on its bad input; the order and
-failures of `make signoff`'s stage chain with a stand-in `make`; the top's
+partition; every own script and patch check on its bad input; the top's
 synthesis; and `signoff run --early` on both levels.
 
 | command | result |
