@@ -458,7 +458,10 @@ under ``build/logs/signoff``:
    file is the run's exit status, so that ``tdmr-signoff`` does not repeat it)
    and ``tdmr-STAGE``.
 4. Once both revisions' flows have ended: ``signoff-revision`` and the pin
-   and SRAM comparisons of both revisions, side by side.
+   and SRAM comparisons of both revisions, side by side, and beside each
+   the hand-off views of the release that ``STAGE`` builds (Release 1.2
+   for ``metal``, 1.0 for ``eco``) with their read-back
+   (``handoff-check``).
 
 A revision stops at its first failing step. Release 1.1's run REL13 ran the
 same stages one after another in each revision (6 h 33 min in all). There the
@@ -1146,6 +1149,18 @@ therefore go on, each on the previous round's extraction, until no input is
 left below the margins, at most ``METAL_HOLD_ROUNDS`` (3) times. The last
 database is ``6_1_fill.odb``, which the stock report and GDS merge finish.
 Without a miss the routed patch is the result.
+
+A round's route that keeps a marker is tried once more. The plan of the
+round is made again from the same database, without any free spare that
+lies within 0.5 um of a marker of the failed route, and the route then
+rips up and routes the marked nets once more. The markers of every failed
+try stay excluded in the later rounds. In the first hold round of the
+``asym`` top, the route kept a short on M2 between two nets that pass over
+the pins of ``spare_g16_ao22_1`` for all 64 iterations and for the retry
+of the marked nets (runs CP6 and CP7), and the second round chose the same
+spare again. The top's routes stop at 30 iterations
+(``METAL_ROUTE_ITERATIONS_tdmr``), since every top route that converged in
+runs CP6 and CP7 needed 23 or fewer.
 
 Setup misses are repaired by routing only. In ``asym`` the spare stage gave
 the worst path's net from ``_22640_`` 84.8 um of wire against 30.3 um in

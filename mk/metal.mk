@@ -78,7 +78,8 @@ metal_plan        = mkdir -p $(call metal_work,$(1)) && \
 metal_route       = $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
                       RUN_LOG_NAME_STEM=6_metal_eco METAL_INPUT=$(abspath $(2))/6_final.odb \
                       METAL_EDITS=$(call metal_work,$(1))/edits.tcl METAL_OUTPUT=$(abspath $(3))/6_1_patch.odb \
-                      METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1))
+                      METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) \
+                      $(call metal_iterations,$(1))
 
 # Clock plan of the top: launch registers of the patch's setup misses
 # move their clock pins up their own gated branch, and their clock gate
@@ -123,7 +124,7 @@ metal_clock       = clock=$(call metal_work,$(1))/clock && rm -rf $$clock && mkd
                           RUN_LOG_NAME_STEM=6_metal_clock_route_$${pass}_$$neighbours METAL_INPUT=$$database.odb \
                           METAL_EDITS=$$clock/pass$$pass.tcl METAL_OUTPUT=$(abspath $(3))/6_1_clock$$pass.odb \
                           METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) \
-                          METAL_NEIGHBOURS=$$neighbours && break; \
+                          METAL_NEIGHBOURS=$$neighbours $(call metal_iterations,$(1)) && break; \
                         [ $$neighbours = 1 ] && exit 1; \
                       done; \
                       cp $$database.sdc $(abspath $(3))/6_1_clock$$pass.sdc; \
@@ -138,23 +139,40 @@ metal_clock       = clock=$(call metal_work,$(1))/clock && rm -rf $$clock && mkd
 # the last database is the stage's result.
 METAL_HOLD_ROUNDS ?= 3
 
-metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && \
+# A round whose route keeps markers is planned again once without the
+# spares under them, from the same database, and routed with the marked
+# nets' retry. The markers stay excluded in the later rounds. A top route
+# that converged needed at most 23 iterations (runs CP6 and CP7), and one
+# that kept a short ran all 64 in 1 h 45 min, so the top stops at 30.
+METAL_ROUTE_ITERATIONS_tdmr ?= 30
+
+metal_reports     = $(BUILD_ABS)/$(1)/reports/asap7/$(1)/$(METAL_VARIANT)
+metal_iterations  = $(if $(METAL_ROUTE_ITERATIONS_$(1)),METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS_$(1)))
+
+metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && rm -f $$hold/markers.rpt && \
+                    drc=$(call metal_reports,$(1))/metal_route_drc.rpt && \
                     database=$(abspath $(3))/$(metal_start_$(1)) && cp $(2)/6_final.sdc $$database.sdc && \
                     for round in $$(seq 1 $(METAL_HOLD_ROUNDS)); do \
                       $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
                         RUN_LOG_NAME_STEM=6_metal_hold_extract_$$round ECO_INPUT=$$database.odb \
                         ECO_SPEF=$$hold/round$$round.spef || exit 1; \
-                      $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_hold.tcl \
-                        RUN_LOG_NAME_STEM=6_metal_hold_$$round METAL_INPUT=$$database.odb \
-                        METAL_SPEF=$$hold/round$$round.spef METAL_HOLD_EDITS=$$hold/round$$round.tcl \
-                        METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) \
-                        METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS_$(1)) \
-                        METAL_HOLD_REACH_UM=$(METAL_HOLD_REACH_$(1)) || exit 1; \
-                      grep -q '^lappend eco_touched' $$hold/round$$round.tcl || break; \
-                      $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
-                        RUN_LOG_NAME_STEM=6_metal_hold_route_$$round METAL_INPUT=$$database.odb \
-                        METAL_EDITS=$$hold/round$$round.tcl METAL_OUTPUT=$(abspath $(3))/6_1_hold$$round.odb \
-                        METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) || exit 1; \
+                      for try in 1 2; do \
+                        $(call metal_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_hold.tcl \
+                          RUN_LOG_NAME_STEM=6_metal_hold_$${round}_$$try METAL_INPUT=$$database.odb \
+                          METAL_SPEF=$$hold/round$$round.spef METAL_HOLD_EDITS=$$hold/round$$round.tcl \
+                          METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) \
+                          METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS_$(1)) \
+                          METAL_HOLD_REACH_UM=$(METAL_HOLD_REACH_$(1)) METAL_HOLD_EXCLUDE=$$hold/markers.rpt || exit 1; \
+                        grep -q '^lappend eco_touched' $$hold/round$$round.tcl || break 2; \
+                        rm -f $$drc; \
+                        $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \
+                          RUN_LOG_NAME_STEM=6_metal_hold_route_$${round}_$$try METAL_INPUT=$$database.odb \
+                          METAL_EDITS=$$hold/round$$round.tcl METAL_OUTPUT=$(abspath $(3))/6_1_hold$$round.odb \
+                          METAL_NEIGHBOUR_UM=$(METAL_NEIGHBOUR_UM_$(1)) METAL_REROUTE=$(METAL_REROUTE_$(1)) \
+                          METAL_MARKER_RETRY=$$((try - 1)) $(call metal_iterations,$(1)) && break; \
+                        [ $$try = 2 ] && exit 1; \
+                        cat $$drc >> $$hold/markers.rpt || exit 1; \
+                      done; \
                       cp $$database.sdc $(abspath $(3))/6_1_hold$$round.sdc; \
                       database=$(abspath $(3))/6_1_hold$$round; \
                     done && \

@@ -196,12 +196,16 @@ if {[catch {detailed_route {*}$route_args} message]} {
 # A marker that the iterations could not clear names its nets: their
 # wires go, and they are routed again once with a fresh global route. The
 # first hold round of the asym top held a short on M2 between two
-# neighbours of a spare for 64 iterations (run CP6).
+# neighbours of a spare for 64 iterations (run CP6), and the retry kept it
+# (run CP7). The hold rounds therefore turn the retry off on their first
+# try (METAL_MARKER_RETRY = 0) and use it on the second, after a new plan
+# without the spares under the markers.
 set report [open $::env(REPORTS_DIR)/metal_route_drc.rpt]
 set text [read $report]
 close $report
 set marked [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
-if {[llength $marked]} {
+set retry [expr {![info exists ::env(METAL_MARKER_RETRY)] || $::env(METAL_MARKER_RETRY)}]
+if {$retry && [llength $marked]} {
     global_route -start_incremental
     foreach source $marked {
         set net [$block findNet [string range $source 4 end]]

@@ -68,6 +68,50 @@ if {$reach > 0} {
         }
     }
 }
+# Spares under a marker of an earlier try's route are left out, with a
+# halo of 0.5 um. The asym top's first hold round put an AO22 under an M2
+# short between two of its neighbours, which neither 64 iterations nor a
+# reroute of the marked nets cleared (run CP7), and the next rounds chose
+# the same spare again.
+set markers {}
+if {[info exists ::env(METAL_HOLD_EXCLUDE)] && [file exists $::env(METAL_HOLD_EXCLUDE)]} {
+    set handle [open $::env(METAL_HOLD_EXCLUDE)]
+    set text [read $handle]
+    close $handle
+    set number {(-?[0-9.]+)}
+    set pattern "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)"
+    set halo 0.5
+    foreach {all x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        lappend markers [list [expr {round(($x0 - $halo) * $dbu)}] [expr {round(($y0 - $halo) * $dbu)}] \
+            [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]]
+    }
+    set violations [regexp -all {violation type:} $text]
+    if {[llength $markers] != $violations} {
+        error "metal_hold: [llength $markers] boxes read for $violations markers in $::env(METAL_HOLD_EXCLUDE)"
+    }
+}
+proc under_marker {inst markers} {
+    set box [$inst getBBox]
+    foreach marker $markers {
+        lassign $marker x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach list_name {free gates} {
+    set kept {}
+    foreach inst [set $list_name] {
+        if {[under_marker $inst $markers]} {
+            puts "metal_hold: [$inst getName] left out, under a route marker"
+        } else {
+            lappend kept $inst
+        }
+    }
+    set $list_name $kept
+}
+
 proc spare_inputs {spare} {
     set master [[$spare getMaster] getName]
     if {[string match AO22* $master]} {
