@@ -252,12 +252,17 @@ SIGNOFF_LOGS := $(BUILD)/logs/signoff
 # stage for STAGE = eco
 SIGNOFF_TOP_FIRST = $(if $(filter metal,$(STAGE)),tdmr-spare-cells,tdmr-eco)
 
+# The release whose hand-off views the sign-off halves build beside their
+# runs, from the same databases
+SIGNOFF_RELEASE   = $(if $(filter metal,$(STAGE)),1.2,1.0)
+
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory asym-src || status=1; \
 	bash scripts/signoff_chain.sh flow $(SIGNOFF_LOGS) $(STAGE) $(SIGNOFF_TOP_FIRST) '$(MAKE)' || status=1; \
-	bash scripts/signoff_chain.sh signoff $(SIGNOFF_LOGS) $(STAGE) $(SIGNOFF_TOP_FIRST) '$(MAKE)' || status=1; \
+	bash scripts/signoff_chain.sh signoff $(SIGNOFF_LOGS) $(STAGE) $(SIGNOFF_TOP_FIRST) '$(MAKE)' \
+	  $(SIGNOFF_RELEASE) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

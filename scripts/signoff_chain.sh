@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------
 # signoff_chain.sh        Stage chain of make signoff
 # ----------------------------------------------------------------------
-# signoff_chain.sh flow|signoff LOGS STAGE TOP_FIRST MAKE
+# signoff_chain.sh flow|signoff LOGS STAGE TOP_FIRST MAKE [RELEASE]
 #
 # flow: both revisions side by side. In each, the partition through its
 #   ECO views (trk-eco-abstract); then the partition's later stages
@@ -14,14 +14,15 @@
 #   four at once would not fit in the machine's 47 GB.
 # signoff: both revisions' sign-off halves side by side, once both flows
 #   have ended: the top's run, the project's own checks, and the pin and
-#   SRAM comparisons with base.
+#   SRAM comparisons with base; beside each, the hand-off views of
+#   RELEASE from the same databases, read back.
 #
 # Each step is one make of the root Makefile with its own log under LOGS;
 # the script fails when any step failed. Every step keeps the thread
 # counts that make gives it, so the results are those of one stage after
 # another.
 set -u
-phase=$1 logs=$2 stage=$3 top_first=$4 make=$5
+phase=$1 logs=$2 stage=$3 top_first=$4 make=$5 release=${6:-}
 
 step() {  # step LOG VARIANT GOAL...
     local name=$1 variant=$2 rc
@@ -59,12 +60,23 @@ flow_revision() {  # flow_revision VARIANT
          "step flow_${v}_top_$stage $v tdmr-$stage trk-$stage-abstract"
 }
 
+signoff_revision() {  # signoff_revision VARIANT GOAL...
+    local v=$1
+    shift
+    if [ -z "$release" ]; then
+        step signoff_$v $v -k signoff-revision "$@"
+        return
+    fi
+    both "step signoff_$v $v -k signoff-revision $*" \
+         "step handoff_$v $v handoff-check HANDOFF_RELEASE=$release"
+}
+
 case $phase in
     flow)
         both "flow_revision base" "flow_revision asym" ;;
     signoff)
-        both "step signoff_base base -k signoff-revision pin-order-check" \
-             "step signoff_asym asym -k signoff-revision pin-order-check sram-placement" ;;
+        both "signoff_revision base pin-order-check" \
+             "signoff_revision asym pin-order-check sram-placement" ;;
     *)
         echo "signoff_chain.sh: unknown phase '$phase'" >&2
         exit 2 ;;
