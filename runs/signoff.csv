@@ -45,11 +45,11 @@ tdmr_asym_metal,core_area_um2,108290
 tdmr_asym_metal,die_area_um2,109455
 tdmr_asym_metal,excepted_endpoints,1990
 tdmr_asym_metal,exceptions,12
-tdmr_asym_metal,hold_slack_ns,0.006134
+tdmr_asym_metal,hold_slack_ns,0.0025
 tdmr_asym_metal,max_delays_ns,10.8888
 tdmr_asym_metal,period_ns,0.8888
 tdmr_asym_metal,power_mw,253.425
-tdmr_asym_metal,setup_slack_ns,-0.05563
+tdmr_asym_metal,setup_slack_ns,0.0033
 tdmr_asym_metal,synth_cells,9704
 tdmr_asym_metal,timed_endpoints,9236
 tdmr_asym_metal,wire_length_um,110458
@@ -63,14 +63,14 @@ tdmr_metal,core_area_um2,108290
 tdmr_metal,die_area_um2,109455
 tdmr_metal,excepted_endpoints,1990
 tdmr_metal,exceptions,12
-tdmr_metal,hold_slack_ns,0.006183
+tdmr_metal,hold_slack_ns,0.001171
 tdmr_metal,max_delays_ns,10.8888
 tdmr_metal,period_ns,0.8888
-tdmr_metal,power_mw,235.957
-tdmr_metal,setup_slack_ns,-0.040427
+tdmr_metal,power_mw,235.966
+tdmr_metal,setup_slack_ns,0.001215
 tdmr_metal,synth_cells,9704
 tdmr_metal,timed_endpoints,9236
-tdmr_metal,wire_length_um,110121
+tdmr_metal,wire_length_um,110722
 trk,bench_cycles,4133
 trk,bench_track_samples_per_cycle,2
 trk,bench_window_end_ns,6386.1
