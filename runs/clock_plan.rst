@@ -186,9 +186,9 @@ clock gates moved (step 1)                 copy and ``lowest`` gates to         
                                            ``delaynet_3_clk``, 35.3 and 34.0 ps        and copy gate to ``clknet_leaf_0_clk``,
                                            earlier                                     31.2 and 37.1 ps earlier
 registers up their branch (step 2)         18                                          15
-ends behind a spare buffer (step 3)        ``align_offset[61]`` (``spare_g17_bufx2``), ``high_limit[16]`` to ``[19]``
-                                           ``high_limit[17]`` (``spare_g06_bufx4``)    (``spare_g17_bufx4``), ``align_offset[61]``
-                                                                                       (``spare_g07_bufx2``)
+ends behind a spare buffer (step 3)        ``align_offset[61]``                        ``high_limit[16]`` to ``[19]``
+                                           (``spare_g17_bufx2``),                      (``spare_g17_bufx4``), ``align_offset[61]``
+                                           ``high_limit[17]`` (``spare_g06_bufx4``)    (``spare_g07_bufx2``)
 hold-miss capture registers (step 4)       4                                           6
 clock pins moved, nets routed again        26, 30                                      28, 26
 worst setup at SS, estimate and routed     +12.5, +15.7                                +4.4, +3.3
@@ -333,16 +333,77 @@ check                               figure                          limit
 The partition clock-pin skew equals REL13's (13.37 and 11.52 ps) within
 0.01 ps, as the plan moved no partition clock pin.
 
-6 Not Run
+6 The Committed Stage from the Patch (CP7)
+==========================================
+
+CP7 ran the stage as committed, through ``scripts/signoff_chain.sh``'s
+steps with ``NUM_CORES=7``, on copies of REL13's builds from the routed
+patch (``6_1_patch.odb``) onward. Its build folders were lost with the
+machine they ran on, so the figures below are those that the runs printed
+and that this work took down while they ran.
+
+In ``base`` the stage ran from 01:43 to 02:39 on 2026-12-27 and repeated
+CP6 exactly. The first pass moved the same 24 register clock pins and two
+gates and routed 30 nets (setup +15.7 ps at SS, hold -11.4 ps at FF), and
+the second pass moved nothing. The first hold round took 15 spares and the
+second none. ``signoff run signoff/tdmr_metal.toml --record`` on the result,
+with the ``trk_metal`` run of the same build for ``levels``, ended::
+
+    SIGNOFF PASS tdmr_metal: 30 passed
+
+with setup +1.215 ps at SS, hold +1.171 ps, 235.97 mW and 2,236 s, the
+figures of CP6. Its record is the ``tdmr_metal`` row of
+``runs/signoff.csv``. ``trk_metal`` with ``--release`` passed 30 checks
+(1,039 s).
+
+The loss from +16.0 ps after the clock route to +1.2 ps (section 4) was
+traced on this database. The first hold round put ``spare_g15_bufx2_1`` on
+net ``_00419_``, the ``QN`` output of ``g_copy[3].value[2]`` (``SDFHx1``),
+to delay the scan input of ``align_offset[30]``, which missed hold by 7.8
+ps at FF. The buffer and its wire raised the net's load from 5.7 to 7.2
+fF, which cost 7.2 ps at ``QN`` and 3 ps at the next inverter, and the
+worst path moved to the branch through ``_10205_`` (``XNOR2x2``). A plan
+that prefers spares beside the driver was tried on this round and chose
+the same spare, so it was not kept.
+
+In ``asym`` the first run of the stage stopped in its first hold round.
+The route held the M2 short of section 4 for all 64 iterations, and the
+retry of the marked nets kept it, so the step failed after 1 h 45 min. The
+hold rounds were then run again from ``6_1_clock.odb``, whose first pass
+had made CP6's moves (setup +3.3 ps at SS, hold -23.0 ps at FF after the
+route), with a second try for each round: a route that keeps a marker is
+planned again without the spares under it and routed with the retry.
+
+=====  =====  ==================================================================
+round  try    result
+=====  =====  ==================================================================
+1      1      ``spare_g16_ao22_1`` among the spares, the short kept, stopped at
+              iteration 30
+1      2      ``spare_g16_ao22_1`` left out, 13 spares, routed clean
+2      1      ``spare_g16_ao22_1`` chosen again, the same short (nets
+              ``eco_hold_1`` and ``_05729_``)
+2      2      AO22 spares of groups ``g15`` and ``g11`` instead, routed clean
+3      1      ``spare_g16_ao22_1`` chosen again; stopped by hand
+3      --     planned by hand with the markers of every try excluded: no spare
+=====  =====  ==================================================================
+
+The stage now keeps the markers of every failed try excluded in the later
+rounds, which is what the hand-made plan of round 3 did. The second
+round's database was finished by ``make`` (report and GDS). On it, ``make
+tdmr-clock-table VARIANT=asym`` gave a worst setup slack of +3.3 ps at SS
+(``lowest`` to ``high_limit[14]``) and a worst hold slack of +2.5 ps at FF.
+Those two figures stand in the ``tdmr_asym_metal`` row of
+``runs/signoff.csv`` until a sign-off run records its own. ``trk_asym_metal``
+with ``--release`` passed 30 checks (1,178 s). The sign-off run of
+``tdmr_asym_metal`` had been started and was lost with the machine.
+
+7 Not Run
 =========
 
 * The release run of Release 1.2, one ``make signoff`` from a clean clone.
-* The ``asym`` stage past its first hold round, and any sign-off run of
-  ``tdmr_asym_metal`` on the clock plan.
-* ``make signoff`` of the committed stage in one piece. CP6 ran its
-  recipes by hand from a copy of REL13's build, with the second passes
-  and the hold rounds started by hand after fixes to the scripts.
+* Any sign-off run of ``tdmr_asym_metal`` on the clock plan that ended.
+* The ``asym`` hold rounds in one piece with the committed logic: CP7's
+  third round was planned by hand.
 * The scan flush, reset check, SLVT share, channel, IR sum, pin order and
-  SRAM placement scripts on CP6. The stage moves no cell, so the channels,
-  SLVT share, pins and SRAMs are those of REL13.
-
+  SRAM placement scripts on CP6 and CP7. The stage moves no cell, so the
+  channels, SLVT share, pins and SRAMs are those of REL13.

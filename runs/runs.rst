@@ -153,15 +153,20 @@ CP2   the same, one register on a gate       clock      -22.2    --       --    
 CP3   no register on a gate output, margin   clock      -8.2     --       --      --       0     --           --
       25 ps, floor -20 ps, neighbours freed  route      -2.7
 CP4   later capture clocks, no neighbours    clock      +16.1    --       --      --       0     --           --
-      freed; base through its hold rounds    route;     -69.1             +6.5    --       --    --
+      freed; base through its hold rounds    route;     -69.1             +6.5    n/a      n/a   n/a
       (sign-off timing: far hold spares)     sign-off
 CP5   later capture clocks judged once       clock      -8.2     --       --      --       0     --           --
       timed, with room for one buffer        route      -20.0
 CP6   stage as committed on REL13's          sign-off   +1.2     0.00     +1.2    0        0     (top) 9,704  --
-      patches; base tdmr_metal (fails only  (base)
-      pending row, levels, record); asym    clock      +3.3     --       -23.0   --       0     --           --
+      patches; base tdmr_metal (fails only   (base)
+      pending row, levels, record); asym     clock      +3.3     --       -23.0   --       0     --           --
       met setup after its clock route, hold  route
       rounds unfinished                      (asym)
+CP7   stage as committed, from REL13's       sign-off   +1.2     --       +1.2    0        0     (top) 9,704  --
+      patches; base tdmr_metal PASS          (base)
+      (recorded); asym hold rounds with a    clock      +3.3     --       +2.5    --       0     --           --
+      second try, round 3 by hand            table
+                                             (asym)
 ===== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
@@ -169,7 +174,7 @@ to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
 ``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2),
 ``release.rst`` (REL), ``release_1.1.rst`` (REL11 to REL13), ``offset_bound.rst`` (OB1 to OB6),
-``clock_plan.rst`` (CP1 to CP6, worst paths of CP6 in ``paths_1.2.rst``),
+``clock_plan.rst`` (CP1 to CP7, worst paths of CP6 in ``paths_1.2.rst``),
 ``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP11, MP1 to MP7, MA1 to MA3,
 MT1 to MT8, MTA1 to MTA4) and ``spare.rst``
 (SP1 to SP5, with the sign-off checks of the spare databases). Cell counts
