@@ -133,10 +133,15 @@ slack against Release 1.1's recorded figures. Flat timing met both (+1.21
 and +1.17 ps), and the partition clock-pin skew stayed at 13.37 and 11.51
 ps. The worst paths are in [runs/paths_1.2.rst](runs/paths_1.2.rst).
 In `asym` the first pass met setup after its route (+3.3 ps at SS) with
-hold misses down to -23.0 ps at FF; its first hold round's route held one
-M2 short, the route now frees the marked nets once more, and the `asym`
-hold rounds had not finished when this work ended, so `tdmr_asym_metal`
-has no sign-off run on the clock plan and its setup stays pending.
+hold misses down to -23.0 ps at FF, and the first hold round's route held
+one M2 short over a spare AO22. Run CP7 repeated the stage as committed:
+`base` gave CP6's figures again, and its `signoff run --record` of
+`tdmr_metal` gave SIGNOFF PASS (30 checks). In `asym` the hold rounds now
+plan a round again without the spares under a failed route's markers, and
+keep them out of later rounds. With that, CP7's `asym` top met +3.3 ps of
+setup at SS and +2.5 ps of hold at FF in the stage's own timing, with its
+third round planned by hand, and its sign-off run was lost with the
+machine that ran it.
 
 Release 1.2 is recorded only by one uninterrupted `make signoff
 NUM_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone. None has been
@@ -202,9 +207,11 @@ of the partition's extracted netlist inside the top.
   x1 gates (runs/metal.rst, sections 5.7 to 5.11). Release 1.2 takes it up
   with the clock plan.
 * Release 1.2: the clock plan leaves thin margins in `base` (+1.2 ps setup
-  at SS and +1.2 ps hold at FF, CP6). Its hold rounds moved the worst setup
-  path from +16.0 to +1.2 ps, which was not traced, and they leave ends
-  between 0 and 6 ps of hold at FF where no spare lies within 40 um.
+  at SS and +1.2 ps hold at FF, CP6 and CP7). A hold buffer of the first
+  round loads the launch register of the worst path (`g_copy[3].value[2]`,
+  5.7 to 7.2 fF), which takes it from +16.0 to +1.2 ps (runs/clock_plan.rst,
+  section 6), and the rounds leave ends between 0 and 6 ps of hold at FF
+  where no spare lies within 40 um.
 * Release 1.2: the plan's estimate of a net behind a new spare buffer
   missed its route by up to 27 ps (CP5), so the stage plans a second pass
   on the route of the first where setup still fails.
