@@ -453,9 +453,7 @@ under ``build/logs/signoff``:
    GDS. The partition's stages here take one revision at a time: in REL13
    their routes held 12.0 to 13.4 GB and the top's route and ECO passes 11.3
    to 11.8 GB, so four at once would not fit in the machine's 47 GB, and
-   three do. The partition's stages here also run at a lower priority
-   (``renice`` 10), since they end long before the top's flow beside them,
-   and with both tops' flows they asked for 22 threads on 15 cores.
+   three do.
 3. Side by side: the partition's sign-off run (``trk-signoff-status``, whose
    file is the run's exit status, so that ``tdmr-signoff`` does not repeat it)
    and ``tdmr-STAGE``.

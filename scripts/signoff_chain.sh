@@ -44,14 +44,9 @@ both() {  # both "LOG VARIANT GOAL..." "LOG VARIANT GOAL...", side by side
     [ $ra = 0 ] && [ $rb = 0 ]
 }
 
-# The lane runs at a lower priority. Its stages end long before the top's
-# flow beside them, and the two tops' flows and the lane's route asked for
-# 22 threads on 15 cores in run REL14, so the tops' flows, which pace
-# the revisions, get the cores first. Priority changes no result.
 lane() {  # lane COMMAND...: one revision at a time
     (
         flock 9
-        renice -n 10 -p $BASHPID > /dev/null
         "$@"
     ) 9> $logs/partition.lane
 }
