@@ -1158,7 +1158,9 @@ try stay excluded in the later rounds. In the first hold round of the
 ``asym`` top, the route kept a short on M2 between two nets that pass over
 the pins of ``spare_g16_ao22_1`` for all 64 iterations and for the retry
 of the marked nets (runs CP6 and CP7), and the second round chose the same
-spare again. The top's routes stop at 30 iterations
+spare again. That spare is therefore listed for the ``asym`` top
+(``METAL_HOLD_AVOID_tdmr_asym``), and no round takes it, so that no try
+spends its iterations on the short. The top's routes stop at 30 iterations
 (``METAL_ROUTE_ITERATIONS_tdmr``), since every top route that converged in
 runs CP6 and CP7 needed 23 or fewer.
 

@@ -146,6 +146,12 @@ METAL_HOLD_ROUNDS ?= 3
 # that kept a short ran all 64 in 1 h 45 min, so the top stops at 30.
 METAL_ROUTE_ITERATIONS_tdmr ?= 30
 
+# Spares that a revision's hold rounds never take. The asym top's first
+# round chose spare_g16_ao22_1, and its route kept an M2 short between two
+# nets over the spare's pins (runs CP6 and CP7); each such try cost
+# 30 iterations before the round was planned again without it.
+METAL_HOLD_AVOID_tdmr_asym ?= spare_g16_ao22_1
+
 metal_reports     = $(BUILD_ABS)/$(1)/reports/asap7/$(1)/$(METAL_VARIANT)
 metal_iterations  = $(if $(METAL_ROUTE_ITERATIONS_$(1)),METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS_$(1)))
 
@@ -162,7 +168,8 @@ metal_hold        = hold=$(call metal_work,$(1))/hold && mkdir -p $$hold && rm -
                           METAL_SPEF=$$hold/round$$round.spef METAL_HOLD_EDITS=$$hold/round$$round.tcl \
                           METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_HOLD_SETUP_MIN=$(METAL_HOLD_SETUP_MIN) \
                           METAL_SETUP_MARGIN=$(METAL_SETUP_MARGIN) METAL_SETUP_ENDS=$(METAL_SETUP_ENDS_$(1)) \
-                          METAL_HOLD_REACH_UM=$(METAL_HOLD_REACH_$(1)) METAL_HOLD_EXCLUDE=$$hold/markers.rpt || exit 1; \
+                          METAL_HOLD_REACH_UM=$(METAL_HOLD_REACH_$(1)) METAL_HOLD_EXCLUDE=$$hold/markers.rpt \
+                          METAL_HOLD_AVOID='$(METAL_HOLD_AVOID_$(1)_$(VARIANT))' || exit 1; \
                         grep -q '^lappend eco_touched' $$hold/round$$round.tcl || break 2; \
                         rm -f $$drc; \
                         $(call metal_orfs,$(1)) NUM_CORES=$(METAL_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl \

@@ -90,6 +90,16 @@ if {[info exists ::env(METAL_HOLD_EXCLUDE)] && [file exists $::env(METAL_HOLD_EX
         error "metal_hold: [llength $markers] boxes read for $violations markers in $::env(METAL_HOLD_EXCLUDE)"
     }
 }
+# Spares listed in METAL_HOLD_AVOID are left out from the first try on.
+set avoid {}
+if {[info exists ::env(METAL_HOLD_AVOID)]} {
+    foreach name $::env(METAL_HOLD_AVOID) {
+        if {[$block findInst $name] eq "NULL"} {
+            error "metal_hold: listed spare $name is not in the design"
+        }
+        dict set avoid $name 1
+    }
+}
 proc under_marker {inst markers} {
     set box [$inst getBBox]
     foreach marker $markers {
@@ -103,7 +113,9 @@ proc under_marker {inst markers} {
 foreach list_name {free gates} {
     set kept {}
     foreach inst [set $list_name] {
-        if {[under_marker $inst $markers]} {
+        if {[dict exists $avoid [$inst getName]]} {
+            puts "metal_hold: [$inst getName] left out, listed"
+        } elseif {[under_marker $inst $markers]} {
             puts "metal_hold: [$inst getName] left out, under a route marker"
         } else {
             lappend kept $inst
