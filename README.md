@@ -144,9 +144,15 @@ third round planned by hand, and its sign-off run was lost with the
 machine that ran it.
 
 Release 1.2 is recorded only by one uninterrupted `make signoff
-NUM_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone. None has been
-made, so Release 1.2 is not signed off, and the hand-off of record stays
-Release 1.0.
+NUM_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone. The first try,
+REL14 ([runs/release_1.2.rst](runs/release_1.2.rst)), started at the
+beginning of a working session and was stopped after 5 h 55 min in the
+tops' metal stages, because with other work beside it every stage ran 1.2
+to 2 times as long as in REL13 and it could not end within the session.
+Its `trk_asym_metal` run passed with the release bars. Release 1.2 is
+therefore not signed off, and the hand-off of record stays Release 1.0.
+`make signoff` now also builds and reads back the hand-off views of the
+release that it builds, beside the sign-off runs.
 
 ![tdmr offset control after the clock plan](runs/tdmr_clock_plan.png)
 
@@ -212,6 +218,14 @@ of the partition's extracted netlist inside the top.
   5.7 to 7.2 fF), which takes it from +16.0 to +1.2 ps (runs/clock_plan.rst,
   section 6), and the rounds leave ends between 0 and 6 ps of hold at FF
   where no spare lies within 40 um.
+* Release 1.2: one `make signoff` of both revisions is expected to take
+  about 7 h on this machine (REL13 took 6 h 33 min for Release 1.1), so a
+  release run needs a working session to itself.
+* Release 1.2: the `asym` top's hold rounds never take
+  `spare_g16_ao22_1`, whose pins lie under an M2 short that no route
+  cleared (runs CP6 and CP7). The rounds also plan again without the
+  spares under a failed route's markers; that path has run only by hand
+  (CP7) and on a made-up marker (REL14, section 2).
 * Release 1.2: the plan's estimate of a net behind a new spare buffer
   missed its route by up to 27 ps (CP5), so the stage plans a second pass
   on the route of the first where setup still fails.
