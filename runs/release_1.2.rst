@@ -44,7 +44,7 @@ partition through its ECO views           2:13:00       1:29:38       1:31:12   
 top through its spare cells               2:25:04       3:06:44       1:54:29       2:24:22
 partition's spare and metal stages        1:46:50       1:46:54       0:58:44       0:51:49
 (lane, beside the top)
-partition sign-off run (beside the top's  running       0:21:08       0:18:36       0:18:58
+partition sign-off run (beside the top's  0:18:59       0:21:08       0:18:36       0:18:58
 metal stage)
 ========================================  ============  ============  ============  ============
 
@@ -53,12 +53,18 @@ partition's, and ended at 10:48, 25 min after the ``base`` top's spare
 cells. The ``base`` top's metal stage started then, and the ``asym`` top's
 at 10:21.
 
-``trk_asym_metal`` gave, with the release bars::
+Both partitions passed with the release bars::
 
+    SIGNOFF PASS trk_metal: 30 passed; not applicable: lock, antenna, rebuilt, levels
     SIGNOFF PASS trk_asym_metal: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
-with setup +2.565 ps at SS and hold +6.287 ps, REL13's figures (+2.6 and
-+6.3 ps), and ``record`` passed. Its mutants check caught 29 of 30.
+with REL13's figures: setup +9.931 and +2.565 ps at SS, hold +5.308 and
++6.287 ps, and ``record`` passed in both. The mutants check caught 28 of 30
+in ``trk_metal`` and 29 of 30 in ``trk_asym_metal``. Mutant 29 of
+``trk_metal`` survived again, as in REL13 (README, Open).
+
+The ``asym`` top's clock plan moved 23 clock pins and touched 26 clock
+nets in its first pass, as in CP6 and CP7.
 
 The hold plan script of the later commits (``flow/scripts/metal_hold.tcl``
 with the spare list and the marker exclusion) was run on the ``base``
@@ -96,7 +102,7 @@ the cores, it is expected to take about 7 h.
 4 Not Run
 =========
 
-* The tops' metal stages past their patch routes, and the sign-off of
-  ``tdmr_metal``, ``tdmr_asym_metal`` and ``trk_metal`` in this run.
+* The tops' metal stages past the ``asym`` clock plan's first route, and
+  the sign-off of ``tdmr_metal`` and ``tdmr_asym_metal`` in this run.
 * The project's own checks and the hand-off views of Release 1.2.
 * A release run without other work beside it.

@@ -167,10 +167,10 @@ CP7   stage as committed, from REL13's       sign-off   +1.2     --       +1.2  
       (recorded); asym hold rounds with a    clock      +3.3     --       +2.5    --       0     --           --
       second try, round 3 by hand            table
                                              (asym)
-REL14 make signoff, Release 1.2, clean       sign-off   +2.6     --       +6.3    0        0     38,577       --
-      clone of c7ea40f, --release; stopped   (asym
-      at 11:40 in the tops' metal stages;    trk)
-      trk_asym_metal PASS
+REL14 make signoff, Release 1.2, clean       sign-off   +9.9     --       +5.3    0        0     35,379       --
+      clone of c7ea40f, --release; stopped   (trk)      +2.6              +6.3    0        0     38,577
+      at 11:40 in the tops' metal stages;
+      trk_metal, trk_asym_metal PASS
 ===== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3

@@ -149,7 +149,7 @@ REL14 ([runs/release_1.2.rst](runs/release_1.2.rst)), started at the
 beginning of a working session and was stopped after 5 h 55 min in the
 tops' metal stages, because with other work beside it every stage ran 1.2
 to 2 times as long as in REL13 and it could not end within the session.
-Its `trk_asym_metal` run passed with the release bars. Release 1.2 is
+Its `trk_metal` and `trk_asym_metal` runs passed with the release bars. Release 1.2 is
 therefore not signed off, and the hand-off of record stays Release 1.0.
 `make signoff` now also builds and reads back the hand-off views of the
 release that it builds, beside the sign-off runs.
