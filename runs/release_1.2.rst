@@ -18,7 +18,7 @@ c7ea40f, whose ``build/`` was a link to an empty folder, with an empty
 
 It started at 05:45:12 UTC on 2026-12-27, three minutes into the working
 session, with the stage chain of the flow notes, section 8. It was stopped
-at 11:40 when this work had to end, because at its pace it could not
+at 11:32, with both tops in their first clock route, because at its pace it could not
 finish within the session (section 3). It is therefore not the release
 run of record, and Release 1.2 is not signed off.
 
@@ -88,8 +88,8 @@ partitions' flows. Later the two tops' flows (7 threads each) and the
 lane's route (8 threads) asked for 22 threads on 15 cores. The lane at
 ``nice`` 10 took about twice as long (its metal stage ran from 07:47 to
 09:01), which would have pushed the ``base`` partition's stages past the
-``base`` top's, so the trial was taken back. At 11:40 the ``asym`` top
-was in its clock plan and the ``base`` top in its patch route. With the
+``base`` top's, so the trial was taken back. At 11:32 the ``asym`` top
+and the ``base`` top were both in their clock plan's first route. With the
 ``asym`` hold round's failing try of run CP7 (about 45 min) and the
 sign-off halves (about 70 min), the run would have ended after 13:45,
 past the end of the session.

@@ -169,7 +169,7 @@ CP7   stage as committed, from REL13's       sign-off   +1.2     --       +1.2  
                                              (asym)
 REL14 make signoff, Release 1.2, clean       sign-off   +9.9     --       +5.3    0        0     35,379       --
       clone of c7ea40f, --release; stopped   (trk)      +2.6              +6.3    0        0     38,577
-      at 11:40 in the tops' metal stages;
+      at 11:32 in the tops' clock routes;
       trk_metal, trk_asym_metal PASS
 ===== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 

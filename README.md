@@ -146,7 +146,7 @@ machine that ran it.
 Release 1.2 is recorded only by one uninterrupted `make signoff
 NUM_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone. The first try,
 REL14 ([runs/release_1.2.rst](runs/release_1.2.rst)), started at the
-beginning of a working session and was stopped after 5 h 55 min in the
+beginning of a working session and was stopped after 5 h 47 min in the
 tops' metal stages, because with other work beside it every stage ran 1.2
 to 2 times as long as in REL13 and it could not end within the session.
 Its `trk_metal` and `trk_asym_metal` runs passed with the release bars. Release 1.2 is
