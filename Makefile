@@ -37,14 +37,20 @@ TDMR_ECO     := $(BUILD)/tdmr/results/asap7/tdmr/$(ECO_VARIANT)
 ECO_VIEWS    := $(BUILD)/trk/views/$(ECO_VARIANT)
 
 # A release signs off the last stage of each level: the 1.0 ECO stage
-# (STAGE = eco) or the 1.1 metal-only ECO on the spare cells (STAGE =
-# metal), whose configurations are named LEVEL[_asym]_metal.
-STAGE        ?= metal
-FINAL_VARIANT = $(VARIANT)_$(STAGE)
-TRK_FINAL     = $(BUILD)/trk/results/asap7/trk/$(FINAL_VARIANT)
-TDMR_FINAL    = $(BUILD)/tdmr/results/asap7/tdmr/$(FINAL_VARIANT)
-FINAL_VIEWS   = $(BUILD)/trk/views/$(FINAL_VARIANT)
-CONFIG_STAGE  = $(if $(filter metal,$(STAGE)),_metal)
+# (STAGE = eco), the metal-only ECO on the spare cells of Releases 1.1
+# and 1.2 (STAGE = metal), whose configurations are named
+# LEVEL[_asym]_metal, or Release 1.3 (STAGE = relayout): the partition's
+# metal stage under a top laid out again, tdmr[_asym]_relayout.
+STAGE        ?= relayout
+TRK_STAGE     = $(if $(filter relayout,$(STAGE)),metal,$(STAGE))
+TDMR_STAGE    = $(if $(filter relayout,$(STAGE)),relayout_eco,$(STAGE))
+FINAL_VARIANT_trk  = $(VARIANT)_$(TRK_STAGE)
+FINAL_VARIANT_tdmr = $(VARIANT)_$(TDMR_STAGE)
+TRK_FINAL     = $(BUILD)/trk/results/asap7/trk/$(FINAL_VARIANT_trk)
+TDMR_FINAL    = $(BUILD)/tdmr/results/asap7/tdmr/$(FINAL_VARIANT_tdmr)
+FINAL_VIEWS   = $(BUILD)/trk/views/$(FINAL_VARIANT_trk)
+CONFIG_STAGE_trk  = $(if $(filter metal relayout,$(STAGE)),_metal)
+CONFIG_STAGE_tdmr = $(if $(filter metal,$(STAGE)),_metal,$(if $(filter relayout,$(STAGE)),_relayout))
 
 COMMON_FLOW  := flow/common.mk
 TRK_FLOW     := $(COMMON_FLOW) flow/trk/config.mk flow/constraints/trk.sdc
@@ -190,21 +196,22 @@ tdmr-early: $(TDMR)/1_2_yosys.v
 # other than base has configurations of its own (trk_asym, tdmr_asym).
 SIGNOFF_OUT  ?= build/signoff
 REVISION     := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
-TRK_RUN       = $(SIGNOFF_OUT)/trk$(REVISION)$(CONFIG_STAGE)
-TDMR_RUN      = $(SIGNOFF_OUT)/tdmr$(REVISION)$(CONFIG_STAGE)
+TRK_RUN       = $(SIGNOFF_OUT)/trk$(REVISION)$(CONFIG_STAGE_trk)
+TDMR_RUN      = $(SIGNOFF_OUT)/tdmr$(REVISION)$(CONFIG_STAGE_tdmr)
 
 # SIGNOFF_FLAGS passes flags to every sign-off run, such as --release for
 # the release bars; SIGNOFF_CORES is each run's core count.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= $(NUM_CORES)
-signoff_name  = $(1)$(REVISION)$(CONFIG_STAGE)
-signoff_run   = signoff run signoff/$(call signoff_name,$(1)).toml -D build=$(BUILD) -D variant=$(FINAL_VARIANT) $(2) \
+signoff_name  = $(1)$(REVISION)$(CONFIG_STAGE_$(1))
+signoff_run   = signoff run signoff/$(call signoff_name,$(1)).toml -D build=$(BUILD) -D variant=$(FINAL_VARIANT_$(1)) $(2) \
                   -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(call signoff_name,$(1)); \
                 echo $$? > $(SIGNOFF_OUT)/$(call signoff_name,$(1)).status
 
 # The metal stage's benches run from the patched copy of tb/, which no
 # flow stage makes (run REL11 stopped every bench on its absence).
-SIGNOFF_SOURCES = $(if $(filter metal,$(STAGE)),$(BUILD)/metal/$(VARIANT)/src/tb/.patched)
+SIGNOFF_SOURCES = $(if $(filter metal relayout,$(STAGE)),$(BUILD)/metal/$(VARIANT)/src/tb/.patched) \
+                  $(if $(filter relayout,$(STAGE)),$(BUILD)/relayout/$(VARIANT)/src/tb/.patched)
 
 # The partition's run is a file, its exit status, so that make signoff can
 # run it beside the top's last flow stage and the top's run does not repeat
@@ -221,15 +228,15 @@ trk-signoff:
 
 # The top is built on the partition's slow and fast views; its sign-off
 # also reads the typical one.
-tdmr-signoff: $(TDMR_FINAL)/6_final.odb $(FINAL_VIEWS)/trk_typical.lib $(TRK_RUN).status
-	$(call signoff_run,tdmr,-D trk_variant=$(FINAL_VARIANT))
+tdmr-signoff: $(TDMR_FINAL)/6_final.odb $(FINAL_VIEWS)/trk_typical.lib $(TRK_RUN).status $(SIGNOFF_SOURCES)
+	$(call signoff_run,tdmr,-D trk_variant=$(FINAL_VARIANT_trk))
 
 # Every level of one revision to GDS and through its ECO stage, the
 # sign-off command on each, then the project's own checks
 signoff-revision: tdmr-signoff
 	status=0; \
 	$(MAKE) --no-print-directory -k trk-scan-flush trk-xcheck tdmr-scan-flush tdmr-xcheck figures \
-	  SCAN_DB=$(TRK_FINAL)/6_final.odb $(if $(filter metal,$(STAGE)),XCHECK_STAGE=1) || status=1; \
+	  SCAN_DB=$(TRK_FINAL)/6_final.odb $(if $(filter metal relayout,$(STAGE)),XCHECK_STAGE=1) || status=1; \
 	for run in $(TRK_RUN) $(TDMR_RUN); do \
 	  echo "signoff $$run exit $$(cat $$run.status)"; \
 	  [ "$$(cat $$run.status)" = 0 ] || status=1; \
@@ -249,12 +256,13 @@ SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
 # The top's stages that read nothing of the partition's stages after its
 # ECO views: through its spare cells for STAGE = metal, through its ECO
-# stage for STAGE = eco
-SIGNOFF_TOP_FIRST = $(if $(filter metal,$(STAGE)),tdmr-spare-cells,tdmr-eco)
+# stage for STAGE = eco, and its synthesis for STAGE = relayout, whose
+# floorplan already reads the partition's metal views
+SIGNOFF_TOP_FIRST = $(if $(filter metal,$(STAGE)),tdmr-spare-cells,$(if $(filter relayout,$(STAGE)),tdmr-relayout-synth,tdmr-eco))
 
 # The release whose hand-off views the sign-off halves build beside their
 # runs, from the same databases
-SIGNOFF_RELEASE   = $(if $(filter metal,$(STAGE)),1.2,1.0)
+SIGNOFF_RELEASE   = $(if $(filter metal,$(STAGE)),1.2,$(if $(filter relayout,$(STAGE)),1.3,1.0))
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -268,7 +276,7 @@ signoff:
 # ----------------------------------------------------------------------
 # Figures that sign-off does not take
 # ----------------------------------------------------------------------
-FIGURES      := $(BUILD)/figures/$(FINAL_VARIANT)
+FIGURES      := $(BUILD)/figures/$(FINAL_VARIANT_tdmr)
 
 # A figure script run on a bad case must stop and name the missed key
 expect_fail   = mkdir -p $(FIGURES)/cases; $(1) > $(FIGURES)/cases/$(2).log 2>&1; \
@@ -309,4 +317,4 @@ clean:
 # ----------------------------------------------------------------------
 # Revision asym, ECO stage and hand-off views
 # ----------------------------------------------------------------------
-include mk/asym.mk mk/eco.mk mk/spare.mk mk/metal_src.mk mk/metal.mk mk/handoff.mk
+include mk/asym.mk mk/eco.mk mk/spare.mk mk/metal_src.mk mk/metal.mk mk/relayout.mk mk/handoff.mk

@@ -9,15 +9,18 @@
 HANDOFF_RELEASE        ?= 1.0
 RELEASE_STAGE_1.0      := eco
 RELEASE_STAGE_1.2      := metal
+RELEASE_STAGE_1.3      := relayout
 HANDOFF_STAGE           = $(or $(RELEASE_STAGE_$(HANDOFF_RELEASE)),$(error no stage is known for release $(HANDOFF_RELEASE)))
-HANDOFF_VARIANT         = $(VARIANT)_$(HANDOFF_STAGE)
+
+# Release 1.3 takes the partition's metal stage under the top laid out again
+handoff_stage           = $(if $(filter relayout,$(HANDOFF_STAGE)),$(if $(filter trk,$(1)),metal,relayout_eco),$(HANDOFF_STAGE))
 
 # HANDOFF_DATABASE_LEVEL may name another routed database, with its GDS
 # and SPEF beside it under the same name, as the flow leaves 6_final.gds
 # and 6_final.spef.
 HANDOFF                ?= $(BUILD)/handoff/release_$(HANDOFF_RELEASE)/$(VARIANT)
-HANDOFF_DATABASE_trk   ?= $(BUILD)/trk/results/asap7/trk/$(HANDOFF_VARIANT)/6_final.odb
-HANDOFF_DATABASE_tdmr  ?= $(BUILD)/tdmr/results/asap7/tdmr/$(HANDOFF_VARIANT)/6_final.odb
+HANDOFF_DATABASE_trk   ?= $(BUILD)/trk/results/asap7/trk/$(VARIANT)_$(call handoff_stage,trk)/6_final.odb
+HANDOFF_DATABASE_tdmr  ?= $(BUILD)/tdmr/results/asap7/tdmr/$(VARIANT)_$(call handoff_stage,tdmr)/6_final.odb
 HANDOFF_CORNERS        := slow typical fast
 HANDOFF_MODES          := func shift
 HANDOFF_PYTHON         ?= $(or $(PYTHON_EXE),python3)
@@ -135,7 +138,7 @@ PIN_RUN_trk         ?= run R7
 PIN_RUN_tdmr        ?= run T9
 FINAL_DATABASE_trk  ?= $(TRK_FINAL)/6_final.odb
 FINAL_DATABASE_tdmr ?= $(TDMR_FINAL)/6_final.odb
-SRAM_BASE           ?= $(BUILD)/trk/results/asap7/trk/base_$(STAGE)/6_final.odb
+SRAM_BASE           ?= $(BUILD)/trk/results/asap7/trk/base_$(TRK_STAGE)/6_final.odb
 
 pin-order:
 	test "$(VARIANT)" = base

@@ -21,8 +21,10 @@ export LEVEL_SDC                =  $(SDC_FILE)
 export SYNTH_BLACKBOXES         =  trk
 export SYNTH_CANONICALIZE_TCL   =  $(SCRIPTS)/tdmr_blackbox.tcl
 export ADDITIONAL_LIBS          =  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-# The top takes the partition after its ECO stage, in either revision.
-export TRK_VARIANT             ?=  $(patsubst %_eco,%,$(FLOW_VARIANT))_eco
+# The top takes the partition after its ECO stage, in either revision,
+# and a relayout variant (Release 1.3) the partition's metal stage.
+RELAYOUT_REVISION               =  $(firstword $(subst _relayout, ,$(FLOW_VARIANT)))
+export TRK_VARIANT             ?=  $(if $(findstring _relayout,$(FLOW_VARIANT)),$(RELAYOUT_REVISION)_metal,$(patsubst %_eco,%,$(FLOW_VARIANT))_eco)
 export TRK_VIEWS                =  $(abspath $(WORK_HOME)/../trk/views/$(TRK_VARIANT))
 export TRK_GDS                  =  $(abspath $(WORK_HOME)/../trk/results/$(PLATFORM)/trk/$(TRK_VARIANT)/6_final.gds)
 ifneq ($(wildcard $(TRK_VIEWS)/trk.lef),)
