@@ -464,6 +464,19 @@ delivered, but the cancellation of the lanes beside it pairs bits one or more
 positions off, and ``LANE_OFFSET`` reads 1,936 for it. Firmware written for
 Release 1.0 needs no change unless it relies on offsets above 1,936.
 
+Offset control counts each lane's new offset from the offset of the stream
+in which the lane's mark was found (Maewo-TDMR Design Specification, section
+6.3). Releases 1.0 to 1.2 counted it from the stream last started at the
+lane's input, so when sectors follow each other closely enough that the next
+sector starts before the current one's mark has left the lane, their rounds
+alternate between aligned and misaligned offsets. Release 1.3 mends this in
+the top (design review finding C1). In every release the AFE must leave at
+least 24 cycles with ``afe_t<N>_valid`` at 0 between two streams of a track
+(finding C2). With a shorter gap each stream is read later against its own
+samples than the one before, because the read side delivers one pair a cycle
+and waits 20 cycles between streams, and a long enough run of such sectors
+ends in a range error.
+
 Release 1.1 is made as a metal-only change of the Release 1.0 layouts of both
 levels and both revisions (Maewo-TDMR Design Specification, section 12), so
 its ports and registers are those of Release 1.0. Its timing figures will come

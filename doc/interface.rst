@@ -37,7 +37,11 @@ input register in cycle ``a + 2``. A pair at the partition's stage 12 in cycle
 ``c`` leaves on ``det_t<N>_*`` in cycle ``c + 1``. Between the two, each track
 delays its samples by its offset (Maewo-TDMR Design Specification, section
 3.4), so a stream with offset ``o`` that starts on the pins in cycle ``a0``
-shows its first output pair in cycle ``a0 + ceil(o / 2) + 19``.
+shows its first output pair in cycle ``a0 + ceil(o / 2) + 19``. That holds
+while the streams of a track are separated by at least 24 cycles with
+``afe_t<N>_valid`` at 0 (Maewo-TDMR Design Specification, section 8). A
+shorter gap delays each stream against the one before, by the rule of section
+3.4 of that document, until a long enough run of them overflows the buffer.
 
 ``det_t<N>_valid`` is 1 for every pair of a stream, without a gap, from the
 first to the last. ``det_t<N>_soft`` and ``det_t<N>_decision`` carry no

@@ -133,8 +133,8 @@ cycle after the load, and the offset in force for a stream is captured at its
 ``t0``. A load during a
 stream never changes that stream. The reset value is 1,024.
 
-The legal offset range is 24 to 1,936 samples in Release 1.1. Release 1.0
-keeps 24 to 2,000, and its base layers are unchanged. The low end covers the
+The legal offset range is 24 to 1,936 samples from Release 1.1 on. Release
+1.0 keeps 24 to 2,000, and its base layers are unchanged. The low end covers the
 write-to-read latency of one word (16 samples) and the largest buffer drift of
 a sector (8 samples, section 8). A stream whose offset in force lies outside
 the range is not read: the range-error bit is set and the lane's valid
@@ -144,35 +144,31 @@ The high end must keep the read side clear of the packer, whose next word
 lands on the row of the word 2,048 samples (256 words) behind it. The terms
 that lie between the write and read sides of a stream are listed below.
 
-================================================ ======= ========
-term                                             samples section
-================================================ ======= ========
-write-to-read latency of one word                16      3.2, 3.6
-sample FIFO, three words                         24      3.6
-buffer drift in one stream                       8       8
-start delay of a back-to-back stream (20 cycles) 40      3.4
-word in flight in the packer                     8       3.2
-total                                            96
-================================================ ======= ========
+====================================== ======= ========
+term                                   samples section
+====================================== ======= ========
+write-to-read latency of one word      16      3.2, 3.6
+sample FIFO, three words               24      3.6
+buffer drift in one stream             8       8
+word in flight in the packer           8       3.2
+total                                  56
+====================================== ======= ========
 
-The offset may therefore be at most 2,048 - 96 = 1,952 samples. The high end
-``OFFSET_MAX_LEGAL`` is 1,936, the largest value at or below that bound which
-differs from the released 2,000 in one bit (bit 6 cleared), so that the
-metal-only change of the released layout stays smallest. It leaves 16 samples
-(2 words) to the derived bound.
+The offset may therefore be at most 2,048 - 56 = 1,992 samples. A stream
+starts reading at ``S`` (section 3.4) as long as the streams of a track keep
+the gap of section 8, so no start delay enters the bound. The high end
+``OFFSET_MAX_LEGAL`` is 1,936, the largest value below 2,000 that differs
+from it in one bit (bit 6 cleared), so that the metal-only change of the
+Release 1.0 layout stayed smallest. It leaves 56 samples (7 words) to the
+derived bound.
 
-Two back-to-back streams of 40,000 samples at -200 ppm bring the read side
-closest to the packer within the bounds of section 8. At offset 1,936 the read
-side came at most 246 words behind the last word written, 9 words (72 samples)
-short of the overwrite distance of 255 words (section 3.6). The figure is from
-the case ``trk_bound_1936`` in runs OB1 and OB4 of the run record Release 1.1
-Offset High End (245 words for ``asym``). The measured margin is larger than
-the derived one, but two terms came out above their values in the table in
-that case. The first stream drifted by 9 samples, one more than section 8
-allows for, because the timing loop also pulls in its start phase, and the
-second stream started 23 cycles late, because the first one's drift delays its
-last pair. The high end therefore rests on the derived bound and not on the
-measured figure.
+The case ``trk_bound_1936`` runs two streams of 40,000 samples at -200 ppm
+with a gap of one cycle, well below the gap of section 8. The second stream
+starts 23 cycles late there, and at offset 1,936 the read side still came at
+most 246 words behind the last word written, 9 words (72 samples) short of
+the overwrite distance of 255 words (section 3.6). The figure is from runs
+OB1 and OB4 of the run record Release 1.1 Offset High End (245 words for
+``asym``).
 
 3.4 Read start and head
 -----------------------
@@ -196,10 +192,18 @@ is skipped.
 
 A new stream's ``S`` is delayed, if need be, to at least 20 cycles after the
 previous stream's last pair entered the interpolator input register, so that
-the previous stream's loop and LMS updates are complete. In normal operation
-the previous stream has drained well before then. Back-to-back streams at a
-high offset are the exception, and this delay is one of the terms of the high
-end (section 3.3).
+the previous stream's loop and LMS updates are complete. A stream of ``P``
+pairs that is ``L`` cycles long ends ``P - L`` cycles later against its write
+side than it started, one pair a cycle, and ``P - L`` is at most 5 within the
+drift of section 8. The next stream therefore starts at its own ``S`` whenever
+the gap between the two, the cycles with ``afe_valid`` at 0, is at least
+``19 + (P - L)`` cycles, which the gap bound of 24 cycles in section 8 gives
+for any number of streams. With a shorter gap ``g`` each stream starts
+``19 - g + (P - L)`` cycles later against its write side than the one before,
+because the read side issues one pair a cycle and cannot recover the time,
+and a long enough run of such streams ends in an overflow (section 3.6). No
+design that delivers one pair a cycle keeps up with streams whose pairs
+outnumber their cycles plus their gaps.
 
 3.5 End of a stream
 -------------------
@@ -550,10 +554,21 @@ stream and is cleared when the lane's ``det_valid`` falls.
 6.3 Offset control
 ------------------
 
-The top keeps, for each lane, the offset it last loaded and the offset in
-force for the lane's running stream, captured exactly as the partition does
-(section 3.3). When every lane has found a mark in its running stream, and
-``TOP_CONTROL.OFFSET_CONTROL`` is set, the top computes
+For each lane the top keeps the offset it last loaded and a copy of the
+partition's stream queue (section 3.6): the current and the waiting stream,
+each with its offset in force, captured as the partition captures it
+(section 3.3). ``force(i)`` below is the offset in force of lane ``i``'s
+current stream, the stream in which its mark was found, which can be older
+than the stream at the lane's input. The copy takes each stream start and
+each stream end in the partition's order. A stream end comes 16 cycles after
+the stream leaves the partition's queue, so the copy works 16 cycles behind
+it and starts go through the same delay. A stream that the partition never
+reads, such as one that starts while the partition's configuration is not
+ready (section 3.1), leaves no stream end, so the copy of a lane is cleared
+once the lane's input and output have both been idle for 1,024 cycles,
+longer than any stream waits in the queue. When every lane has found a mark
+in its current stream, and ``TOP_CONTROL.OFFSET_CONTROL`` is set, the top
+computes
 
     ``lead(i) = T(latest) - T(i)``
 
@@ -562,7 +577,7 @@ force for the lane's running stream, captured exactly as the partition does
     ``new(i) = clamp(new(i) - min_j(new(j)) + OFFSET_MIN, 24, 1936)``
 
 and loads all eight lanes in one cycle. The upper clamp is the high end of
-section 3.3, 1,936 in Release 1.1 and 2,000 in Release 1.0. The lane whose
+section 3.3, 1,936 from Release 1.1 on and 2,000 in Release 1.0. The lane whose
 mark came out last gets ``OFFSET_MIN``. Because each new offset counts from the offset in force
 when its mark was found, aligned lanes keep their offsets at every later
 sync mark. A lane whose stream ends before every lane has found its mark
@@ -700,6 +715,7 @@ bound                               value
 =================================== ==================================
 residual frequency offset           within +/-200 ppm
 longest stream (one sector)         40,000 samples
+gap between two streams of a track  at least 24 cycles
 buffer drift in one stream          at most 8 samples
 legal offset (Release 1.1)          24 to 1,936 samples
 legal offset (Release 1.0)          24 to 2,000 samples
@@ -946,6 +962,15 @@ Release 1.1 lowers the legal offset high end from 2,000 to 1,936 samples
 review finding B1. The change is made on the released layouts of both levels
 and both revisions as a metal-only change onto spare cells, so the base layers
 of Release 1.0 are unchanged, and Release 1.0 keeps the high end of 2,000.
+
+Release 1.3 mends offset control, which took each lane's ``force(i)`` from
+the offset captured at the newest stream start at the lane's input, so a
+round whose mark came from an older stream counted from the wrong offset
+(section 6.3; design review finding C1). The copy of each partition's stream
+queue adds registers to the top, which is laid out again from its RTL in the
+same outline and with the same pins, on the partitions of Release 1.1,
+which the mend does not change. Section 8 gains the gap between streams
+that section 3.4 needs (finding C2), which changes no RTL.
 
 The outlines are given below.
 
