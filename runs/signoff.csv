@@ -45,11 +45,11 @@ tdmr_asym_metal,core_area_um2,108290
 tdmr_asym_metal,die_area_um2,109455
 tdmr_asym_metal,excepted_endpoints,1990
 tdmr_asym_metal,exceptions,12
-tdmr_asym_metal,hold_slack_ns,0.0025
+tdmr_asym_metal,hold_slack_ns,0.006134
 tdmr_asym_metal,max_delays_ns,10.8888
 tdmr_asym_metal,period_ns,0.8888
 tdmr_asym_metal,power_mw,253.425
-tdmr_asym_metal,setup_slack_ns,0.0033
+tdmr_asym_metal,setup_slack_ns,-0.05563
 tdmr_asym_metal,synth_cells,9704
 tdmr_asym_metal,timed_endpoints,9236
 tdmr_asym_metal,wire_length_um,110458

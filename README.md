@@ -138,10 +138,14 @@ one M2 short over a spare AO22. Run CP7 repeated the stage as committed:
 `base` gave CP6's figures again, and its `signoff run --record` of
 `tdmr_metal` gave SIGNOFF PASS (30 checks). In `asym` the hold rounds now
 plan a round again without the spares under a failed route's markers, and
-keep them out of later rounds. With that, CP7's `asym` top met +3.3 ps of
-setup at SS and +2.5 ps of hold at FF in the stage's own timing, with its
-third round planned by hand, and its sign-off run was lost with the
-machine that ran it.
+keep them out of later rounds. With that, and with its third round planned
+by hand, CP7's `asym` top showed +3.3 ps of setup at SS and +2.5 ps of hold
+at FF in its clock table (`make tdmr-clock-table`), which reads the `func`
+mode alone and times only the paths to and from the offset control's
+register groups. Its sign-off run was lost with the machine that ran it,
+and no sign-off run has judged that database since. `tdmr_asym_metal`
+therefore stands in `signoff/pending` with REL13's -55.6 ps at SS (flat
+-55.63 ps), and its row in `runs/signoff.csv` is REL13's.
 
 Release 1.2 is recorded only by one uninterrupted `make signoff
 NUM_CORES=7 SIGNOFF_FLAGS=--release` from a clean clone. The first try,
@@ -212,6 +216,9 @@ of the partition's extracted netlist inside the top.
   released adder leaves the patch about 190 ps and the spares near it are
   x1 gates (runs/metal.rst, sections 5.7 to 5.11). Release 1.2 takes it up
   with the clock plan.
+* Release 1.2: the `asym` top's setup item stays in `signoff/pending` until
+  a sign-off run judges a clock plan database of that top. CP7's clock
+  table covers only part of its paths in one mode.
 * Release 1.2: the clock plan leaves thin margins in `base` (+1.2 ps setup
   at SS and +1.2 ps hold at FF, CP6 and CP7). A hold buffer of the first
   round loads the launch register of the worst path (`g_copy[3].value[2]`,
