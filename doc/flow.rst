@@ -227,8 +227,12 @@ multicycle path of 11 core cycles for setup and 10 for hold, and those to
 between shift and capture, which the tester spaces by the 10 ns shift
 period, and it is held at 0 in ``func``. Without the exception its fan-out
 across the 881 um die was timed at the core period and lost 240 ps (run P2).
-The sign-off modes hold ``scan_en`` by case analysis and never read these
-exceptions; ``shift`` times the port at 10 ns.
+No sign-off mode times the transitions of ``scan_en`` between shift and
+capture, for setup or hold. Both sign-off modes hold the port by case
+analysis (``func`` at 0, ``shift`` at 1), so no path from it is timed there.
+Only the flow mode's constraints read the port, for repair. At the top
+these are the exceptions above, and in the partition the strip input
+budget of section 3.2.
 
 4 Top floorplan
 ===============

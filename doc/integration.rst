@@ -226,11 +226,16 @@ delay (section 6.2) after the block's clock pin. Inputs are timed with a
 ``rst_n`` and ``ring_rst_n`` are asynchronous. The block bounds each from its
 pin to its reset synchronizers by one core cycle (888.8 ps in ``func``, 10 ns
 in ``shift``) with no hold requirement, so the chip needs no timing
-relationship between a reset and either clock. ``scan_mode`` is held
-constant in both modes.
+relationship between a reset and either clock.
 
-At T10 every port budget is met at setup and hold, at SS and FF and in both
-modes.
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes (0 in
+``func``, 1 in ``shift``), so no sign-off mode times a path from either pin.
+The transitions of ``scan_en`` between shift and capture are therefore not
+timed for setup or hold, and its budget above is timed only in the flow
+mode, for repair.
+
+At T10 every other port budget is met at setup and hold, at SS and FF and in
+both modes.
 
 5 Supplies and IR Drop
 ======================
