@@ -392,8 +392,10 @@ rounds, which is what the hand-made plan of round 3 did. The second
 round's database was finished by ``make`` (report and GDS). On it, ``make
 tdmr-clock-table VARIANT=asym`` gave a worst setup slack of +3.3 ps at SS
 (``lowest`` to ``high_limit[14]``) and a worst hold slack of +2.5 ps at FF.
-Those two figures stand in the ``tdmr_asym_metal`` row of
-``runs/signoff.csv`` until a sign-off run records its own. ``trk_asym_metal``
+The clock table reads the ``func`` mode alone and only the paths to and
+from the offset control's register groups, so the two figures are not a
+sign-off verdict. The ``tdmr_asym_metal`` row of ``runs/signoff.csv`` and its
+pending rows keep the figures of the release run REL13. ``trk_asym_metal``
 with ``--release`` passed 30 checks (1,178 s). The sign-off run of
 ``tdmr_asym_metal`` had been started and was lost with the machine.
 

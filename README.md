@@ -40,7 +40,7 @@ and layouts that klayout finds identical).
 | `trk` `asym` | REL (as RA2) | **SIGNOFF PASS**, release bars |
 | `tdmr` `asym` | REL (as TA2) | **SIGNOFF PASS**, release bars |
 
-`signoff/pending` is empty, so the release has no open row. Each
+`signoff/pending` was empty at Release 1.0, so the release had no open row. Each
 configuration's whole `signoff run` is recorded in `runs/signoff.csv` (runs
 R8, T10, RA2, TA2); the release runs compare their figures with that record.
 The figures below come from those runs and REL repeated them.
