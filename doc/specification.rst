@@ -183,7 +183,8 @@ stream enters the interpolator input register in cycle ``S + q``, where
     ``S = t0 + ceil(o / 2) + 4``
 
 and ``o`` is the offset in force. Output samples therefore leave exactly ``o``
-samples behind the write point. The read position of pair ``q`` is the head
+samples behind the write point. A pair is due in the cycle before it enters
+the interpolator input register. The read position of pair ``q`` is the head
 ``b(q)``, a stream sample index:
 
     ``b(0) = 2 * ceil(o / 2) - o`` (0 for an even offset, 1 for an odd one)
@@ -205,9 +206,12 @@ end (section 3.3).
 -------------------
 
 Pair ``q`` is part of the stream while ``b(q) < N``. The first pair with
-``b(q) >= N`` is not issued, and the read side goes idle. In every
-interpolator window, stream samples with an index below 0 or at ``N`` and
-above read as 0.
+``b(q) >= N`` is not issued. The read side goes idle, and the stream stops
+draining, in the cycle in which that pair would be due. A stream start in the
+cycle in which the last pair is in stage 0 therefore finds that stream no
+longer draining, and it is no range error under the replace rule of section
+3.6. In every interpolator window, stream samples with an index below 0 or at
+``N`` and above read as 0.
 
 3.6 Fetch and Range Errors
 --------------------------
@@ -221,11 +225,11 @@ has been written in an earlier cycle, lies inside the stream, and
 
     ``F <= ceil(h / 8) + 1``
 
-where ``h`` is the buffer address of the head in cycle ``c``, eight times the
-stream's first word plus ``b``. The word is on the SRAM read port in cycle
-``c + 1`` and in the sample FIFO from cycle ``c + 3``. A word on the read port
-counts as not yet fetched, because a write to the same row lands on the same
-clock edge.
+where ``h`` is the buffer address of the head of the pair that is due in
+cycle ``c``, eight times the stream's first word plus ``b``. The word is on the
+SRAM read port in cycle ``c + 1`` and in the sample FIFO from cycle ``c + 3``.
+A word on the read port counts as not yet fetched, because a write to the same
+row lands on the same clock edge.
 
 The distance of the read side is the number of words from the oldest word of
 a draining stream that is not yet fetched to the last word written. The
@@ -238,11 +242,10 @@ stream is abandoned, when any of the following occurs:
 * the offset in force lies outside the legal range of section 3.3;
 * overflow: the packer writes a word while the distance of the read side is
   255 words;
-* underflow: a pair of a running stream is due in the interpolator input
-  register and its window ``b - 1`` to ``b + 4`` (section 4.2) is not yet in the
-  sample FIFO. A word takes three cycles from the SRAM to the FIFO, so at
-  offset 24 this first happens at a drift of 12 samples, beyond the bound of
-  section 8. The first pair of a stream waits for its window instead, which
+* underflow: a pair of a running stream is due and its window ``b - 1`` to
+  ``b + 4`` (section 4.2) is not yet in the sample FIFO. A word takes three
+  cycles from the SRAM to the FIFO, so at offset 24 this first happens at a
+  drift of 12 samples, beyond the bound of section 8. The first pair of a stream waits for its window instead, which
   can be late only for a stream that becomes current behind an abandoned one.
 
 When a stream is abandoned the read side issues no further pair of it, so
@@ -547,6 +550,16 @@ is at the partition's output, and ``j`` is 0 or 1 for the bit within the pair.
 Time differences are taken modulo 2^17. A correlator finds at most one mark a
 stream and is cleared when the lane's ``det_valid`` falls.
 
+No mark is found before the window holds 16 decisions of the stream, so
+decisions left from an earlier stream never count towards a mark, whatever
+the value of ``SYNC_THRESHOLD``. A load of ``SYNC_PATTERN`` applies from the
+next decision pair, also within a stream.
+
+The correlator takes ``TOP_CONTROL.CORRELATOR`` in the cycle before each pair
+is at the partition's output. A lane finds a mark only in a stream that starts
+at the output while ``CORRELATOR`` is set, and none after ``CORRELATOR`` is
+first clear during that stream.
+
 6.3 Offset control
 ------------------
 
@@ -567,6 +580,16 @@ mark came out last gets ``OFFSET_MIN``. Because each new offset counts from the 
 when its mark was found, aligned lanes keep their offsets at every later
 sync mark. A lane whose stream ends before every lane has found its mark
 clears the round, and no offsets are loaded for it.
+
+Offset control sees a mark three ``clk`` cycles after its pair is at the
+partition's output, and a lane's stream end four cycles after the lane's last
+pair is there. ``align_load`` is 1 exactly 10 ``clk`` cycles after the cycle in
+which the round's last mark is at the partition's output. After the three
+cycles in which that mark is found, one cycle completes the round and six
+carry out the computation. A mark found in the cycle of another lane's stream
+end is lost with the round, but a round completed in an earlier cycle is
+loaded. A round that is complete while ``OFFSET_CONTROL`` is clear is loaded
+when it is set, unless a stream end has cleared it first.
 
 7 Register Ring and Clock-Domain Crossings
 ==========================================
@@ -596,6 +619,13 @@ until the acknowledge matches the request.
 A write marks its register for transfer. The ring side sends marked registers
 one at a time in address order, so each transfer carries the newest value.
 The last flag is set on a transfer after which no register is marked.
+
+With both clocks at their nominal periods, successive requests are three
+``ring_clk`` cycles apart, because the acknowledge of each transfer must cross
+back first. The marked registers of one node are therefore loaded into the
+core one every three ``ring_clk`` cycles. A written register is loaded into
+the core copy within two ``ring_clk`` cycles after the node takes the frame's
+last bit, when no other register of the node is marked.
 
 7.3 Configuration after a reset
 -------------------------------
@@ -896,13 +926,13 @@ cycle after the load.
 
 Every buffer word is written one cycle later than in ``base``, in cycle
 ``t0 + 4 w + 5`` for a full word ``w``. A word still takes three cycles from
-the SRAM to the sample FIFO, so a pair that is due in stage 0 in cycle ``E``
-needs every word of its window written by cycle ``E - 4``, as in ``base``,
-and it is abandoned for underflow otherwise (section 3.6). Counted from
-``t0`` the margin is one cycle less. The read side also sees the stream's
-start and end one cycle later, with its words, so the overflow test of
-section 3.6 is made at each write one cycle later than in ``base``, against
-the same fetches. At offset 24 underflow first happens at a
+the SRAM to the sample FIFO, so a pair that is due in cycle ``E`` (it enters
+stage 0 in cycle ``E + 1``) needs every word of its window written by cycle
+``E - 4``, as in ``base``, and it is abandoned for underflow otherwise
+(section 3.6). Counted from ``t0`` the margin is one cycle less. The read
+side also sees the stream's start and end one cycle later, with its words, so
+the overflow test of section 3.6 is made at each write one cycle later than in
+``base``, against the same fetches. At offset 24 underflow first happens at a
 drift of 10 samples (12 in ``base``), still beyond the 8-sample bound of
 section 8.
 
