@@ -101,18 +101,27 @@ bits   field   meaning
 Each node passes every bit on one ``ring_clk`` cycle later. It decrements
 the hop field by one, modulo 16, as it passes, and the node whose result is 0
 (an incoming hop of 1) takes the frame. The master's own node is hop 1 and
-``u_trk<N>`` is hop ``N + 2``. A node that takes a frame sets ``respond``.
-For a read it replaces the data bits with the register's value. For a write it
-captures the data bits at the end of the frame and updates the register.
+``u_trk<N>`` is hop ``N + 2``. The SoC sends ``respond`` as 0. A node that
+takes a frame sets ``respond``. For a read it replaces the data bits with the
+register's value. For a write it captures the data bits at the end of the
+frame and updates the register. A node that does not take a frame passes it
+unchanged apart from the hop field.
 
 The cases below meet on one resource. Their outcomes are fixed.
 
 * A frame whose hop selects no node (0 or 10 to 15) returns to
-  ``ring_data_out`` ten cycles after it entered, with ``respond`` clear and its
-  data unchanged.
+  ``ring_data_out`` ten cycles after it entered, with ``respond`` and its data
+  as they were sent.
 * A node whose core is in reset, or has not yet received its configuration,
-  takes no frame: ``respond`` stays clear and the data passes unchanged. This
-  covers a status read during a core reset.
+  takes no frame: ``respond`` and the data pass unchanged. This covers a
+  status read during a core reset.
+* A frame whose bit 0 is on ``ring_frame_in`` at the first or second rising
+  edge of ``ring_clk`` after ``ring_rst_n`` rises is lost whole, because the
+  reset synchronizer still holds the nodes in reset. No node takes it, its
+  write is not made, and no strobe returns on ``ring_frame_out``. Its bits
+  from the third edge on pass the ring unchanged and leave on
+  ``ring_data_out`` without a strobe. Frames that start at the third edge or
+  later are handled.
 * A strobe before the end of a frame ends that frame. Its write is not made.
 * A write to a status address, or to an unused address, is taken with
   ``respond`` set and changes nothing. A read of an unused address returns 0.
@@ -154,19 +163,25 @@ address name             reset   fields
                                  ``FIR_TAPS`` are unused addresses
 ======= ================ ======= =================================================
 
-The rows marked ``asym`` exist in that revision only, and in ``base`` their
-addresses are unused. The asymmetry correction and the use of its fields are
-given in the Maewo-TDMR Design Specification, section 11.
+Bits outside the fields are not stored and read 0. The rows marked ``asym``
+exist in that revision only, and in ``base`` their addresses are unused. The
+asymmetry correction and the use of its fields are given in the Maewo-TDMR
+Design Specification, section 11.
 
 The status registers are listed below.
 
 ======= ================ =====================================================
 address name             fields
 ======= ================ =====================================================
-0x20    ``STATUS``       [0] ``RANGE_ERROR`` (sticky), [1] ``STREAM_ACTIVE``
+0x20    ``STATUS``       [0] ``RANGE_ERROR`` (sticky), [1] ``STREAM_ACTIVE``,
+                         which is 1 while a stream is being written or is
+                         draining, or any pair of it is in the pipeline, from
+                         the cycle after its ``t0`` (Maewo-TDMR Design
+                         Specification, sections 3.1 and 3.6)
 0x21    ``FREQUENCY``    ``I >>> 10``, saturated to 16 bits
 0x22    ``PHASE``        phase register
-0x23    ``OFFSET``       [10:0] offset in force
+0x23    ``OFFSET``       [10:0] offset captured at the latest stream start
+                         (1,024 after ``rst_n``)
 0x24    ``ASYM_COEFF``   ``asym`` only: [15:0] asymmetry accumulator ``A``
 0x28-2F ``CROSS_TAP``    [7:0] cross tap in use, sign-extended, W then E
 0x30-3B ``FIR_TAP_NOW``  [11:0] FIR tap in use, sign-extended
