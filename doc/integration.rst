@@ -348,6 +348,35 @@ of that partition that returns with ``respond`` set. A stream that is already
 running on ``afe_t<N>_valid`` when the core becomes ready is ignored up to
 its end.
 
+A partition is ready at most 116 ``ring_clk`` cycles after the later of the
+two resets is released, or 122 in ``asym``, so firmware that polls a partition
+and a testbench can wait for that bound. It follows from the resend of the
+Maewo-TDMR Design Specification, sections 7.2 and 7.3. A pass sends the
+partition's K configuration registers one every three ``ring_clk`` cycles, so
+it takes 3K cycles up to the return of the ready flag. In the worst case
+``rst_n`` is released just too late for the first transfer of a pass. The core
+misses that register and is not ready at the end of the pass, the ring side
+starts the resend again two idle cycles later, and the core is ready at the
+end of the second pass, 6K + 2 cycles after the release. When ``ring_rst_n``
+is released last, the first pass loads every register, and the partition is
+ready 3K + 2 cycles after the release, two of them in the reset synchronizer.
+The bound is derived from the design, and no committed test checks it. The
+figures, in ``ring_clk`` cycles, are given below.
+
+========  ===========  ======================  ==============================
+revision  registers K  ``ring_rst_n`` last     worst case, either reset last
+========  ===========  ======================  ==============================
+``base``  19           59                      116
+``asym``  20           62                      122
+========  ===========  ======================  ==============================
+
+The ring nodes are held in reset for the first two ``ring_clk`` cycles after
+``ring_rst_n`` rises, and nothing on the ring shows it. A frame whose bit 0 is
+sent at the first or second rising edge of ``ring_clk`` after the release is
+lost whole. No strobe returns for it on ``ring_frame_out``, and its write is
+not made. Frames that start later are handled (Maewo-TDMR Interface
+Specification, section 3).
+
 In ``scan_mode`` each synchronizer passes its reset pin straight through, so a
 reset pin then acts on the flops directly.
 
@@ -375,9 +404,11 @@ bits    field      use
 
 The top's own registers are hop 1 and ``u_trk<N>`` is hop ``N + 2``. Every
 frame leaves on ``ring_data_out`` ten ``ring_clk`` cycles after it entered,
-whether a node took it or not. A frame that no node takes returns with
-``respond`` clear and its data unchanged. The register map and the outcome of
-every collision are in the Maewo-TDMR Interface Specification, sections 3 to 6.
+whether a node took it or not. The SoC sends ``respond`` as 0, and a node
+that does not take a frame passes it unchanged apart from the hop field, so a
+frame that no node takes returns with ``respond`` clear and its data
+unchanged. The register map and the outcome of every collision are in the
+Maewo-TDMR Interface Specification, sections 3 to 6.
 
 9 Scan
 ======
