@@ -183,7 +183,8 @@ address name             fields
                          the cycle after its ``t0`` (Maewo-TDMR Design
                          Specification, sections 3.1 and 3.6)
 0x21    ``FREQUENCY``    ``I >>> 10``, saturated to 16 bits
-0x22    ``PHASE``        phase register
+0x22    ``PHASE``        phase register, which is 0 from the second cycle
+                         in a row in which the read side issues no pair
 0x23    ``OFFSET``       [10:0] offset captured at the latest stream start
                          (1,024 after ``rst_n``)
 0x24    ``ASYM_COEFF``   ``asym`` only: [15:0] asymmetry accumulator ``A``

@@ -557,7 +557,9 @@ stream and is cleared when the lane's ``det_valid`` falls.
 No mark is found before the window holds 16 decisions of the stream, so
 decisions left from an earlier stream never count towards a mark, whatever
 the value of ``SYNC_THRESHOLD``. A load of ``SYNC_PATTERN`` applies from the
-next decision pair, also within a stream.
+next decision pair, also within a stream. A load of ``SYNC_THRESHOLD``
+applies one pair earlier, from the pair at the output in the cycle of the
+load, because the threshold is compared a cycle after the pattern.
 
 The correlator takes ``TOP_CONTROL.CORRELATOR`` in the cycle before each pair
 is at the partition's output. A lane finds a mark only in a stream that starts
