@@ -11,7 +11,10 @@
 #   top's last stage (tdmr-STAGE). A revision stops at its first failing
 #   step. The partition's later stages take one revision at a time: their
 #   routes and the top's stages hold 11 to 13.5 GB each (run REL13), and
-#   four at once would not fit in the machine's 47 GB.
+#   four at once would not fit in the machine's 47 GB. With STAGE =
+#   relayout the top's layout waits for the partition's metal stage, so
+#   at most two such stages run at once and both revisions' partitions
+#   take their later stages together.
 # signoff: both revisions' sign-off halves side by side, once both flows
 #   have ended: the top's run, the project's own checks, and the pin and
 #   SRAM comparisons with base; beside each, the hand-off views of
@@ -45,6 +48,10 @@ both() {  # both "LOG VARIANT GOAL..." "LOG VARIANT GOAL...", side by side
 }
 
 lane() {  # lane COMMAND...: one revision at a time
+    if [ "$stage" = relayout ]; then
+        "$@"
+        return
+    fi
     (
         flock 9
         "$@"
