@@ -28,8 +28,9 @@ The views handed to chip integration are those of Release 1.0, the last
 release that passed sign-off, in run REL (Release 1.0: Run REL, make signoff
 from a clean checkout, section 3). Release 1.1 has not passed, because both
 tops miss setup at SS in its release run REL13 (Release 1.1: Run REL13, make
-signoff from a clean clone, section 3), and Release 1.2 has had no release
-run yet. Their views serve checks only and must not be integrated.
+signoff from a clean clone, section 3), Release 1.2 has had no complete
+release run, and Release 1.3 none yet. Their views serve checks only and must
+not be integrated.
 
 ``make handoff`` builds the views of both levels into
 ``build/handoff/release_RELEASE/VARIANT/LEVEL/`` and writes ``release.txt``
@@ -45,6 +46,10 @@ release  sign-off      databases                      command
 1.1      not passed    ``VARIANT_metal/6_final.odb``  ``make handoff`` in a checkout of
                        of that commit                 commit 3e125ee
 1.2      not run       ``VARIANT_metal/6_final.odb``  ``make handoff HANDOFF_RELEASE=1.2``
+1.3      not run       ``VARIANT_metal/6_final.odb``  ``make handoff HANDOFF_RELEASE=1.3``
+                       (partition) and
+                       ``VARIANT_relayout_eco/``
+                       ``6_final.odb`` (top)
 =======  ============  =============================  ====================================
 
 ``make handoff-trk`` and ``make handoff-tdmr`` build one level, and
