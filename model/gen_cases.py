@@ -955,6 +955,236 @@ def case_trk_bound_margin_bad(command):
 
 
 # ======================================================================
+# Offset control rounds at close sector spacing
+# ======================================================================
+# Every lane decides its own bits exactly: the loop, LMS, detector
+# feedback and canceller are off, FIR tap 3 is 1.0 and the samples are
+# the channel target itself. Each sector starts 200 cycles after the last
+# pair of the one before, so a lane's next stream starts before the
+# current stream's mark has left the partition. The offsets of a round
+# must count from the stream in which the mark was found (DS 6.3).
+ROUND_SECTORS    = 8
+ROUND_PREAMBLE   = 1000
+ROUND_SAMPLES    = (1240, 1320)
+ROUND_GAP        = 200
+ROUND_FIRST      = 40
+ROUND_OFFSET_MIN = 700
+
+
+class TargetChannel:
+    """Noiseless readback 64 sgn(b[k]) + 32 sgn(b[k-1]), skewed by whole samples."""
+
+    def __init__(self, media, skew):
+        self.media = media
+        self.skew = np.asarray(skew, dtype=float)
+        self.ratio = 1.0
+        self.rng = None
+
+    def position(self, track, sample):
+        return np.asarray(sample, dtype=float) - self.skew[track]
+
+    def sample_of_bit(self, track, position):
+        return position + self.skew[track]
+
+    def samples(self, track, first, count):
+        index = np.arange(first, first + count) - int(self.skew[track])
+        bits = self.media.bits[track].astype(np.int64)
+        now = 2 * bits[index] - 1
+        previous = np.where(index > 0, 2 * bits[np.maximum(index - 1, 0)] - 1, -1)
+        return 64 * now + 32 * previous
+
+
+def round_ring():
+    ring = [ring_word(1, model.ADDR_SYNC_THRESHOLD, 16),
+            ring_word(1, model.ADDR_OFFSET_MIN, ROUND_OFFSET_MIN)]
+    for t in range(model.TRACKS):
+        ring.append(ring_word(t + 2, model.ADDR_CONTROL, 0x0000))
+        for k in range(FIR_TAPS):
+            ring.append(ring_word(t + 2, model.ADDR_FIR_TAP + k, 0x100 if k == 3 else 0))
+    return ring
+
+
+def round_stimulus(seed, skew):
+    rng = np.random.default_rng(seed)
+    lengths = [2 * int(v) for v in rng.integers(ROUND_SAMPLES[0] // 2, ROUND_SAMPLES[1] // 2 + 1,
+                                                 ROUND_SECTORS)]
+    span = 2 * ROUND_FIRST + sum(lengths) + 2 * ROUND_GAP * ROUND_SECTORS + 400
+    stimulus = Stimulus(seed, span, skew, 0.0)
+    stimulus.media.bits[:] = 0
+    stimulus.channel = TargetChannel(stimulus.media, skew)
+    preamble = [0, 0, 1, 1] * (ROUND_PREAMBLE // 4)
+    start = ROUND_FIRST
+    for length in lengths:
+        bits = preamble + channel.sync_bits(model.SYNC_PATTERN_RESET)
+        bits += list(stimulus.rng.integers(0, 2, length - len(bits)))
+        position = 2 * start
+        for t in range(model.TRACKS):
+            stimulus.media.place(t, position, bits)
+            stimulus.stream(t, start + (int(skew[t]) + 1) // 2, length // 2,
+                            position + ROUND_PREAMBLE)
+        stimulus.syncs.append(position + ROUND_PREAMBLE)
+        start += length // 2 - 1 + ROUND_GAP
+    return stimulus, lengths
+
+
+def round_case(name, seed, skew, command):
+    skew = [int(s) for s in skew]
+    stimulus, lengths = round_stimulus(seed, skew)
+    ring = round_ring()
+    figures = run_top(name, stimulus, ring, command, keep_offsets=False)
+
+    # One case serves both revisions, whose models must agree
+    tops = []
+    for asym in (False, True):
+        tops.append(model.Tdmr(FIR_TAPS, asym, OFFSET_MAX))
+        for word in ring:
+            tops[-1].ring_write(word)
+    valid, sample = stimulus.afe(figures['cycles'])
+    for cycle in range(figures['cycles']):
+        afe = [(int(valid[t, cycle]), int(sample[t, cycle])) for t in range(model.TRACKS)]
+        if tops[0].step(afe) != tops[1].step(afe):
+            raise RuntimeError('%s: the revisions differ in cycle %d' % (name, cycle))
+
+    top = figures['top']
+    expected = [ROUND_OFFSET_MIN + max(skew) - s for s in skew]
+    marks = [[time for lane, time, _ in top.marks if lane == t] for t in range(model.TRACKS)]
+    streams = [unit.streams for unit in top.tracks]
+    overlap = [marks[t][n] // 2 - streams[t][n + 1].t0
+               for t in range(model.TRACKS) for n in range(ROUND_SECTORS - 1)]
+    print('  sector lengths %s samples, skew %s' % (lengths, skew))
+    print('  offsets in force by sector, lane 0 and lane 7: %s, %s'
+          % ([s.offset for s in streams[0]], [s.offset for s in streams[7]]))
+    print('  marks after the next stream start: %d to %d cycles' % (min(overlap), max(overlap)))
+    if min(overlap) <= 0:
+        raise RuntimeError('%s: a mark leaves before the next stream starts' % name)
+    if len(top.loads) != ROUND_SECTORS or any(offsets != expected for _, offsets in top.loads):
+        raise RuntimeError('%s: loads %s, expected %s every round' % (name, top.loads, expected))
+    for n in range(2, ROUND_SECTORS):
+        if len(set(marks[t][n] for t in range(model.TRACKS))) != 1:
+            raise RuntimeError('%s: sector %d is not aligned' % (name, n))
+    return figures
+
+
+# Skew of 20 samples a track
+def case_tdmr_offset_rounds(command):
+    return round_case('tdmr_offset_rounds', 61, [20 * t for t in range(model.TRACKS)], command)
+
+
+# Random skews of up to 199 samples, odd ones among them, in no order
+def case_tdmr_offset_rounds_random(command):
+    skew = np.random.default_rng(62).integers(0, 200, model.TRACKS)
+    return round_case('tdmr_offset_rounds_random', 62, skew, command)
+
+
+# ======================================================================
+# Back-to-back streams
+# ======================================================================
+# Streams on one track, each a sector of its own, with a fixed number of
+# cycles of afe_valid at 0 between them. Within the bound of 24 cycles
+# every stream starts reading at S = t0 + ceil(o / 2) + 4 (DS 3.4), so
+# its first output lies as far from its own t0 as the first stream's.
+# Only the recorded lane reads.
+BACK_PPM   = -200.0
+BACK_PHASE = 0.5
+BACK_NOISE = 2.0
+BACK_BOUND = 24
+
+
+def back_to_back_stimulus(seed, streams, samples, gap):
+    cycles = samples // 2
+    stimulus = Stimulus(seed, streams * (samples + 2 * gap + 1000) + 6000,
+                        [BACK_PHASE] * model.TRACKS, ppm=BACK_PPM, noise=BACK_NOISE)
+    sync = stimulus.sector(560, samples)
+    start = stimulus.arrival_cycle(LANE, sync - LEAD_IN)
+    for index in range(streams):
+        if index:
+            sync = stimulus.sector(int(stimulus.channel.position(LANE, 2 * start)) + LEAD_IN,
+                                   samples)
+        stimulus.stream(LANE, start, cycles, sync)
+        start += cycles + gap
+    stimulus.channel.rng = np.random.default_rng(seed + 1000)
+    return stimulus
+
+
+def first_outputs(out_words):
+    rises = []
+    previous = 0
+    for cycle, word in enumerate(out_words):
+        valid = (word >> 26) & 1
+        if valid and not previous:
+            rises.append(cycle)
+        previous = valid
+    return rises
+
+
+def back_to_back_case(name, seed, streams, samples, gap, offset, command, error_stream=None):
+    stimulus = back_to_back_stimulus(seed, streams, samples, gap)
+    loads = {(2, LANE): (1, offset)}
+    revisions = {}
+    for asym in (False, True):
+        stimulus.channel.rng = np.random.default_rng(seed + 1000)
+        revisions[asym] = run_array(stimulus, loads, [], record=LANE, asym=asym)
+        check_margins(name, revisions[asym][0], allow_error=(LANE,) if error_stream is not None else ())
+    starts = [start for start, _, _ in stimulus.schedule[LANE]]
+
+    names = {False: name, True: name.replace('trk_', 'trk_asym_', 1)}
+    shared = revisions[False][2] == revisions[True][2]
+    figures = {}
+    for asym in (False, True):
+        units, in_words, out_words = revisions[asym]
+        unit = units[LANE]
+        states = [s.state for s in unit.streams]
+        delays = [None if s.start is None else s.start - (s.t0 + model.ceil_half(s.offset) + 4)
+                  for s in unit.streams]
+        delivered = [i for i, stream in enumerate(unit.streams) if stream.pair]
+        spacing = [None] * len(starts)
+        for i, rise in zip(delivered, first_outputs(out_words)):
+            spacing[i] = rise - starts[i]
+        print('%s, %s model: %d streams of %d samples, gap %d cycles, offset %d'
+              % (name, 'asym' if asym else 'base', streams, samples, gap, offset))
+        print('  states %s' % states)
+        print('  pairs %s' % [s.pair for s in unit.streams])
+        print('  drift %s, start delays %s' % ([s.drift for s in unit.streams], delays))
+        print('  first output after the pin start %s cycles' % spacing)
+        print('  largest distance %s words in cycle %s, range error %d'
+              % (unit.max_distance, unit.max_distance_cycle, unit.range_error))
+        if error_stream is None:
+            if states != ['done'] * streams or unit.range_error or len(set(spacing)) != 1 \
+                    or any(d != 0 for d in delays):
+                raise RuntimeError('%s: a stream is late or not delivered whole' % names[asym])
+        else:
+            abandoned = [i for i, state in enumerate(states) if state == 'abandoned']
+            if not unit.range_error or abandoned[:1] != [error_stream]:
+                raise RuntimeError('%s: streams %s, expected the range error in stream %d'
+                                   % (names[asym], states, error_stream))
+        if asym and shared:
+            print('  outputs equal to the base model, so %s serves both revisions' % name)
+            break
+        final = [ring_word(1, address, unit.read_status(address))
+                 for address in (model.ADDR_OFFSET, model.ADDR_STATUS)]
+        size = write_case(names[asym], seed, len(in_words), [], final,
+                          {'in.hex': (in_words, 9), 'out.hex': (out_words, 7)}, command)
+        print('  cycles %d, size %d bytes' % (len(in_words), size))
+        figures[asym] = dict(cycles=len(in_words), size=size, states=states)
+    return figures
+
+
+def case_trk_back_to_back(command):
+    return back_to_back_case('trk_back_to_back', 71, 6, BOUND_SAMPLES, BACK_BOUND, 1936, command)
+
+
+def case_trk_back_to_back_short(command):
+    return back_to_back_case('trk_back_to_back_short', 72, 36, 4000, BACK_BOUND, 1000, command)
+
+
+# Beyond the bound: one-cycle gaps, so that each stream starts reading
+# later than the one before until the packer overwrites
+def case_trk_back_to_back_beyond(command):
+    return back_to_back_case('trk_back_to_back_beyond', 71, 6, BOUND_SAMPLES, 1, 1936, command,
+                             error_stream=3)
+
+
+# ======================================================================
 # Revision asym cases
 # ======================================================================
 
@@ -1201,6 +1431,11 @@ CASES = {
     'tdmr_asym_underflow_exact': (case_tdmr_asym_underflow_exact, RELEASE_1_1),
     'tdmr_overflow':           (case_tdmr_overflow, RELEASE_1_1),
     'tdmr_asym_overflow':      (case_tdmr_asym_overflow, RELEASE_1_1),
+    'tdmr_offset_rounds':      (case_tdmr_offset_rounds, RELEASE_1_1),
+    'tdmr_offset_rounds_random': (case_tdmr_offset_rounds_random, RELEASE_1_1),
+    'trk_back_to_back':        (case_trk_back_to_back, RELEASE_1_1),
+    'trk_back_to_back_short':  (case_trk_back_to_back_short, RELEASE_1_1),
+    'trk_back_to_back_beyond': (case_trk_back_to_back_beyond, RELEASE_1_1),
 }
 
 FIR_TAPS   = 10
