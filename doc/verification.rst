@@ -835,3 +835,228 @@ metal-distance`` and runs ``--only lock,design,bench`` on ``trk_metal`` and
 ``tdmr_metal``, but it was not run as a whole. The design's distance is
 checked on the RTL of the partition alone, outside sign-off, so neither
 ``gatesim`` nor ``mutants`` sees it.
+
+14 Offset Rounds and Back-to-Back Streams
+=========================================
+
+14.1 Cases and runs
+-------------------
+
+Two faults of the data path have cases of their own. Offset control took
+``force(i)`` from the stream at the lane's input rather than from the stream
+in which the mark was found (DS 6.3), and the specification set no bound on
+the gap between two streams of a track (DS 3.4, 8). The cases come from
+``model/gen_cases.py --fir-taps 8`` with the high end at 1,936. Each is
+compared to its end in every cycle, and each serves both revisions, because
+the generator runs the model of each revision and requires equal outputs.
+The benches of section 13.1 run them without change, each as a vector run
+of its own, as listed below.
+
+============================== ======= =============================== ======== =============
+case                           bench   plusargs                        cycles   ring writes
+============================== ======= =============================== ======== =============
+``tdmr_offset_rounds``         top     ``+test=offset_rounds``         7,071    74
+``tdmr_offset_rounds_random``  top     ``+test=offset_rounds_random``  7,063    74
+``trk_back_to_back``           trk     ``+test=back_to_back``          121,211  0
+``trk_back_to_back_short``     trk     ``+test=back_to_back_short``    73,459   0
+``trk_back_to_back_beyond``    trk     ``+test=back_to_back_beyond``   121,119  0
+============================== ======= =============================== ======== =============
+
+The sign-off configurations do not list these runs, so they were run by
+hand. Each bench was built by Verilator 5.046 (``--binary --timing``, default
+C++ optimization, ``-j 4``) from the copies that ``make metal-src`` writes,
+with the kit's cell model of the clock gate and the file list of
+``designs/*_metal.json``, as ``make metal-distance`` builds its bench. The
+mended RTL is the same copy with ``eco/offset_rounds_rtl.patch`` applied
+after the Release 1.1 patches, and for ``asym`` also
+``eco/offset_rounds_asym_rtl.patch``. It changes the top alone, apart from
+two new constants in the package.
+
+The verdicts and CPU times of all runs are given below. With the same build
+the skew run of section 13.1 took 6.3 s on ``base``.
+
+============================== ================ ================ ================ ================
+case                           Release 1.1      Release 1.1      mended           mended
+                               ``base``         ``asym``         ``base``         ``asym``
+============================== ================ ================ ================ ================
+``tdmr_offset_rounds``         FAIL, 20.9 s     FAIL, 25.7 s     PASS, 21.3 s     PASS, 21.0 s
+``tdmr_offset_rounds_random``  FAIL, 21.0 s     FAIL, 20.9 s     PASS, 21.6 s     PASS, 26.2 s
+``trk_back_to_back``           PASS, 0.71 s     PASS, 0.77 s     PASS, 0.67 s     PASS, 1.24 s
+``trk_back_to_back_short``     PASS, 0.41 s     PASS, 0.46 s     PASS, 0.43 s     PASS, 0.43 s
+``trk_back_to_back_beyond``    PASS, 0.73 s     PASS, 0.77 s     PASS, 0.76 s     PASS, 0.70 s
+============================== ================ ================ ================ ================
+
+About 243 us of the 275 us that each top run simulates are its 74 ring
+writes, each followed by 300 ``ring_clk`` cycles (section 2.2). The machine
+was shared with layout runs while these ran.
+
+14.2 Offset rounds with skew of 20 samples a track
+--------------------------------------------------
+
+``tdmr_offset_rounds`` is built so that every lane decides its own bits
+exactly. Every partition gets ``CONTROL`` 0x0000 and FIR tap 3 at 0x100
+with every other FIR tap at 0, and the cross taps keep their reset value of
+0. The top gets ``SYNC_THRESHOLD`` 16 and ``OFFSET_MIN`` 700, and every
+lane starts at the reset offset of 1,024. Each of the eight sectors holds
+1,000 preamble bits (0, 0, 1, 1 repeated), ``SYNC_PATTERN`` 0x8F25 from bit
+15, and random bits up to a length drawn between 1,240 and 1,320 samples
+(1,270 to 1,302 in the case). The samples are ``x[k] = 64 sgn(b[k]) + 32
+sgn(b[k-1])`` of the sector's bits, with ``b[-1] = 0``, so the equalizer
+output is the target itself and the model makes no decision error in 16,800
+bits. Track ``k`` is skewed by ``20 k`` samples, so its copy of a sector
+starts ``10 k`` cycles after track 0's, and each sector starts 200 cycles
+after the last pair of the one before. In the model every mark leaves its
+partition 25 to 203 cycles after the same lane's next stream has started.
+
+The generator requires every round to load ``840 - 20 k`` (840 on lane 0
+to 700 on lane 7) and the marks of sectors 2 to 7 to leave every lane in
+the same cycle. The bench compares ``det_*`` of every track in every cycle
+and reads ``LANE_OFFSET``, ``TOP_STATUS`` and each lane's ``OFFSET``,
+``STATUS`` and ``FREQUENCY`` at the end.
+
+On the Release 1.1 RTL both revisions gave 5,803 output mismatches from
+cycle 2,998, and the final ``OFFSET`` of lanes 0 to 6 read 0x02BC (700)
+against 0x0348 to 0x02D0. The run of ``base`` ended as follows.
+
+::
+
+  MISMATCH cycle 2998 track 0 expected valid 1 soft 0 0 decision 10 got valid 0 soft 0 0 decision 00
+  MISMATCH cycle 2998 track 1 expected valid 1 soft 0 0 decision 10 got valid 0 soft 0 0 decision 00
+  5803 output mismatches, the first in cycle 2998
+  ERROR at 274996.8 ns: final read hop 2 address 23: expected 0348 got 02bc
+  run offset_rounds: 5810 errors
+  BENCH FAIL
+
+The bench sees only the pins, so the loads were taken from one more build
+of the ``base`` bench with a monitor of ``align_load`` and ``align_offset``
+of ``u_offset_control`` bound in. The monitor is not part of the tree. A
+round's load applies from the sector two later, because the next sector has
+already started when it is made. The loads of each round are given below.
+
+====== ==================================== ==================================== ===============
+round  model and mended RTL                 Release 1.1 RTL                      applies to
+====== ==================================== ==================================== ===============
+0      ``840 - 20 k``                       ``840 - 20 k``                       sector 2
+1      ``840 - 20 k``                       ``980 - 40 k``                       sector 3
+2      ``840 - 20 k``                       ``980 - 40 k``                       sector 4
+3      ``840 - 20 k``                       ``840 - 20 k``                       sector 5
+4      ``840 - 20 k``                       700 on every lane                    sector 6
+5      ``840 - 20 k``                       700 on every lane                    sector 7
+6, 7   ``840 - 20 k``                       ``840 - 20 k``                       no later sector
+====== ==================================== ==================================== ===============
+
+On the Release 1.1 RTL the round of sector 1 counts from the offsets of
+sector 2, and each later round counts from the sector after its own, so four
+of the six sectors after the first round (3, 4, 6 and 7) are misaligned by
+up to the whole skew of 140 samples. The first mismatch is the first pair of
+sector 3 on lanes 0 to 6, due at offsets 840 to 720 and delivered at 980 to
+740. Lane 7 gets 700 in every round and matches.
+
+14.3 Offset rounds with random skew
+-----------------------------------
+
+``tdmr_offset_rounds_random`` drives the stimulus of section 14.2 with
+skews drawn between 0 and 199 samples, 89, 121, 113, 149, 160, 156, 46 and
+57 on tracks 0 to 7, so that the odd skews start a lane's copy of a sector
+on its second bit. The sectors are 1,258 to 1,304 samples long, and every
+mark leaves its partition 24 to 200 cycles after the lane's next stream has
+started. The generator requires every round to load ``700 + 160 - s(k)``
+for a skew ``s(k)``, that is 771, 739, 747, 711, 700, 704, 814 and 803, and
+the same checks as in section 14.2 apply.
+
+On the Release 1.1 RTL both revisions gave 16,255 output mismatches from
+cycle 3,011, and the final ``OFFSET`` of every lane but lane 4 read 0x02BC.
+With the monitor of section 14.2 the loads followed the pattern of that
+section: correct in rounds 0, 3, 6 and 7, the offsets 842, 778, 794, 722,
+700, 708, 928 and 906 in rounds 1 and 2, and 700 on every lane in rounds 4
+and 5.
+
+14.4 Back-to-back streams at the high end
+-----------------------------------------
+
+``trk_back_to_back`` drives six 40,000-sample streams on the recorded lane
+at -200 ppm, with a static phase of half a sample and noise of 2 codes rms,
+at offset 1,936. Each stream is a sector of its own, and exactly 24 cycles
+with ``afe_valid`` at 0 separate two streams, the gap bound of DS 8. The
+other lanes are idle.
+
+The generator requires every stream to be delivered whole without a range
+error, and every stream's first pair to enter stage 0 at ``S = t0 + ceil(o
+/ 2) + 4``, which the model reports as a start delay of 0. It also finds
+the first ``det_valid`` of each stream in ``out.hex`` and requires it to lie
+as far after the stream's first cycle on the pins as the first stream's.
+The bench compares every output in every cycle, so the design shows the
+same spacing. It also checks that no stream's first output comes before
+the cycle of section 2.3 and that ``RANGE_ERROR`` is clear at the end.
+
+The model's figures are given below.
+
+================================= ====================================================
+figure                            value
+================================= ====================================================
+pairs of each stream              20,005 (5 more than its 20,000 cycles)
+drift of each stream              -9 samples
+start delay                       0 for every stream
+first output after the pin start  985 cycles for every stream (``ceil(o / 2) + 17``)
+largest distance of the read side 240 words (both revisions)
+================================= ====================================================
+
+The case passed on the Release 1.1 RTL, so the partition has no fault here.
+The fault was the missing bound, and the case checks the design within it.
+
+14.5 Many short back-to-back streams
+------------------------------------
+
+``trk_back_to_back_short`` drives 36 streams of 4,000 samples with gaps of
+24 cycles at offset 1,000, with the channel of section 14.4, and makes the
+same checks. Each stream has 2,001 pairs and a drift of -1 or -2 samples,
+every start delay is 0, every stream's first output comes 517 cycles after
+its start on the pins, and the read side is at most 122 words behind.
+
+14.6 Back-to-back streams beyond the bound
+------------------------------------------
+
+``trk_back_to_back_beyond`` drives the streams of section 14.4 with gaps of
+one cycle. The case documents the behavior beyond the bound of DS 8. Each
+stream then starts ``19 - 1 + 5 = 23`` cycles later against its write side
+than the one before (DS 3.4). The fourth stream is due 69 cycles after its
+own ``S`` and is still held by the 20-cycle start delay when the packer
+writes at the overwrite distance from its first word, so it is abandoned
+before its first pair. The generator requires the range error to abandon
+the fourth stream first, and the bench compares every cycle and the final
+``STATUS``, whose ``RANGE_ERROR`` is set.
+
+The model's figures are given below for each stream.
+
+====== ======= =========== =========================== ==================================
+stream pairs   start delay first output after the pin  end
+                           start (cycles)
+====== ======= =========== =========================== ==================================
+0      20,005  0           985                         done
+1      20,005  23          1,008                       done
+2      20,005  46          1,031                       done
+3      0       none        none                        abandoned before its first pair,
+                                                       overflow in cycle 61,100 (61,101 in
+                                                       ``asym``)
+4      20,005  0           985                         done
+5      20,005  23          1,008                       done
+====== ======= =========== =========================== ==================================
+
+The RTL of both revisions matched these outputs in every cycle and read
+``STATUS`` 0x0001 at the end. The bench's own list of streams attributes
+each rise of ``det_valid`` to the oldest legal stream without output, so
+after stream 3 it prints the pairs of stream 4 under stream 3 and those of
+stream 5 under stream 4. Its check of the earliest first output is then
+made against the start of the stream before, which is earlier, so it cannot
+fail there. The exact comparison with the model is not affected.
+
+14.7 Not run
+------------
+
+The cases were not added to the bench lists of the sign-off configurations,
+so no ``signoff run`` includes them, and ``mutants``, ``faults`` and
+``gatesim`` did not see them. On the mended RTL only the top runs workload
+(``+test=asym_workload`` for ``asym``), outer_gaps, skew and controls were
+repeated, with the plusargs of the revision's sign-off configuration, and
+they passed in both revisions. The ring and reset runs of either bench and
+the other partition runs were not run on it.
