@@ -78,7 +78,9 @@
       "+test=reset_core +seed=1 +vectors=asym_workload",
       "+test=reset_ring +seed=2",
       "+test=reset_both +seed=3 +verilator+rand+reset+2",
-      "+test=reset_both +seed=4"
+      "+test=reset_both +seed=4",
+      "+test=offset_rounds",
+      "+test=offset_rounds_random"
     ]
   },
   "spec": "doc/specification.rst",

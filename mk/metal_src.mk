@@ -12,6 +12,10 @@ METAL_SRC     := $(BUILD)/metal
 METAL_RTL     := eco/offset_bound_rtl.patch
 METAL_TB      := eco/offset_bound_tb.patch
 
+# The back-to-back stream cases of Release 1.3 run in the partition's
+# bench of this copy, which the partition's sign-off reads
+METAL_TB_CASES := eco/back_to_back_tb.patch
+
 .PHONY: metal-src metal-cases
 
 # ----------------------------------------------------------------------
@@ -30,11 +34,12 @@ $(METAL_SRC)/base/src/rtl/.patched: $(METAL_RTL) $(wildcard rtl/*.sv rtl/macros/
 	$(call metal_patch,$(dir $(@D)),$(METAL_RTL),rtl/)
 	touch $@
 
-$(METAL_SRC)/base/src/tb/.patched: $(METAL_TB) $(wildcard tb/*.sv)
+$(METAL_SRC)/base/src/tb/.patched: $(METAL_TB) $(METAL_TB_CASES) $(wildcard tb/*.sv)
 	rm -rf $(@D)
 	mkdir -p $(dir $(@D))
 	cp -R tb $(dir $(@D))
 	$(call metal_patch,$(dir $(@D)),$(METAL_TB),tb/)
+	$(call metal_patch,$(dir $(@D)),$(METAL_TB_CASES),the Release 1.1 copy of tb/)
 	touch $@
 
 $(METAL_SRC)/asym/src/rtl/.patched: $(ASYM_RTL) $(METAL_RTL) $(wildcard rtl/*.sv rtl/macros/*.sv)
@@ -45,12 +50,13 @@ $(METAL_SRC)/asym/src/rtl/.patched: $(ASYM_RTL) $(METAL_RTL) $(wildcard rtl/*.sv
 	$(call metal_patch,$(dir $(@D)),$(METAL_RTL),the asym copy of rtl/)
 	touch $@
 
-$(METAL_SRC)/asym/src/tb/.patched: $(ASYM_TB) $(METAL_TB) $(wildcard tb/*.sv)
+$(METAL_SRC)/asym/src/tb/.patched: $(ASYM_TB) $(METAL_TB) $(METAL_TB_CASES) $(wildcard tb/*.sv)
 	rm -rf $(@D)
 	mkdir -p $(dir $(@D))
 	cp -R tb $(dir $(@D))
 	$(call metal_patch,$(dir $(@D)),$(ASYM_TB),tb/)
 	$(call metal_patch,$(dir $(@D)),$(METAL_TB),the asym copy of tb/)
+	$(call metal_patch,$(dir $(@D)),$(METAL_TB_CASES),the Release 1.1 asym copy of tb/)
 	touch $@
 
 metal-src: $(foreach revision,base asym,$(METAL_SRC)/$(revision)/src/rtl/.patched $(METAL_SRC)/$(revision)/src/tb/.patched)

@@ -136,3 +136,9 @@ fails = "bench:run/test=reset_ring,seed=2"
 patch = "tests/faults/ready_ignored.patch"
 build = "make relayout-src"
 fails = "bench:run/test=reset_core,seed=1,vectors=asym_workload"
+
+# Round counted from the newest stream at the lane's input (C1)
+[[fault]]
+build = "make relayout-src"
+patch = "tests/faults/offset_newest_stream.patch"
+fails = "bench:run/test=offset_rounds"
