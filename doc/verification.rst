@@ -849,8 +849,11 @@ the gap between two streams of a track (DS 3.4, 8). The cases come from
 ``model/gen_cases.py --fir-taps 8`` with the high end at 1,936. Each is
 compared to its end in every cycle, and each serves both revisions, because
 the generator runs the model of each revision and requires equal outputs.
-The benches of section 13.1 run them without change, each as a vector run
-of its own, as listed below.
+The top cases are runs of their own in the benches of ``tdmr_relayout`` and
+``tdmr_asym_relayout``. The partition cases run within the ``offsets`` run
+of ``trk_metal`` and ``trk_asym_metal``, after the bound cases, because the
+``asym`` bench already has twelve runs (``eco/back_to_back_tb.patch``). Each
+can also be run alone by its own name, as listed below.
 
 ============================== ======= =============================== ======== =============
 case                           bench   plusargs                        cycles   ring writes
@@ -862,8 +865,8 @@ case                           bench   plusargs                        cycles   
 ``trk_back_to_back_beyond``    trk     ``+test=back_to_back_beyond``   121,119  0
 ============================== ======= =============================== ======== =============
 
-The sign-off configurations do not list these runs, so they were run by
-hand. Each bench was built by Verilator 5.046 (``--binary --timing``, default
+The figures below are from runs by hand, made before the cases joined the
+sign-off lists. Each bench was built by Verilator 5.046 (``--binary --timing``, default
 C++ optimization, ``-j 4``) from the copies that ``make metal-src`` writes,
 with the kit's cell model of the clock gate and the file list of
 ``designs/*_metal.json``, as ``make metal-distance`` builds its bench. The
@@ -1053,9 +1056,12 @@ fail there. The exact comparison with the model is not affected.
 14.7 Not run
 ------------
 
-The cases were not added to the bench lists of the sign-off configurations,
-so no ``signoff run`` includes them, and ``mutants``, ``faults`` and
-``gatesim`` did not see them. On the mended RTL only the top runs workload
+``signoff run --only bench`` then passed on ``tdmr_relayout`` (15 items),
+``tdmr_asym_relayout`` (15), ``trk_metal`` (15) and ``trk_asym_metal`` (16)
+with the new runs in their lists. ``mutants`` and ``gatesim`` have not run
+with them. The fault ``tests/faults/offset_newest_stream.patch`` puts back
+the choice of offset of Releases 1.0 to 1.2 and must fail
+``+test=offset_rounds``. In the runs by hand, on the mended RTL only the top runs workload
 (``+test=asym_workload`` for ``asym``), outer_gaps, skew and controls were
 repeated, with the plusargs of the revision's sign-off configuration, and
 they passed in both revisions. The ring and reset runs of either bench and
