@@ -12,7 +12,8 @@ Maewo-TDMR Design Review Table
 The architecture plan was reviewed against the requirements before design
 work began, by readers who took no part in writing it and who worked
 concrete cases through it. Rows R1 to R16 are that review. Rows S1 to S6 are a
-second review of the plan, made by reading alone. Each row gives the failing
+second review of the plan, made by reading alone. Rows B1, C1 and C2 are
+faults found later in the released design, each with a case at the pins. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for none)
 and the run or check that covers it. Run names refer to the Maewo-TDMR
 Verification Test Plan.
@@ -143,3 +144,32 @@ B1    serious   Two back-to-back 40,000-sample streams at offset  High end lower
                                                                                                                             ``tdmr_skew_clamp``,
                                                                                                                             ``tdmr_overflow``
 ===== ========= ================================================= ========================================================= ====================================
+
+7 Offset Rounds and Stream Gaps (Release 1.3)
+=============================================
+
+The two cases below were found at the ``tdmr`` and ``trk`` pins with legal
+input after Release 1.2. C1 is fixed in Release 1.3, and C2 is fixed in the
+specification.
+
+===== ========= ================================================= ========================================================= ====================================
+id    severity  failing case                                      fix                                                       covered by
+===== ========= ================================================= ========================================================= ====================================
+C1    serious   Eight sectors of about 1,300 samples, 200 cycles  The top keeps a copy of each partition's stream queue,    ``tdmr_tb``:
+                apart, reader skew 20 samples a track: the next   current and waiting stream with their offsets in force,   ``tdmr_offset_rounds``,
+                sector starts on every lane before the current    16 cycles behind it, and takes ``force(i)`` from the      ``tdmr_offset_rounds_random``
+                one's mark has left it. Offset control took       current stream (6.3). The top is laid out again on the    (fail on Release 1.1, pass on
+                ``force(i)`` from the newest stream at the        partitions of Release 1.1.                                1.3); fault
+                lane's input, so four of the six sectors after                                                              ``offset_newest_stream``
+                the first round were misaligned by the whole
+                skew.
+C2    serious   Back-to-back streams with one-cycle gaps: the     Operating bound of a gap of at least 24 cycles between    ``trk_tb offsets``:
+                20-cycle start delay (3.4) and the excess pairs   two streams of a track (8), derived in 3.4; the start     ``trk_back_to_back``,
+                of a stream at -200 ppm make each stream start    delay term leaves the high-end derivation (3.3). No RTL   ``trk_back_to_back_short`` (pass);
+                23 cycles later than the one before, and the      change: no design that delivers one pair a cycle keeps    ``trk_back_to_back_beyond``
+                fourth of six 40,000-sample streams at offset     up with streams whose pairs outnumber their cycles plus   (range error, as the model)
+                1,936 was abandoned on overflow. The              their gaps.
+                specification bounded neither the gap nor the
+                number of such streams.
+===== ========= ================================================= ========================================================= ====================================
+
