@@ -422,8 +422,9 @@ command                result
 ``make ci-place``      partition through placement, then ``check_place.tcl`` and
                        ``scripts/check_floorplan.py``
 ``make signoff``       both revisions: each level to GDS, through its ECO stage and,
-                       for Release 1.1, the spare stage and the metal-only ECO; the
-                       sign-off command on each, and the project's own checks
+                       from Release 1.1, the partition's spare stage and metal-only
+                       ECO, with the top laid out again for Release 1.3 (section 12);
+                       the sign-off command on each, and the project's own checks
 =====================  =================================================================
 
 The top reads the partition's views and GDS from the partition's ECO variant
@@ -463,8 +464,8 @@ under ``build/logs/signoff``:
    and ``tdmr-STAGE``.
 4. Once both revisions' flows have ended: ``signoff-revision`` and the pin
    and SRAM comparisons of both revisions, side by side, and beside each
-   the hand-off views of the release that ``STAGE`` builds (Release 1.2
-   for ``metal``, 1.0 for ``eco``) with their read-back
+   the hand-off views of the release that ``STAGE`` builds (Release 1.3
+   for ``relayout``, 1.2 for ``metal``, 1.0 for ``eco``) with their read-back
    (``handoff-check``).
 
 A revision stops at its first failing step. Release 1.1's run REL13 ran the
@@ -475,10 +476,14 @@ partition's stages that step 2 puts beside the top took 58:44 (``base``) and
 folders). Every stage keeps its thread count, so no result
 depends on the order.
 
-``STAGE`` chooses the release that ``make signoff`` and the figures take. With the default ``STAGE=metal`` (Release 1.1) each half builds
-``tdmr-metal`` and ``trk-metal-abstract``, and sign-off runs the
-configurations ``LEVEL_metal`` and ``LEVEL_asym_metal`` on the ``VARIANT_metal``
-databases. Their benches run from the revision's patched copy of ``tb/``
+``STAGE`` chooses the release that ``make signoff`` and the figures take.
+With the default ``STAGE=relayout`` (Release 1.3, section 12) each half
+builds ``trk-metal-abstract`` and ``tdmr-relayout``, and sign-off runs
+``trk[_asym]_metal`` on the partition's ``VARIANT_metal`` database and
+``tdmr[_asym]_relayout`` on the top's ``VARIANT_relayout_eco``. With
+``STAGE=metal`` (Releases 1.1 and 1.2) each half builds ``tdmr-metal`` and
+``trk-metal-abstract``, and sign-off runs the configurations ``LEVEL_metal``
+and ``LEVEL_asym_metal`` on the ``VARIANT_metal`` databases. Their benches run from the revision's patched copy of ``tb/``
 under ``build/metal``, which no flow stage makes, so the partition's
 sign-off target makes it first. ``STAGE=eco`` builds and signs off Release 1.0 exactly as before,
 with its own configurations.
@@ -1279,3 +1284,34 @@ route that keeps markers with only the moved nets free is run again with
 their neighbours free as well. The result is
 ``6_1_clock.odb``, and the hold rounds start from it. The partition's patch
 meets setup, so its stage has no clock plan (``METAL_CLOCK_trk = 0``).
+
+12 Top layout of Release 1.3
+============================
+
+Release 1.3 changes offset control in the top (design review finding C1),
+and the change adds about 430 registers, so it cannot be made on spare
+cells. The top is laid out again from its RTL, with the stages, scripts and
+settings of the Release 1.0 top (sections 4 to 7) and its ECO stage
+(section 9), in the same outline and floorplan and with the same pin
+placement. The partition is not changed, and the top is built on the
+partition's metal stage of section 11, its views and its GDS. The top's
+spare stage, metal stage and clock plan are not part of Release 1.3.
+
+``mk/relayout.mk`` makes the sources. The Release 1.1 copies of section 11
+take ``eco/offset_rounds_rtl.patch``, and the ``asym`` copy also takes
+``eco/offset_rounds_asym_rtl.patch``, because the ``asym`` partition's
+stream queue sees a stream start one cycle later. The bench is the Release
+1.1 copy with ``eco/back_to_back_tb.patch``. The top's flow is the variant
+``VARIANT_relayout`` and its ECO stage ``VARIANT_relayout_eco``, which
+sign-off judges (``signoff/tdmr[_asym]_relayout.toml``). The top's
+configuration gives a variant whose name holds ``_relayout`` the
+partition's metal stage (``TRK_VARIANT = VARIANT_metal``). The ECO stage's
+variables are private to its two targets, so that a partition stage that
+they wait for keeps its own.
+
+``make signoff STAGE=relayout`` (the default) builds the partition through
+its ECO views, then its spare and metal stages beside the top's synthesis,
+and then the top's layout beside the partition's sign-off run. The top's
+floorplan already reads the partition's metal views, so at most two routes
+run at once, and both revisions take their partition stages together
+rather than one after the other.

@@ -270,9 +270,10 @@ The test command is
 
 It runs the reference model's self-checks; `signoff run --only
 lock,design,bench,coverage,mutants` on both levels of `base` and `--only
-lock,design,bench` on both of `asym` and on `trk_metal` and `tdmr_metal`,
-after making the Release 1.1 copies and checking that a bad patch stops
-them, and `make metal-distance` on both revisions; the partition through placement with
+lock,design,bench` on both of `asym`, on `trk_metal` after making the
+Release 1.1 copies and checking that a bad patch stops them, and on
+`tdmr_relayout` and `tdmr_asym_relayout` after making the Release 1.3
+copies; `make metal-distance` on both revisions; the partition through placement with
 its floorplan checks; the scan flush and the four-state reset check on the
 partition; every own script and patch check on its bad input; the top's
 synthesis; and `signoff run --early` on both levels.
@@ -285,8 +286,9 @@ synthesis; and `signoff run --early` on both levels.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of Release 1.0, the last release signed off, under `build/handoff/release_1.0/`; `HANDOFF_RELEASE=1.2` builds Release 1.2's, for checks only |
 | `make trk-spare`, `make tdmr-spare` | the spare stage on a level's 1.0 database |
 | `make trk-metal`, `make tdmr-metal` | the metal-only ECO on the spare stage's database, with the top's clock plan of Release 1.2 |
+| `make tdmr-relayout` | the Release 1.3 top laid out again from its patched RTL, with its ECO stage, on the partition's metal stage; `tdmr-relayout-place` and `tdmr-relayout-route` stop earlier |
 | `make tdmr-clock-table` | the offset control's clock arrivals and stage slacks on the top's metal database |
-| `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, then the project's own checks; `STAGE=metal` (default, Release 1.2) or `STAGE=eco` (Release 1.0); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, then the project's own checks; `STAGE=relayout` (default, Release 1.3), `STAGE=metal` (Release 1.2) or `STAGE=eco` (Release 1.0); `SIGNOFF_FLAGS=--release` for the release bars |
 
 `build/` is not committed. `make signoff` took 2 h 34 min for the flow and
 1 h for sign-off with 7 threads for each revision (run REL, Release 1.0),
@@ -300,5 +302,5 @@ can be resumed from a saved pass with `ECO_START` and `ECO_FIRST_PASS`
 
 Folders: `doc/` (specification, interface, review, verification plan, flow
 notes, integration notes, pin order), `rtl/`, `model/`, `tb/`, `tests/`
-(cases and faults), `eco/` (the `asym` patches), `flow/`, `mk/`, `scripts/`
+(cases and faults), `eco/` (the `asym` patches and those of Releases 1.1 to 1.3), `flow/`, `mk/`, `scripts/`
 (the project's own checks), `designs/`, `signoff/` and `runs/`.
