@@ -78,7 +78,8 @@
       "+test=reset_both +seed=3 +verilator+rand+reset+2",
       "+test=reset_both +seed=4",
       "+test=offset_rounds",
-      "+test=offset_rounds_random"
+      "+test=offset_rounds_random",
+      "+test=offset_rounds_idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1077,6 +1077,111 @@ def case_tdmr_offset_rounds_random(command):
 
 
 # ======================================================================
+# Offset rounds across idle lanes
+# ======================================================================
+# A first sector alone, then pairs. The second of a pair starts after the
+# first's round has loaded, while the first is still draining. The next
+# pair starts after the lane's output has gone idle, well inside the 1,024
+# idle cycles that clear offset control's copy of the queue. Each track's
+# copy of a sector has its own displacement in every sector, so that every
+# round loads new offsets. The displacement stays below 100 samples so that
+# the start delay of DS 3.4 never holds a second sector back when its
+# round lowered the offset.
+IDLE_SECTORS  = 9
+IDLE_SAMPLES  = (2400, 2600)
+IDLE_CLOSE    = 240
+IDLE_LONG     = 700
+IDLE_SHIFT    = 100
+IDLE_MARGIN   = 40
+QUEUE_CLEAR   = 1024
+
+
+def idle_stimulus(seed):
+    rng = np.random.default_rng(seed)
+    lengths = [2 * int(v) for v in rng.integers(IDLE_SAMPLES[0] // 2, IDLE_SAMPLES[1] // 2 + 1,
+                                                 IDLE_SECTORS)]
+    shifts = rng.integers(0, IDLE_SHIFT, (IDLE_SECTORS, model.TRACKS))
+    gaps = [IDLE_LONG if n % 2 == 0 else IDLE_CLOSE for n in range(IDLE_SECTORS)]
+    span = 2 * ROUND_FIRST + sum(lengths) + 2 * sum(gaps) + 2 * IDLE_SHIFT + 400
+    zero = [0] * model.TRACKS
+    stimulus = Stimulus(seed, span, zero, 0.0)
+    stimulus.media.bits[:] = 0
+    stimulus.channel = TargetChannel(stimulus.media, zero)
+    preamble = [0, 0, 1, 1] * (ROUND_PREAMBLE // 4)
+    start = ROUND_FIRST
+    for n, length in enumerate(lengths):
+        bits = preamble + channel.sync_bits(model.SYNC_PATTERN_RESET)
+        bits += list(stimulus.rng.integers(0, 2, length - len(bits)))
+        for t in range(model.TRACKS):
+            position = 2 * start + int(shifts[n][t])
+            stimulus.media.place(t, position, bits)
+            stimulus.stream(t, (position + 1) // 2, length // 2, position + ROUND_PREAMBLE)
+        stimulus.syncs.append(2 * start + ROUND_PREAMBLE)
+        start += length // 2 - 1 + gaps[n]
+    return stimulus, lengths, shifts
+
+
+def case_tdmr_offset_rounds_idle(command):
+    name = 'tdmr_offset_rounds_idle'
+    stimulus, lengths, shifts = idle_stimulus(63)
+    ring = round_ring()
+    figures = run_top(name, stimulus, ring, command, keep_offsets=False)
+
+    # One case serves both revisions, whose models must agree
+    tops = []
+    for asym in (False, True):
+        tops.append(model.Tdmr(FIR_TAPS, asym, OFFSET_MAX))
+        for word in ring:
+            tops[-1].ring_write(word)
+    valid, sample = stimulus.afe(figures['cycles'])
+    for cycle in range(figures['cycles']):
+        afe = [(int(valid[t, cycle]), int(sample[t, cycle])) for t in range(model.TRACKS)]
+        if tops[0].step(afe) != tops[1].step(afe):
+            raise RuntimeError('%s: the revisions differ in cycle %d' % (name, cycle))
+
+    # Spacing on every lane: a waiting second sector, then an idle lane
+    top = figures['top']
+    streams = [unit.streams for unit in top.tracks]
+    waits = []
+    idles = []
+    for t in range(model.TRACKS):
+        if len(streams[t]) != IDLE_SECTORS:
+            raise RuntimeError('%s: lane %d has %d streams' % (name, t, len(streams[t])))
+        for n, stream in enumerate(streams[t]):
+            if stream.start != stream.t0 + model.ceil_half(stream.offset) + 4:
+                raise RuntimeError('%s: lane %d sector %d starts late' % (name, t, n))
+        for n in range(IDLE_SECTORS - 1):
+            before, after = streams[t][n], streams[t][n + 1]
+            finish = before.start + before.pair - 1
+            last_output = finish + 12
+            if n % 2 == 1:
+                rounds = sum(1 for cycle, _ in top.loads if cycle < after.t0)
+                if rounds != n + 1 or finish - after.t0 < IDLE_MARGIN:
+                    raise RuntimeError('%s: lane %d sector %d does not wait behind its round'
+                                       % (name, t, n + 1))
+                waits.append(finish - after.t0)
+            else:
+                idle = after.t0 - last_output
+                if idle < IDLE_MARGIN or idle > QUEUE_CLEAR - 4 * IDLE_MARGIN:
+                    raise RuntimeError('%s: lane %d idle for %d cycles before sector %d'
+                                       % (name, t, idle, n + 1))
+                idles.append(idle)
+
+    # Each round loads from its own marks alone
+    expected = [[ROUND_OFFSET_MIN + int(max(row)) - int(s) for s in row] for row in shifts]
+    print('  sector lengths %s samples' % lengths)
+    print('  offsets in force by sector, lane 0: %s' % [s.offset for s in streams[0]])
+    print('  second sectors wait %d to %d cycles, lanes idle %d to %d cycles'
+          % (min(waits), max(waits), min(idles), max(idles)))
+    if [offsets for _, offsets in top.loads] != expected:
+        raise RuntimeError('%s: loads %s, expected %s' % (name, top.loads, expected))
+    for t in range(model.TRACKS):
+        if [s.offset for s in streams[t][1:]] != [row[t] for row in expected[:-1]]:
+            raise RuntimeError('%s: lane %d offsets %s' % (name, t, [s.offset for s in streams[t]]))
+    return figures
+
+
+# ======================================================================
 # Back-to-back streams
 # ======================================================================
 # Streams on one track, each a sector of its own, with a fixed number of
@@ -1433,6 +1538,7 @@ CASES = {
     'tdmr_asym_overflow':      (case_tdmr_asym_overflow, RELEASE_1_1),
     'tdmr_offset_rounds':      (case_tdmr_offset_rounds, RELEASE_1_1),
     'tdmr_offset_rounds_random': (case_tdmr_offset_rounds_random, RELEASE_1_1),
+    'tdmr_offset_rounds_idle': (case_tdmr_offset_rounds_idle, RELEASE_1_1),
     'trk_back_to_back':        (case_trk_back_to_back, RELEASE_1_1),
     'trk_back_to_back_short':  (case_trk_back_to_back_short, RELEASE_1_1),
     'trk_back_to_back_beyond': (case_trk_back_to_back_beyond, RELEASE_1_1),
