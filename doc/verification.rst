@@ -1066,3 +1066,151 @@ the choice of offset of Releases 1.0 to 1.2 and must fail
 repeated, with the plusargs of the revision's sign-off configuration, and
 they passed in both revisions. The ring and reset runs of either bench and
 the other partition runs were not run on it.
+
+14.8 Offset rounds across idle lanes
+------------------------------------
+
+``tdmr_offset_rounds_idle`` checks the rounds of DS 6.3 when a lane goes
+idle between two sectors with no stream waiting, and the next sector starts
+long before the lane's copy of the stream queue is cleared. It takes the
+register settings, preamble, sync mark and readback of section 14.2. The
+readers have no skew, and each track's copy of a sector is written at its
+own down-track position, drawn between 0 and 99 samples after the sector's
+start in every sector. Every round therefore loads new offsets, and a round
+counted from any stream but the one in which its mark was found loads wrong
+ones. The case comes from ``model/gen_cases.py --fir-taps 8
+tdmr_offset_rounds_idle`` (seed 63) and is the twelfth run of the benches of
+``tdmr_relayout`` and ``tdmr_asym_relayout`` (``+test=offset_rounds_idle``).
+It has 15,596 cycles and 74 ring writes.
+
+The nine sectors are 2,438 to 2,600 samples long and are spaced as shown
+below. A gap is counted at the pins from the last pair of the sector before
+to the first pair of the nominal position, and each lane's own gap differs
+from it by half the change of that lane's displacement.
+
+========== ====================== ==================================================
+sectors    gap before the sector  required on every lane by the generator
+========== ====================== ==================================================
+0          none (cycle 40)        none
+1, 3, 5, 7 700 cycles             the lane's output idle before the sector starts,
+                                  for 147 to 376 cycles, at most 864
+2, 4, 6, 8 240 cycles             the round of the sector before loaded, and that
+                                  sector still in the queue for 78 to 187 cycles
+========== ====================== ==================================================
+
+The displacement stays below 100 samples because a round can lower a lane's
+offset between the two sectors of a pair, and the start delay of DS 3.4 would
+then hold the second sector back. The generator requires every stream to
+start at its own ``S``, and requires round ``n`` to load ``700 + max d(n) -
+d(n, k)`` on lane ``k``, where ``d(n, k)`` is the displacement of sector
+``n`` on track ``k``. Each sector from 1 on runs at the offsets of the round
+before. The models of both revisions must give equal outputs. The bench
+compares every output in every cycle and makes the final reads of section
+14.2.
+
+The case answers survivor 106 of the first ``signoff run
+signoff/tdmr_relayout.toml --only mutants``, made with eleven bench runs. On
+lane 0 a stream end no longer clears the waiting slot of the copy
+(``offset_control.sv`` line 173, ``stream_end`` held at 0 in the logic of
+``waiting_valid_next``). After a waiting stream is promoted, the slot keeps a
+duplicate of it, which the next stream start overwrites while streams keep
+overlapping. When the promoted stream ends with no stream waiting, the
+duplicate becomes current and the next stream goes into the waiting slot, so
+that stream's mark counts from the offset of the stream before. In this case
+that is true of sectors 3, 5 and 7. Sector 1 follows a sector that never
+waited, so its round is still right. The cases of sections 14.2 and 14.3 never
+let a lane go idle between sectors.
+
+Two simpler layouts were weighed. With the same skew in every sector, every
+stream from sector 2 on runs at the same offsets (sections 14.2 and 14.3), so
+a stale copy of a later stream loads the right values, and only one of the
+first two sectors could show the mutant. Pairs spaced as in section 14.2,
+with the skew of that section and 700 cycles between pairs, were generated
+into a scratch folder and passed on the mutated RTL of both revisions.
+There the round of the first sector after an idle gap loads after the second
+sector has started, and the second sector's round replaces it before any
+stream starts. That case is not kept.
+
+The mutation was made by hand in a copy of the patched ``offset_control.sv``,
+in which a stream end clears ``waiting_valid_next`` on every lane but lane 0.
+Each bench was built by Verilator 5.046 (``--binary --timing``, default C++
+optimization, ``-j 4``) from the file list of the revision's relayout design
+with that copy in place of the patched file, the kit's cell model of the clock
+gate and ``rtl/macros/fakeregfile_128x64.sv``. The verdicts and CPU times of
+``+test=offset_rounds_idle`` are given below, from a machine shared with
+layout runs.
+
+============================== ================ ================
+RTL                            ``base``         ``asym``
+============================== ================ ================
+Release 1.3                    PASS, 21.4 s     PASS, 28.9 s
+Release 1.3 with mutant 106    FAIL, 25.9 s     FAIL, 29.5 s
+============================== ================ ================
+
+Both failing runs gave 10,120 output mismatches from cycle 7,402, where lane 0
+delivers sector 4 earlier than the model, and read a wrong final ``OFFSET``
+on every lane. The run of ``base`` ended as follows.
+
+::
+
+  MISMATCH cycle 7402 track 0 expected valid 0 soft 0 0 decision 00 got valid 1 soft 0 0 decision 10
+  10120 output mismatches, the first in cycle 7402
+  ERROR at 282566.8 ns: final read hop 2 address 23: expected 02cc got 02bc
+  ERROR at 282566.8 ns: final read hop 3 address 23: expected 02c9 got 02d3
+  run offset_rounds_idle: 10128 errors
+  BENCH FAIL
+
+``signoff run signoff/tdmr_relayout.toml --only bench -j 2`` then passed with
+the twelve runs (16 items). There ``offset_rounds_idle`` took 7.7 s of CPU
+time, and all twelve runs 38.4 s, just under the 40 s that sign-off allows.
+
+``signoff run signoff/tdmr_relayout.toml --only mutants -j 3`` with the twelve
+runs drew the same 50 mutants under the same numbers and passed in 925 s.
+``offset_rounds_idle`` caught mutant 106 with the mismatches and final reads
+of the mutation by hand. The caught mutants of both runs are given below.
+
+======= ===================== =====================
+draw    eleven runs           twelve runs
+======= ===================== =====================
+all     29 of 30              29 of 30
+control 17 of 20              18 of 20
+======= ===================== =====================
+
+The other three survivors, the same in both runs, lie in the partition and
+are listed below. The bit numbers count the 36-bit ``stream_slot`` of
+``read_controller.sv`` from ``valid`` (bit 35) down, so bits 34 to 25 are
+``first_word``, bit 24 is ``odd``, bits 23 to 14 are ``delay``, bit 13 is
+``limit_known`` and bits 12 to 0 are ``limit``.
+
+====== ================================================================= ==========================
+mutant change                                                            outcome
+====== ================================================================= ==========================
+29     ``read_controller.sv`` line 167, bit 31 (``first_word`` bit 6) of  equivalent (12.1, as
+       ``waiting`` inverted in ``u_trk7`` while an accepted stream        tdmr 29)
+       enters the empty current slot
+91     ``alignment_buffer.sv`` line 45, ``load_pin`` of ``u_trk5`` reset  equivalent at the top
+       to 1                                                               (12.1, as tdmr 91)
+104    ``read_controller.sv`` line 159, bit 25 (``first_word`` bit 0) of  equivalent (12.1, as
+       ``current`` inverted in ``u_trk7`` in every cycle without a        tdmr 103)
+       retire
+====== ================================================================= ==========================
+
+The Release 1.3 patch changes only ``tdmr_pkg.sv``, ``tdmr.sv`` and
+``offset_control.sv``, so the read controller and the alignment buffer are
+those of section 12.1, and its arguments were read again against the patched
+copy. For 29, the waiting slot is empty whenever the current slot is empty
+after the retire step, and an empty waiting slot's first word is read by
+nothing until a stream loads the slot whole. For 104, the current slot's
+first word is read only at a restart, and a restart without a retire loads
+the pointers again in every cycle until a stream is accepted, which loads the
+slot whole. For 91, ``align_offset`` of ``u_offset_control`` is reset to
+1,024 with the same ``rst_n`` and changes only in step 6 of a round, which
+needs a sync mark, so the extra load after a core reset writes 1,024 again.
+That holds even if the two reset synchronizers release a cycle apart. None of
+the three changes a ``tdmr`` pin under any input, so no top case was added for
+them, and no run by hand was made for them. The ``mutants`` check proved none of them
+equivalent within its time limit, so they remain survivors.
+
+The ``mutants`` check of ``tdmr_asym_relayout`` has not run with the new case,
+and its bench was run by hand only. ``coverage``, ``gatesim`` and ``faults``
+have not run with the twelve runs in either configuration.
