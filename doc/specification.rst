@@ -195,14 +195,23 @@ A new stream's ``S`` is delayed, if need be, to at least 20 cycles after the
 previous stream's last pair entered the interpolator input register, so that
 the previous stream's loop and LMS updates are complete. A stream of ``P``
 pairs that is ``L`` cycles long ends ``P - L`` cycles later against its write
-side than it started, because the read side issues one pair a cycle. The
-next stream therefore starts at its own ``S`` whenever the gap between the
-two, the cycles with ``afe_valid`` at 0, is at least ``19 + (P - L)``
-cycles. ``P - L`` is 5 at the bounds of section 8: a stream of 40,000
-samples at -200 ppm has 20,005 pairs and a drift of 9 samples, one more than
-section 8 allows for, because the timing loop also pulls in its start phase
-(case ``trk_back_to_back``). The gap bound of 24 cycles in section 8 covers
-that exactly, for any number of streams. With a shorter gap ``g`` each
+side than it started, because the read side issues one pair a cycle. With
+``g`` cycles of ``afe_valid`` at 0 between two streams, offsets ``o`` and
+``o'`` in force and the first stream ``d`` cycles late against its own
+``S``, the second stream is
+
+    ``d' = max(0, d + (P - L) + 19 - g + ceil(o / 2) - ceil(o' / 2))``
+
+cycles late against its own ``S``. ``P - L`` is 5 at the bounds of section
+8: a stream of 40,000 samples at -200 ppm has 20,005 pairs and a drift of 9
+samples, one more than section 8 allows for, because the timing loop also
+pulls in its start phase (case ``trk_back_to_back``). With equal offsets the
+gap bound of 24 cycles in section 8 therefore keeps every stream at its own
+``S``, for any number of streams. A load that lowers a lane's offset between
+two streams that close delays the second by up to the drop in ``ceil(o /
+2)``, and each later stream at the same offset is late by at least ``g -
+24`` cycles less, so at a gap of exactly 24 cycles the delay can stay. With
+a gap below the bound each
 stream starts ``19 - g + (P - L)`` cycles later against its write side than
 the one before, and a long enough run of such streams ends in an overflow
 (section 3.6). No design that delivers one pair a cycle keeps up with
