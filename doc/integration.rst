@@ -516,7 +516,9 @@ least 24 cycles with ``afe_t<N>_valid`` at 0 between two streams of a track
 (finding C2). With a shorter gap each stream is read later against its own
 samples than the one before, because the read side delivers one pair a cycle
 and waits 20 cycles between streams, and a long enough run of such sectors
-ends in a range error.
+ends in a range error. A round that lowers a track's offset between two
+sectors that close delays the second one's output by up to half the drop,
+in cycles (specification, section 3.4).
 
 Release 1.1 is made as a metal-only change of the Release 1.0 layouts of both
 levels and both revisions (Maewo-TDMR Design Specification, section 12), so
