@@ -511,7 +511,11 @@ in which the lane's mark was found (Maewo-TDMR Design Specification, section
 lane's input, so when sectors follow each other closely enough that the next
 sector starts before the current one's mark has left the lane, their rounds
 alternate between aligned and misaligned offsets. Release 1.3 mends this in
-the top (design review finding C1). In every release the AFE must leave at
+the top (design review finding C1). Its copy of each partition's stream
+queue counts a stream that starts before that partition is ready (section
+7) although the partition ignores it, and then runs one stream behind until
+the track has been idle for 1,024 cycles, so firmware should start no
+stream on a track before its partition is ready. In every release the AFE must leave at
 least 24 cycles with ``afe_t<N>_valid`` at 0 between two streams of a track
 (finding C2). With a shorter gap each stream is read later against its own
 samples than the one before, because the read side delivers one pair a cycle

@@ -589,10 +589,13 @@ than the stream at the lane's input. The copy takes each stream start and
 each stream end in the partition's order. A stream end comes 16 cycles after
 the stream leaves the partition's queue, so the copy works 16 cycles behind
 it and starts go through the same delay. A stream that the partition never
-reads, such as one that starts while the partition's configuration is not
-ready (section 3.1), leaves no stream end, so the copy of a lane is cleared
-once the lane's input and output have both been idle for 1,024 cycles,
-longer than any stream waits in the queue. When every lane has found a mark
+reads leaves no stream end: one that starts while the partition's
+configuration is not ready (section 3.1), or, beyond the bounds of section 8,
+one abandoned on overflow before its first pair. The copy of that lane then
+runs one stream behind the partition's queue, and its rounds count from the
+offset of the stream before the marked one, until the lane's input and
+output have both been idle for 1,024 cycles, longer than any stream waits in
+the queue, which clears the copy. When every lane has found a mark
 in its current stream, and ``TOP_CONTROL.OFFSET_CONTROL`` is set, the top
 computes
 
