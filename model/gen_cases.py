@@ -1182,6 +1182,129 @@ def case_tdmr_offset_rounds_idle(command):
 
 
 # ======================================================================
+# Offset rounds across replaced streams
+# ======================================================================
+# One train of streams on every lane, 24 cycles apart. A stream of L
+# cycles drains until ceil(o / 2) + 4 + L cycles after its start, and with
+# L below ceil(o / 2) - 44 the stream after next starts before that and
+# replaces the waiting one, a range error (DS 3.6). Every other stream is
+# delivered. The preamble places each round's load after the replaced
+# stream has started and well before the next delivered one starts, so
+# the replaced and the replacing stream run at different offsets. Each
+# sector has its own displacement on every track, so every round loads
+# new offsets.
+REPLACE_STREAMS    = 7
+REPLACE_CYCLES     = 420
+REPLACE_GAP        = 24
+REPLACE_LEAD       = 400
+REPLACE_SHIFT      = 48
+REPLACE_OFFSET_MIN = 1000
+REPLACE_MARGIN     = 16
+
+
+def replace_stimulus(seed):
+    rng = np.random.default_rng(seed)
+    shifts = rng.integers(0, REPLACE_SHIFT, (REPLACE_STREAMS, model.TRACKS))
+    period = REPLACE_CYCLES + REPLACE_GAP
+    span = 2 * (ROUND_FIRST + REPLACE_STREAMS * period) + 400
+    stimulus = Stimulus(seed, span, [0] * model.TRACKS, 0.0)
+    for n in range(REPLACE_STREAMS):
+        start = ROUND_FIRST + n * period
+        for t in range(model.TRACKS):
+            preamble = REPLACE_LEAD + int(shifts[n][t]) + 8
+            bits = channel.sector_bits(stimulus.rng, preamble, model.SYNC_PATTERN_RESET,
+                                       2 * period - preamble - 16)
+            stimulus.media.place(t, 2 * start - 8, bits)
+            stimulus.stream(t, start, REPLACE_CYCLES, 2 * start - 8 + preamble)
+        stimulus.syncs.append(2 * start + REPLACE_LEAD)
+    return stimulus, shifts
+
+
+def round_loads(top, times, offsets):
+    """Loads of a round from its mark times and the offsets they count from."""
+    latest = max(times)
+    new = [offset + ((latest - time) % model.MARK_MODULUS) for time, offset in zip(times, offsets)]
+    return [max(model.OFFSET_MIN_LEGAL, min(top.offset_max, value - min(new) + top.offset_min))
+            for value in new]
+
+
+def case_tdmr_offset_rounds_replace(command):
+    name = 'tdmr_offset_rounds_replace'
+    stimulus, shifts = replace_stimulus(64)
+    ring = [ring_word(1, model.ADDR_OFFSET_MIN, REPLACE_OFFSET_MIN)]
+    figures = run_top(name, stimulus, ring, command, keep_offsets=False,
+                      allow_error=range(model.TRACKS))
+
+    # One case serves both revisions, whose models must agree
+    tops = []
+    for asym in (False, True):
+        tops.append(model.Tdmr(FIR_TAPS, asym, OFFSET_MAX))
+        for word in ring:
+            tops[-1].ring_write(word)
+    stimulus.channel.rng = np.random.default_rng(stimulus.seed + 1000)
+    valid, sample = stimulus.afe(figures['cycles'])
+    for cycle in range(figures['cycles']):
+        afe = [(int(valid[t, cycle]), int(sample[t, cycle])) for t in range(model.TRACKS)]
+        if tops[0].step(afe) != tops[1].step(afe):
+            raise RuntimeError('%s: the revisions differ in cycle %d' % (name, cycle))
+
+    # Even streams delivered at their own S, odd ones replaced unread
+    top = figures['top']
+    streams = [unit.streams for unit in top.tracks]
+    drains = []
+    for t in range(model.TRACKS):
+        if len(streams[t]) != REPLACE_STREAMS:
+            raise RuntimeError('%s: lane %d has %d streams' % (name, t, len(streams[t])))
+        for n, stream in enumerate(streams[t]):
+            if n % 2:
+                if stream.state != 'abandoned' or stream.pair:
+                    raise RuntimeError('%s: lane %d stream %d is not replaced' % (name, t, n))
+                continue
+            if stream.state != 'done' or \
+                    stream.start != stream.t0 + model.ceil_half(stream.offset) + 4:
+                raise RuntimeError('%s: lane %d stream %d is late or not whole' % (name, t, n))
+            if n + 2 < REPLACE_STREAMS:
+                drain = stream.start + stream.pair - streams[t][n + 2].t0
+                if drain < REPLACE_MARGIN:
+                    raise RuntimeError('%s: lane %d stream %d ends %d cycles after stream %d '
+                                       'starts' % (name, t, n, drain, n + 2))
+                drains.append(drain)
+
+    # Round r comes from stream 2r and applies from stream 2r + 2 on
+    delivered = list(range(0, REPLACE_STREAMS, 2))
+    expected = [[REPLACE_OFFSET_MIN + int(max(shifts[n])) - int(s) for s in shifts[n]]
+                for n in delivered]
+    if [offsets for _, offsets in top.loads] != expected:
+        raise RuntimeError('%s: loads %s, expected %s' % (name, top.loads, expected))
+    for t in range(model.TRACKS):
+        offsets = [model.OFFSET_RESET if n < 2 else expected[n // 2 - 1][t]
+                   for n in range(REPLACE_STREAMS)]
+        if [s.offset for s in streams[t]] != offsets:
+            raise RuntimeError('%s: lane %d offsets %s' % (name, t, [s.offset for s in streams[t]]))
+
+    # A copy that kept the replaced stream would load other offsets
+    marks = [[time for lane, time, _ in top.marks if lane == t] for t in range(model.TRACKS)]
+    stale = []
+    for r, n in enumerate(delivered[1:], 1):
+        times = [marks[t][r] for t in range(model.TRACKS)]
+        kept = [streams[t][n - 1].offset for t in range(model.TRACKS)]
+        if round_loads(top, times, kept) != expected[r]:
+            stale.append(r)
+    if not stale:
+        raise RuntimeError('%s: no round depends on the replaced stream' % name)
+
+    replaced = sum(1 for t in range(model.TRACKS) for s in streams[t] if s.state == 'abandoned')
+    print('  displacements by stream, lane 0: %s' % [int(s) for s in shifts[:, 0]])
+    print('  offsets in force by stream, lane 0: %s' % [s.offset for s in streams[0]])
+    print('  replaced streams %d, rounds %d, rounds that differ from the replaced stream: %s'
+          % (replaced, len(top.loads), stale))
+    print('  delivered streams end %d to %d cycles after the stream after next starts'
+          % (min(drains), max(drains)))
+    figures.update(replaced=replaced, stale=stale)
+    return figures
+
+
+# ======================================================================
 # Back-to-back streams
 # ======================================================================
 # Streams on one track, each a sector of its own, with a fixed number of
@@ -1539,6 +1662,7 @@ CASES = {
     'tdmr_offset_rounds':      (case_tdmr_offset_rounds, RELEASE_1_1),
     'tdmr_offset_rounds_random': (case_tdmr_offset_rounds_random, RELEASE_1_1),
     'tdmr_offset_rounds_idle': (case_tdmr_offset_rounds_idle, RELEASE_1_1),
+    'tdmr_offset_rounds_replace': (case_tdmr_offset_rounds_replace, RELEASE_1_1),
     'trk_back_to_back':        (case_trk_back_to_back, RELEASE_1_1),
     'trk_back_to_back_short':  (case_trk_back_to_back_short, RELEASE_1_1),
     'trk_back_to_back_beyond': (case_trk_back_to_back_beyond, RELEASE_1_1),
