@@ -1214,3 +1214,136 @@ equivalent within its time limit, so they remain survivors.
 The ``mutants`` check of ``tdmr_asym_relayout`` has not run with the new case,
 and its bench was run by hand only. ``coverage``, ``gatesim`` and ``faults``
 have not run with the twelve runs in either configuration.
+
+14.9 Offset rounds across replaced streams
+------------------------------------------
+
+``tdmr_offset_rounds_replace`` checks the replace rule of offset control's
+copy of the stream queue (DS 6.3). A stream that starts while one stream is
+draining and another is waiting replaces the waiting one and sets the range
+error (DS 3.6). The copy must then hold the new stream, so that a mark found
+in it counts from its own offset. No earlier top case lets a partition
+replace a waiting stream. The case comes from ``model/gen_cases.py
+--fir-taps 8 tdmr_offset_rounds_replace`` (seed 64). Both sign-off lists
+already hold twelve runs, so ``eco/offset_rounds_tb.patch`` adds the case to
+the ``controls`` run of both relayout benches, after ``saturation``. It can
+also be run alone with ``+test=offset_rounds_replace``.
+
+Every lane reads a train of seven streams of 420 cycles (840 samples) that
+start at cycle 40 and lie 24 cycles apart at the pins, the gap bound of DS
+8. Each stream is a sector of its own, with its preamble starting 8 samples
+ahead of the stream and its sync mark ``400 + d`` samples after the
+stream's first sample. The displacement ``d`` is drawn between 0 and 47
+samples for every stream and track, so every round loads new offsets. The
+readback is the channel of DS 8 without skew or frequency offset, and the
+partitions keep their reset configuration. The only ring write sets
+``OFFSET_MIN`` to 1,000, and every lane starts at the reset offset of 1,024.
+
+A stream of ``L`` cycles at offset ``o`` drains until about
+``ceil(o / 2) + 4 + L`` cycles after its ``t0`` (DS 3.4, 3.5), and the
+stream after next starts ``2 (L + g)`` cycles after it. With ``g = 24`` the
+stream after next therefore replaces the waiting one while
+``L < ceil(o / 2) - 44`` or so, which is 456 cycles at the lowest offset of
+the case. Streams 0, 2, 4 and 6 of every lane are delivered, and streams 1,
+3 and 5 are replaced before they are read. The round of stream ``2r`` loads
+after stream ``2r + 1`` has started and before stream ``2r + 2`` starts, so
+the replaced stream runs at the offsets of the round before (1,024 for
+stream 1) and the stream that replaces it at the new ones. The marks of
+streams 2, 4 and 6, 24 of the 32 marks, are therefore found in a stream
+that entered the queue by replacing the waiting one.
+
+The model's figures are given below. Stream starts are counted at the
+``tdmr`` pins. The loads are the model's cycles of ``align_load``, which the
+design asserts 8 cycles later.
+
+=================================================== ==============================================
+figure                                              value
+=================================================== ==============================================
+cycles, ring writes                                 3,703 and 1
+streams                                             56, of which 32 delivered and 24 replaced
+drain left when the stream after next starts        37 to 59 cycles
+rounds (loads in cycles)                            4 (803, 1,690, 2,582 and 3,460)
+load after the replaced stream's start              318 to 322 cycles
+load before the next delivered stream's start       122 to 126 cycles
+offsets in force                                    1,024 in streams 0 and 1, the loads of round
+                                                    ``r`` in streams ``2r + 2`` and ``2r + 3``
+decision errors                                     0 of 12,568 bits
+final ``STATUS`` of every lane                      0x0001 (``RANGE_ERROR``)
+=================================================== ==============================================
+
+The generator requires the models of both revisions to give equal outputs.
+Every delivered stream must start at its own ``S`` and end whole, and every
+replaced stream must be abandoned with no pair issued. The stream after next
+must start at least 16 cycles before a delivered stream stops draining.
+Round ``r`` must load ``1000 + max d(2r) - d(2r, k)`` on lane ``k``, and the
+streams must run at the offsets listed above. The generator also computes
+rounds 1 to 3 as if their marks counted from the offsets of the replaced
+stream, and requires at least one of them to load other offsets. All three
+do. The bench compares every output in every cycle and makes the final reads
+of section 14.2.
+
+The runs were made by hand. Each bench was built by Verilator 5.046
+(``--binary --timing``, default C++ optimization, ``-j 4``) from the file
+list of the revision's relayout design, with the copies that ``make
+metal-src relayout-src`` writes, the kit's cell model of the clock gate,
+``rtl/macros/fakeregfile_128x64.sv`` and the bench with
+``eco/offset_rounds_tb.patch`` applied. Two more builds of each bench were
+made. One has a monitor bound into ``tdmr_tb`` that compares, in every
+cycle, the current and waiting flags of each lane's copy with the
+partition's queue 16 cycles earlier, and each stream end with the
+partition's retire 16 cycles earlier. The monitor is not part of the tree.
+The other takes a copy of the patched ``offset_control.sv`` in which the
+arrival branch writes a new stream to the waiting slot only while that slot
+is empty (line 183, ``else if (!waiting_valid_next)``), so the copy never
+replaces. The verdicts and CPU times are given below, from a machine shared
+with layout runs.
+
+===================================== ================ ================
+run                                   ``base``         ``asym``
+===================================== ================ ================
+Release 1.3                           PASS, 2.0 s      PASS, 2.7 s
+Release 1.3 with the monitor          PASS, 2.2 s      PASS, 2.5 s
+copy that never replaces              FAIL, 2.5 s      FAIL, 2.2 s
+``+test=controls`` on Release 1.3     PASS, 8.5 s      PASS, 8.6 s
+===================================== ================ ================
+
+The monitor printed ``CHECK errors 0 ends 32`` in both revisions, so the
+copy followed the partition's queue in every cycle, and it counted 32 stream
+ends for the 56 stream starts of the case, one for each delivered stream.
+The monitor compares flags alone, and it also reported no error on the copy
+that never replaces (one more build, ``base`` only).
+
+Both failing runs gave 6,991 output mismatches from cycle 2,335, the first
+pair of stream 4 on lane 0, and 19 wrong final reads (``LANE_OFFSET`` and
+``OFFSET`` of every lane, ``FREQUENCY`` of lanes 2, 4 and 5). The copy kept
+stream ``2r - 1`` in its waiting slot, which became current when stream
+``2r - 2`` ended, so the marks of stream ``2r`` counted from the offsets of
+the replaced stream. Round 1 thus counted from 1,024 on every lane, and
+stream 4 ran at wrong offsets on every lane. The run of ``base`` ended as
+follows.
+
+::
+
+  MISMATCH cycle 2338 track 4 expected valid 0 soft 0 0 decision 00 got valid 1 soft 3 -13 decision 10
+  6991 output mismatches, the first in cycle 2335
+  ERROR at 25266.8 ns: final read hop 1 address 28: expected 040e got 041a
+  ERROR at 25266.8 ns: final read hop 1 address 29: expected 03ec got 046f
+  ERROR at 25266.8 ns: final read hop 1 address 2a: expected 03e8 got 0434
+  ERROR at 25266.8 ns: final read hop 1 address 2b: expected 0415 got 0475
+  ERROR at 25266.8 ns: final read hop 1 address 2c: expected 0411 got 03ef
+  ERROR at 25266.8 ns: final read hop 1 address 2d: expected 03ff got 03f2
+  ERROR at 25266.8 ns: final read hop 1 address 2e: expected 0401 got 03e8
+  ERROR at 25266.8 ns: final read hop 1 address 2f: expected 0414 got 041a
+  run offset_rounds_replace: 7010 errors
+  BENCH FAIL
+
+The case simulates 25.3 us, about as long as each of the other three
+``controls`` cases, and brings the simulated time of that run from 74.9 us
+to 100.1 us. Alone it took 2.0 s of the 8.5 s of ``controls`` in ``base``.
+The patch applies with ``patch -p1`` to the Release 1.3 bench copies of
+both revisions (checked with ``--dry-run``), but ``make relayout-src`` does
+not yet apply it, so ``signoff run`` has not run the case. The last
+sign-off of ``tdmr_relayout`` took 38.4 s for all twelve runs against the
+40 s that sign-off allows (section 14.8), so the total must be measured
+again once the patch is in the relayout bench. ``mutants``, ``coverage``,
+``gatesim`` and ``faults`` have not run with the case.
