@@ -270,7 +270,10 @@ cleared only by loading ``CONTROL`` with ``CLEAR_ERROR`` set.
 A stream is draining from its ``t0`` until the read side goes idle after it or
 abandons it. A stream start while one stream is draining and another is
 already waiting to start is also a range error, and the new stream replaces
-the waiting one. Streams shorter than their offset, back to back, cause this.
+the waiting one. Back-to-back streams of ``L`` cycles with gaps of ``g``
+cycles cause this when ``L + 2 g`` is at most about ``ceil(o / 2) + 3``,
+so that a stream's first pair is due after the start of the stream after
+next (case ``tdmr_offset_rounds_replace``).
 On overflow the stream that owns the oldest unfetched word is abandoned in the
 cycle of the write, and a pair of it that is due in that cycle is not issued.
 The fetch rule above fixes that cycle, so a test compares a stream that

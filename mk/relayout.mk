@@ -35,7 +35,10 @@ trk-relayout-abstract: trk-metal-abstract
 # ----------------------------------------------------------------------
 # Patched copies
 # ----------------------------------------------------------------------
-# The bench is the Release 1.1 copy: the new cases are vectors.
+# The bench is the Release 1.1 copy, whose controls run also drives the
+# case with replaced streams.
+RELAYOUT_TB       := eco/offset_rounds_tb.patch
+
 relayout_patch     = $(ASYM_PATCH) -d $(1) < $(2) || { echo "relayout: $(2) does not apply to $(3)"; exit 1; }
 
 $(RELAYOUT_SRC)/base/src/rtl/.patched: $(METAL_SRC)/base/src/rtl/.patched $(RELAYOUT_RTL)
@@ -55,10 +58,12 @@ $(RELAYOUT_SRC)/asym/src/rtl/.patched: $(METAL_SRC)/asym/src/rtl/.patched $(RELA
 	$(call relayout_patch,$(dir $(@D)),$(RELAYOUT_ASYM_RTL),the Release 1.3 asym copy of rtl/)
 	touch $@
 
-$(RELAYOUT_SRC)/%/src/tb/.patched: $(METAL_SRC)/%/src/tb/.patched
+$(RELAYOUT_SRC)/%/src/tb/.patched: $(METAL_SRC)/%/src/tb/.patched $(RELAYOUT_TB)
 	rm -rf $(@D)
 	mkdir -p $(dir $(@D))
 	cp -R $(METAL_SRC)/$*/src/tb $(dir $(@D))
+	rm $(@D)/.patched
+	$(call relayout_patch,$(dir $(@D)),$(RELAYOUT_TB),the Release 1.1 copy of tb/)
 	touch $@
 
 # ----------------------------------------------------------------------
