@@ -101,7 +101,7 @@ The Release 1.1 targets against the figures of run REL13, both revisions:
 | scan flush, reset check | all chains, all known | 5 of 5, 10 of 10 and 15 of 15 | the same |
 | coverage, lines and branches | >= 90% | `trk` 98.9%, 95.5% | `trk` 99.0%, 95.9% |
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (not signed off)
 
 Release 1.2 takes up the setup at SS that the Release 1.1 tops miss, with
 their clock and in metal only, on the same spare-stage base layers in both
@@ -162,6 +162,68 @@ release that it builds, beside the sign-off runs.
 
 The offset control of the `base` top after the stage (CP6): moved cells in
 green, and the clock nets that gained or lost a pin in yellow.
+
+Release 1.2 had no complete release run, and its work ended there: Release
+1.3 lays the tops out again, so their metal stage and clock plan are not
+part of it. Release 1.2 as it stood is commit d755973, and `make signoff
+STAGE=metal` still builds it.
+
+## Release 1.3 (in progress, not signed off)
+
+Release 1.3 mends two faults of the data path that Releases 1.0 to 1.2
+carry in both revisions (design review findings C1 and C2).
+
+* Offset control counted each lane's new offset from the offset of the
+  stream last started at the lane's input, so when the next sector started
+  before the current one's mark had left the lane, the round counted from
+  the newer sector's offset, and four of six sectors in the failing case
+  were misaligned by the whole skew. The top now keeps a copy of each
+  partition's stream queue and counts from the stream in which the mark
+  was found (specification, section 6.3). The change adds registers to the
+  top, so the top is laid out again from its RTL, in the same outline,
+  floorplan and pins, on the partitions of Release 1.1, which the mend does
+  not touch (flow notes, section 12).
+* Back-to-back streams with short gaps made each stream start later against
+  its own samples than the one before, because the read side waits 20
+  cycles between streams and delivers one pair a cycle, until the packer
+  overwrote. No design that delivers one pair a cycle keeps up with streams
+  whose pairs outnumber their cycles plus their gaps, so the specification
+  now bounds the gap between two streams of a track at 24 cycles and gives
+  the start rule (sections 3.4 and 8). The RTL is unchanged for this.
+
+`make signoff` builds Release 1.3 by default (`STAGE=relayout`): the
+partitions as in Release 1.1 (their ECO, spare and metal stages) and the
+tops laid out again (`tdmr-relayout`), signed off as `trk_metal`,
+`tdmr_relayout`, `trk_asym_metal` and `tdmr_asym_relayout`. The mend is
+`eco/offset_rounds_rtl.patch` (and `eco/offset_rounds_asym_rtl.patch`) on
+the Release 1.1 copies. The top's spare stage, metal stage and clock plan
+of Releases 1.1 and 1.2 are not part of Release 1.3; they stay in the tree
+and build with `make signoff STAGE=metal` (Release 1.2 as it stood is commit
+d755973), and CI no longer runs `tdmr_metal`.
+
+The top cases `tdmr_offset_rounds` and `tdmr_offset_rounds_random` failed
+on the Release 1.1 RTL in both revisions (5,803 and 16,255 output
+mismatches) and pass on Release 1.3, and `tdmr_offset_rounds_idle` and
+`tdmr_offset_rounds_replace` cover a lane's queue after an idle gap and
+streams that a partition replaces. The partition cases `trk_back_to_back`
+and `trk_back_to_back_short` show every stream starting at its own `S` at
+the gap bound, and `trk_back_to_back_beyond` the range error below it
+(verification plan, section 14; run record
+[runs/relayout.rst](runs/relayout.rst), section 1).
+
+Release 1.3 has no release run yet, so it is not signed off, and the
+hand-off of record stays Release 1.0. Run RL1 built it by hand in the
+working build folder ([runs/relayout.rst](runs/relayout.rst), section 2):
+the partitions gave SIGNOFF PASS with the release bars and REL13's figures
+(`trk_metal` +9.9 ps setup at SS and +5.3 ps hold at FF, `trk_asym_metal`
++2.6 and +6.3 ps), and the tops' ECO stage closed in its own timing at
++89.6 ps setup at SS and +3.3 ps hold at FF (`base`) and +80.6 and +2.1 ps
+(`asym`), with no routing violation.
+
+![tdmr offset control in Release 1.3](runs/tdmr_relayout.png)
+
+The offset control of the `base` top in RL1, with the copy of the stream
+queues in yellow.
 
 ## Targets and measured figures, Release 1.0
 
@@ -255,6 +317,24 @@ of the partition's extracted netlist inside the top.
   after "Reached limit on the number of timeframes (8).", on the same proof
   model that MP7's run proved ("Networks are equivalent."). Why REL13's
   tools took more processor time was not traced.
+* Release 1.3: no release run, and the tops' sign-off configurations have
+  no row in `runs/signoff.csv` until a `signoff run --record` of each
+  (run record Release 1.3, section 2).
+* Release 1.3: a stream that a partition never reads (one started before
+  its configuration is ready, or one abandoned on overflow before its first
+  pair, beyond the bounds) leaves the top's copy of that lane one stream
+  behind until the lane has been idle for 1,024 cycles, and rounds in
+  between count from the previous stream's offset (specification, section
+  6.3). Firmware should start no stream before the partition is ready.
+* Release 1.3: the gap bound of 24 cycles is exact for 5 excess pairs, the
+  figure at the bounds of section 8, and a round that lowers a lane's
+  offset between two close streams still delays the second
+  (specification, section 3.4). Streams with gaps of one cycle, as in the
+  case that found the fault, cannot all be delivered by any design that
+  delivers one pair a cycle, so the fault is closed by the bound and not by
+  the RTL.
+* Release 1.3: the `asym` top's twelve bench runs took 49 s together, over
+  the 40 s that keeps gatesim and mutants short.
 * SRAM figures rest on a typical-only view and are estimates.
 
 ## Tools and commands
