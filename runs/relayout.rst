@@ -130,3 +130,42 @@ The offset control of the ``base`` top in RL1, made by
 ``scripts/relayout_picture.tcl`` from its ``6_final.odb``: the unit's cells,
 and in yellow the stream queue copy (521 of its 1,319 cells), along the
 strip's middle.
+
+The tops' sign-off runs were started by hand with ``--record`` once each
+top's ECO stage had ended, ``asym`` at 00:12 and ``base`` at 00:25, and took
+about 65 and 55 minutes. The ``asym`` run started before the ``base`` top's
+database existed, so its ``frozen`` check, which compares the outline and
+pins with that database, could not run and failed. It was run alone once the
+``base`` top was there::
+
+    SIGNOFF PASS tdmr_relayout: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF FAIL tdmr_asym_relayout (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, record
+    PASS  frozen       4 of 4 items passed, 46 s          (tdmr_asym_relayout, --only frozen)
+
+Their figures went into ``runs/signoff.csv``, which the release run's
+``record`` check compares with.
+
+========================  ============  ============  ============  ==========  ============
+configuration             setup (SS)    hold (FF)     power         cells       wire
+========================  ============  ============  ============  ==========  ============
+``tdmr_relayout``         +89.6 ps      +3.3 ps       237.5 mW      11,192      114,910 um
+``tdmr_asym_relayout``    +80.6 ps      +2.1 ps       254.9 mW      11,168      115,357 um
+========================  ============  ============  ============  ==========  ============
+
+Both tops' mutants passed: ``tdmr_relayout`` caught 29 of 30 and 18 of 20
+control mutants (1,941 s), ``tdmr_asym_relayout`` 30 of 30 and 18 of 20
+(2,392 s). The faults check caught all four faults of each, the new
+``offset_newest_stream`` on ``+test=offset_rounds``. The DRC run
+took 3,026 and 3,515 s. The ``asym`` SRAM placement matched ``base``
+(``make sram-placement``).
+
+3 Not Run
+=========
+
+RL1 is not a release run: it did not start from a clean clone, its steps
+were started by hand, and the ``asym`` top's sign-off is split over two
+runs. When this record was written, the project's own checks (scan flush,
+four-state reset check, SLVT share, channels, IR sum, clock-pin skew, flat
+timing and the pin order) were running on ``asym`` and had not started on
+``base``, and the hand-off views of Release 1.3 had not been built.
+

@@ -173,8 +173,10 @@ REL14 make signoff, Release 1.2, clean       sign-off   +9.9     --       +5.3  
       trk_metal, trk_asym_metal PASS
 RL1   Release 1.3 by hand: partitions as     sign-off   +9.9     --       +5.3    0        0     35,379       --
       REL13 (trk_metal, trk_asym_metal PASS  (trk)      +2.6              +6.3    0        0     38,577
-      with --release); tops laid out again   ECO (top)  +89.6    0.00     +3.3    0        0     (top) 11,200 --
-      from the mended RTL, base then asym               +80.6    0.00     +2.1    0        0     (top) 11,176
+      with --release); tops laid out again   sign-off   +89.6    0.00     +3.3    0        0     (top) 11,192 --
+      from the mended RTL; tdmr_relayout     (top)      +80.6    0.00     +2.1    0        0     (top) 11,168
+      PASS, tdmr_asym_relayout 30 passed,
+      frozen alone passed after base
 ===== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3

@@ -53,6 +53,24 @@ tdmr_asym_metal,setup_slack_ns,-0.05563
 tdmr_asym_metal,synth_cells,9704
 tdmr_asym_metal,timed_endpoints,9236
 tdmr_asym_metal,wire_length_um,110458
+tdmr_asym_relayout,bench_cycles,5617
+tdmr_asym_relayout,bench_samples_per_cycle,16
+tdmr_asym_relayout,bench_track_samples_per_cycle,2
+tdmr_asym_relayout,bench_window_end_ns,37599.3
+tdmr_asym_relayout,bench_window_start_ns,34081
+tdmr_asym_relayout,cell_area_um2,2199.38
+tdmr_asym_relayout,core_area_um2,108290
+tdmr_asym_relayout,die_area_um2,109455
+tdmr_asym_relayout,excepted_endpoints,2684
+tdmr_asym_relayout,exceptions,12
+tdmr_asym_relayout,hold_slack_ns,0.002095
+tdmr_asym_relayout,max_delays_ns,10.8888
+tdmr_asym_relayout,period_ns,0.8888
+tdmr_asym_relayout,power_mw,254.885
+tdmr_asym_relayout,setup_slack_ns,0.080616
+tdmr_asym_relayout,synth_cells,11168
+tdmr_asym_relayout,timed_endpoints,10990
+tdmr_asym_relayout,wire_length_um,115357
 tdmr_metal,bench_cycles,5621
 tdmr_metal,bench_samples_per_cycle,16
 tdmr_metal,bench_track_samples_per_cycle,2
@@ -71,6 +89,24 @@ tdmr_metal,setup_slack_ns,0.001215
 tdmr_metal,synth_cells,9704
 tdmr_metal,timed_endpoints,9236
 tdmr_metal,wire_length_um,110722
+tdmr_relayout,bench_cycles,5621
+tdmr_relayout,bench_samples_per_cycle,16
+tdmr_relayout,bench_track_samples_per_cycle,2
+tdmr_relayout,bench_window_end_ns,10176
+tdmr_relayout,bench_window_start_ns,6659.6
+tdmr_relayout,cell_area_um2,2208.67
+tdmr_relayout,core_area_um2,108290
+tdmr_relayout,die_area_um2,109455
+tdmr_relayout,excepted_endpoints,2666
+tdmr_relayout,exceptions,12
+tdmr_relayout,hold_slack_ns,0.003293
+tdmr_relayout,max_delays_ns,10.8888
+tdmr_relayout,period_ns,0.8888
+tdmr_relayout,power_mw,237.485
+tdmr_relayout,setup_slack_ns,0.089578
+tdmr_relayout,synth_cells,11192
+tdmr_relayout,timed_endpoints,10954
+tdmr_relayout,wire_length_um,114907
 trk,bench_cycles,4133
 trk,bench_track_samples_per_cycle,2
 trk,bench_window_end_ns,6386.1

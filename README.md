@@ -216,9 +216,13 @@ hand-off of record stays Release 1.0. Run RL1 built it by hand in the
 working build folder ([runs/relayout.rst](runs/relayout.rst), section 2):
 the partitions gave SIGNOFF PASS with the release bars and REL13's figures
 (`trk_metal` +9.9 ps setup at SS and +5.3 ps hold at FF, `trk_asym_metal`
-+2.6 and +6.3 ps), and the tops' ECO stage closed in its own timing at
-+89.6 ps setup at SS and +3.3 ps hold at FF (`base`) and +80.6 and +2.1 ps
-(`asym`), with no routing violation.
++2.6 and +6.3 ps). The tops' sign-off runs (`--record`, not the release
+bars) met setup and hold in both modes: `tdmr_relayout` gave SIGNOFF PASS
+(30 checks) with +89.6 ps of setup at SS and +3.3 ps of hold at FF, and
+`tdmr_asym_relayout` passed 30 checks with +80.6 and +2.1 ps and failed
+only `frozen`, because it ran before the `base` top's database existed;
+`frozen` alone passed afterwards. Their figures are now the record that a
+release run is compared with.
 
 ![tdmr offset control in Release 1.3](runs/tdmr_relayout.png)
 
@@ -317,9 +321,9 @@ of the partition's extracted netlist inside the top.
   after "Reached limit on the number of timeframes (8).", on the same proof
   model that MP7's run proved ("Networks are equivalent."). Why REL13's
   tools took more processor time was not traced.
-* Release 1.3: no release run, and the tops' sign-off configurations have
-  no row in `runs/signoff.csv` until a `signoff run --record` of each
-  (run record Release 1.3, section 2).
+* Release 1.3: no release run yet. RL1 was made by hand, and the project's
+  own checks had not all run on it when this was written (run record
+  Release 1.3, section 3).
 * Release 1.3: a stream that a partition never reads (one started before
   its configuration is ready, or one abandoned on overflow before its first
   pair, beyond the bounds) leaves the top's copy of that lane one stream
