@@ -159,13 +159,36 @@ control mutants (1,941 s), ``tdmr_asym_relayout`` 30 of 30 and 18 of 20
 took 3,026 and 3,515 s. The ``asym`` SRAM placement matched ``base``
 (``make sram-placement``).
 
-3 Not Run
+3 Project Checks
+================
+
+The project's own checks then ran on both revisions of RL1 with ``make
+VARIANT=... STAGE=relayout -k trk-scan-flush trk-xcheck tdmr-scan-flush
+tdmr-xcheck figures XCHECK_STAGE=1``, as ``signoff-revision`` runs them, and
+``make pin-order-check`` (and ``sram-placement`` for ``asym``). Every one
+passed, and the scan flush and reset check failed on their bad cases as they
+must. The figures are below.
+
+=====================================  ======================  ======================
+figure                                 ``base``                ``asym``
+=====================================  ======================  ======================
+scan flush, both levels                all chains              all chains
+outputs known after resets             10 of 10, 15 of 15      10 of 10, 15 of 15
+SLVT share, ``trk`` / ``tdmr``         20.1% / 10.8%           25.3% / 10.8%
+channels                               10.368 um               10.368 um
+IR drop, VDD / VSS (sum)               1.50% / 1.51%           1.44% / 1.48%
+partition clock-pin skew, SS / FF      12.21 / 10.10 ps        12.44 / 10.36 ps
+flat ``func`` setup at SS              +9.93 ps                +2.56 ps
+flat ``func`` hold at FF / SS          +3.29 / +13.72 ps       +2.10 / +12.19 ps
+flat ``shift`` setup at SS             +289.66 ps              +233.39 ps
+flat ``shift`` hold at FF / SS         +3.29 / +29.46 ps       +2.10 / +28.15 ps
+pin order                              342 pins as committed   342 pins as committed
+=====================================  ======================  ======================
+
+4 Not Run
 =========
 
 RL1 is not a release run: it did not start from a clean clone, its steps
 were started by hand, and the ``asym`` top's sign-off is split over two
-runs. When this record was written, the project's own checks (scan flush,
-four-state reset check, SLVT share, channels, IR sum, clock-pin skew, flat
-timing and the pin order) were running on ``asym`` and had not started on
-``base``, and the hand-off views of Release 1.3 had not been built.
-
+runs. The hand-off views of Release 1.3 (``make handoff-check
+HANDOFF_RELEASE=1.3``) were not built.

@@ -222,7 +222,11 @@ bars) met setup and hold in both modes: `tdmr_relayout` gave SIGNOFF PASS
 `tdmr_asym_relayout` passed 30 checks with +80.6 and +2.1 ps and failed
 only `frozen`, because it ran before the `base` top's database existed;
 `frozen` alone passed afterwards. Their figures are now the record that a
-release run is compared with.
+release run is compared with. Every project check passed on both revisions:
+flat timing +9.93 ps (`base`) and +2.56 ps (`asym`) of setup at SS and +3.29
+and +2.10 ps of hold at FF, IR drop at most 1.51% per rail, partition
+clock-pin skew at most 12.44 ps, SLVT at most 25.3%, and the pins as
+committed (run record, section 3).
 
 ![tdmr offset control in Release 1.3](runs/tdmr_relayout.png)
 
@@ -321,9 +325,9 @@ of the partition's extracted netlist inside the top.
   after "Reached limit on the number of timeframes (8).", on the same proof
   model that MP7's run proved ("Networks are equivalent."). Why REL13's
   tools took more processor time was not traced.
-* Release 1.3: no release run yet. RL1 was made by hand, and the project's
-  own checks had not all run on it when this was written (run record
-  Release 1.3, section 3).
+* Release 1.3: no release run yet. RL1 was made by hand, the `asym` top's
+  sign-off is split over two runs, and its hand-off views were not built
+  (run record Release 1.3, section 4).
 * Release 1.3: a stream that a partition never reads (one started before
   its configuration is ready, or one abandoned on overflow before its first
   pair, beyond the bounds) leaves the top's copy of that lane one stream
