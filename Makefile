@@ -67,7 +67,7 @@ help:
 	@echo "make trk-eco       trk ECO stage; trk-eco-abstract writes its views for the top"
 	@echo "make tdmr-eco      tdmr ECO stage, on the partition after its own"
 	@echo "make signoff       both revisions: every level to GDS, ECO stages, sign-off and own checks"
-	@echo "make handoff       views of the last release signed off; HANDOFF_RELEASE=1.2 for Release 1.2's"
+	@echo "make handoff       views of the last release signed off; HANDOFF_RELEASE=1.0 for Release 1.0's"
 
 all: tdmr-eco
 

@@ -489,7 +489,7 @@ sign-off target makes it first. ``STAGE=eco`` builds and signs off Release 1.0 e
 with its own configurations.
 
 ``make handoff`` builds the views for chip integration from both routed
-databases of the release that ``HANDOFF_RELEASE`` names (default 1.0, the
+databases of the release that ``HANDOFF_RELEASE`` names (default 1.3, the
 last release signed off), whatever ``STAGE`` is. ``make pin-order-check`` and
 ``make sram-placement`` compare a revision's pins and SRAMs with the base
 revision's, on the databases of ``STAGE``. They are described in the

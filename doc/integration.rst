@@ -13,10 +13,12 @@ Maewo-TDMR is delivered to chip integration as one hard block, ``tdmr``, with
 the eight track partitions ``u_trk0`` to ``u_trk7`` already placed inside it.
 The block is a rectangle with every signal pin on its south and west edges and
 its supply pins on M9. It routes signals on M1 to M7 and uses M8 and M9 for its
-own power mesh. The figures below come from the partition run R8 (R7 with
-its ECO stage) and the top run T10 with its ECO stage, of the ``base``
-revision (Maewo-TDMR Run Records, section 1), unless a section names another
-run. Both levels of ``base`` passed sign-off in those runs.
+own power mesh. The figures below are those of Release 1.3 in its release
+run REL15, of the ``base`` revision (Release 1.3: Release Run REL15), unless
+a section names another run. Release 1.3 keeps the outline, pins, floorplan
+and power grid of Release 1.0, whose partition run R8 and top run T10
+(Maewo-TDMR Run Records, section 1) give the figures that the later layouts
+did not change.
 
 2 Hand-off Views
 ================
@@ -24,30 +26,31 @@ run. Both levels of ``base`` passed sign-off in those runs.
 2.1 Views
 ---------
 
-The views handed to chip integration are those of Release 1.0, the last
-release that passed sign-off, in run REL (Release 1.0: Run REL, make signoff
-from a clean checkout, section 3). Release 1.1 has not passed, because both
-tops miss setup at SS in its release run REL13 (Release 1.1: Run REL13, make
-signoff from a clean clone, section 3), Release 1.2 has had no complete
-release run, and Release 1.3 none yet. Their views serve checks only and must
-not be integrated.
+The views handed to chip integration are those of Release 1.3, which passed
+sign-off in its release run REL15 (Release 1.3: Release Run REL15, section
+3). Release 1.0 passed in run REL (Release 1.0: Run REL, make signoff from a
+clean checkout, section 3) and is replaced by Release 1.3. Release 1.1 has
+not passed, because both tops miss setup at SS in its release run REL13
+(Release 1.1: Run REL13, make signoff from a clean clone, section 3), and
+Release 1.2 has had no complete release run. Their views serve checks only
+and must not be integrated.
 
 ``make handoff`` builds the views of both levels into
 ``build/handoff/release_RELEASE/VARIANT/LEVEL/`` and writes ``release.txt``
 beside them, which names the release, the revision and the database they
 were written from. ``HANDOFF_RELEASE`` selects the release and defaults to
-1.0. It alone decides the databases, whatever ``STAGE`` ``make signoff`` is
+1.3. It alone decides the databases, whatever ``STAGE`` ``make signoff`` is
 given. The releases are listed below.
 
 =======  ============  =============================  ====================================
 release  sign-off      databases                      command
 =======  ============  =============================  ====================================
-1.0      passed (REL)  ``VARIANT_eco/6_final.odb``    ``make handoff``
+1.0      passed (REL)  ``VARIANT_eco/6_final.odb``    ``make handoff HANDOFF_RELEASE=1.0``
 1.1      not passed    ``VARIANT_metal/6_final.odb``  ``make handoff`` in a checkout of
                        of that commit                 commit 3e125ee
 1.2      not run       ``VARIANT_metal/6_final.odb``  ``make handoff HANDOFF_RELEASE=1.2``
-1.3      not run       ``VARIANT_metal/6_final.odb``  ``make handoff HANDOFF_RELEASE=1.3``
-                       (partition) and
+1.3      passed        ``VARIANT_metal/6_final.odb``  ``make handoff``
+         (REL15)       (partition) and
                        ``VARIANT_relayout_eco/``
                        ``6_final.odb`` (top)
 =======  ============  =============================  ====================================
@@ -239,8 +242,8 @@ The transitions of ``scan_en`` between shift and capture are therefore not
 timed for setup or hold, and its budget above is timed only in the flow
 mode, for repair.
 
-At T10 every other port budget is met at setup and hold, at SS and FF and in
-both modes.
+In REL15 every other port budget is met at setup and hold, at SS and FF and
+in both modes, in both revisions.
 
 5 Supplies and IR Drop
 ======================
@@ -276,15 +279,16 @@ pins.
 The measured drops are given below, in percent of the 0.70 V supply.
 
 ======  ===========================  ============================  ============================
-rail    top (T10, limit 1.5%)        partition (R8, limit 1.0%)    sum (``ir_sum.py``, 2.5%)
+rail    top (limit 1.5%)             partition (limit 1.0%)        sum (``ir_sum.py``, 2.5%)
 ======  ===========================  ============================  ============================
-VDD     0.98% (6.9 mV)               0.51% (3.6 mV)                1.50%
+VDD     0.98% (6.9 mV)               0.52% (3.6 mV)                1.50%
 VSS     1.03% (7.2 mV)               0.48% (3.4 mV)                1.51%
 ======  ===========================  ============================  ============================
 
 Both levels keep within their shares, and the block within its 2.5%, on both
-rails. The ``asym`` revision reads 1.06% and 1.11% at the top (TA2) and 0.38%
-and 0.37% in the partition (RA2), 1.44% and 1.48% in all. The top's figure
+rails. The ``asym`` revision reads 1.06% and 1.11% at the top and 0.38% and
+0.37% in the partition, 1.44% and 1.48% in all. Release 1.0 gave the same
+sums (T10 and R8, TA2 and RA2). The top's figure
 draws each partition's power at the partition's centre, so it also counts
 the partition's own straps between the landing rows and that point.
 
@@ -311,23 +315,28 @@ uncertainty on both clocks, and 5% OCV on cells and nets.
 
 The insertion delay is the clock's arrival at the clock pins of the top's
 port registers and at the partitions' clock pins, measured from the block's
-clock pin on the extracted top of run T10 by ``scripts/clock_skew.py``. The
+clock pin on the extracted ``base`` top of REL15 by ``scripts/clock_skew.py``. The
 mean arrival of the port registers is the reference of every port budget in
 section 4.
 
 ============  ======  ============================  ===============================
 clock         corner  port registers (ps)           partition clock pins (ps)
 ============  ======  ============================  ===============================
-``clk``       SS      437.6, 433.7 to 441.4         223.4, 216.9 to 229.8
-``clk``       FF      264.8, 261.4 to 268.1         140.7, 135.3 to 146.3
-``ring_clk``  SS      571.7, 566.9 to 608.0         369.9, 362.2 to 381.2
-``ring_clk``  FF      353.9, 350.0 to 379.5         241.7, 235.2 to 251.3
+``clk``       SS      420.5, 417.1 to 424.5         211.7, 206.1 to 218.3
+``clk``       FF      255.2, 252.0 to 258.6         134.7, 130.0 to 140.1
+``ring_clk``  SS      581.0, 576.2 to 607.4         380.5, 373.6 to 391.0
+``ring_clk``  FF      361.4, 356.5 to 378.5         249.1, 243.3 to 258.2
 ============  ======  ============================  ===============================
 
 Each entry gives the mean and the range. Sign-off limits a port register's
-distance from the mean to 5% of the period (44.4 ps on ``clk``), which T10
-meets at every corner. The partitions' ``clk`` pins lie 12.9 ps apart at SS
-and 11.1 ps at FF, within the 15 ps that the cross-track budget allows.
+distance from the mean to 5% of the period (44.4 ps on ``clk``), which REL15
+meets at every corner. The partitions' ``clk`` pins lie 12.2 ps apart at SS
+and 10.1 ps at FF, within the 15 ps that the cross-track budget allows. In
+``asym`` the port registers' ``clk`` mean is 423.7 ps at SS and the
+partition pins lie 12.4 ps apart at SS and 10.4 ps at FF. The top laid out
+again in Release 1.3 moved the ``clk`` port registers' mean 17.1 ps earlier
+at SS than Release 1.0's top (T10, 437.6 ps), so a chip that was timed to
+Release 1.0's views must be timed again.
 
 7 Resets
 ========
@@ -430,22 +439,25 @@ needs ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns, which is
 the ``shift`` mode of the constraints. The reset synchronizers are not
 scanned, and the clock gates open on ``scan_en``.
 
-The chain lengths are given below, as traced and flushed by
-``scripts/scan_flush.py`` on T10 with R8 inside.
+The chain lengths of Release 1.3 are given below, as traced and flushed by
+``scripts/scan_flush.py`` in REL15 on the ``base`` top with its partitions
+inside.
 
 =====  ============  ==============  ===========  ================
 chain  clock         per partition   top's own    total (flops)
 =====  ============  ==============  ===========  ================
-0      ``clk``       563             450          4,954
-1      ``clk``       563             449          4,953
-2      ``clk``       563             451          4,955
-3      ``clk``       563             447          4,951
+0      ``clk``       563             558          5,062
+1      ``clk``       563             557          5,061
+2      ``clk``       563             558          5,062
+3      ``clk``       563             557          5,061
 4      ``ring_clk``  483             211          4,075
 =====  ============  ==============  ===========  ================
 
 Every stage is an ``SDFH`` flop, which has only an inverting output, so each
 stage inverts the shifted data. A chain of odd length therefore returns its
-pattern inverted, which here is every chain but chain 0. The block holds 23,888 scan flops. Capture, with ``scan_mode`` at 1 and
+pattern inverted, which here is chains 1, 3 and 4. The block holds 24,321
+scan flops. Release 1.0's top had 450, 449, 451, 447 and 211 flops of its
+own (T10), 23,888 in all. Capture, with ``scan_mode`` at 1 and
 ``scan_en`` at 0, is not a mode of the constraints and has not been timed, and
 no test patterns have been generated.
 
@@ -468,14 +480,14 @@ placement with the base partition's (``scripts/sram_placement.py``). Both
 read the databases of the ``STAGE`` that ``make signoff`` builds, not those
 of ``HANDOFF_RELEASE``, and both must pass before the revision is handed off.
 
-The figures of each revision are listed below.
+The figures of each revision in Release 1.3 are listed below.
 
 ===========  ======================  ======================  ===============  ==============
 revision     runs                    setup at SS (ps)        IR drop VDD      pin order and
                                      ``trk`` / ``tdmr``      (sum)            SRAM placement
 ===========  ======================  ======================  ===============  ==============
-``base``     R8, T10                 +5.7 / +91.9            1.50%            reference
-``asym``     RA2, TA2                +7.0 / +114.5           1.44%            identical
+``base``     REL15                   +9.9 / +89.6            1.50%            reference
+``asym``     REL15                   +2.6 / +80.6            1.44%            identical
 ===========  ======================  ======================  ===============  ==============
 
 11 Offsets and Reader Skew
@@ -489,15 +501,15 @@ samples, because back-to-back sectors at the old high end left the read side
 one word from the overwrite distance (Maewo-TDMR Design Review Table, finding
 B1). The figures of each release are given below.
 
-=========  ==================  =====================================
-release    legal offset        reader skew aligned, ``OFFSET_MIN`` 24
-=========  ==================  =====================================
-1.0        24 to 2,000         up to 1,976 samples
-1.1        24 to 1,936         up to 1,912 samples
-=========  ==================  =====================================
+===========  ==================  =====================================
+release      legal offset        reader skew aligned, ``OFFSET_MIN`` 24
+===========  ==================  =====================================
+1.0          24 to 2,000         up to 1,976 samples
+1.1 to 1.3   24 to 1,936         up to 1,912 samples
+===========  ==================  =====================================
 
 The down-track skew between the head's readers, over the whole stroke, must
-stay within 1,912 samples for Release 1.1. ``OFFSET_MIN`` is the offset of the
+stay within 1,912 samples from Release 1.1 on. ``OFFSET_MIN`` is the offset of the
 latest lane, so firmware that raises it lowers the skew that is aligned by the
 same amount, to 1,936 - ``OFFSET_MIN`` samples. A lane skewed further is
 clamped to 1,936 and stays misaligned by the rest. Its stream is still
@@ -526,5 +538,6 @@ in cycles (specification, section 3.4).
 
 Release 1.1 is made as a metal-only change of the Release 1.0 layouts of both
 levels and both revisions (Maewo-TDMR Design Specification, section 12), so
-its ports and registers are those of Release 1.0. Its timing figures will come
-from its own sign-off runs.
+its ports and registers are those of Release 1.0. Release 1.3 keeps Release
+1.1's partitions and lays the top out again in the same outline and pins,
+with the registers of the stream queue copy added to its offset control.

@@ -1058,8 +1058,9 @@ fail there. The exact comparison with the model is not affected.
 
 ``signoff run --only bench`` then passed on ``tdmr_relayout`` (15 items),
 ``tdmr_asym_relayout`` (15), ``trk_metal`` (15) and ``trk_asym_metal`` (16)
-with the new runs in their lists. ``mutants`` and ``gatesim`` have not run
-with them. The fault ``tests/faults/offset_newest_stream.patch`` puts back
+with the new runs in their lists. Run RL1 and the release run REL15 then
+ran every check of sign-off with them (Release 1.3: Release Run REL15,
+section 3). The fault ``tests/faults/offset_newest_stream.patch`` puts back
 the choice of offset of Releases 1.0 to 1.2 and must fail
 ``+test=offset_rounds``. In the runs by hand, on the mended RTL only the top runs workload
 (``+test=asym_workload`` for ``asym``), outer_gaps, skew and controls were
@@ -1340,10 +1341,12 @@ follows.
 The case simulates 25.3 us, about as long as each of the other three
 ``controls`` cases, and brings the simulated time of that run from 74.9 us
 to 100.1 us. Alone it took 2.0 s of the 8.5 s of ``controls`` in ``base``.
-The patch applies with ``patch -p1`` to the Release 1.3 bench copies of
-both revisions (checked with ``--dry-run``), but ``make relayout-src`` does
-not yet apply it, so ``signoff run`` has not run the case. The last
-sign-off of ``tdmr_relayout`` took 38.4 s for all twelve runs against the
-40 s that sign-off allows (section 14.8), so the total must be measured
-again once the patch is in the relayout bench. ``mutants``, ``coverage``,
-``gatesim`` and ``faults`` have not run with the case.
+``make relayout-src`` applies the patch to the Release 1.3 bench copies of
+both revisions, so every sign-off run of ``tdmr_relayout`` and
+``tdmr_asym_relayout`` runs the case. In the release run REL15 the twelve
+runs took 53.3 s (``base``) and 57.6 s (``asym``) together, with both tops'
+sign-off runs side by side, over the 40 s that sign-off asks for. Its
+``mutants`` check caught 29 of 30 and 18 of 20 in ``tdmr_relayout`` and 30
+of 30 and 18 of 20 in ``tdmr_asym_relayout``, whose control survivors 91
+and 105 are the changes of ``base``'s 91 and 104. ``coverage``,
+``gatesim`` and ``faults`` passed in both.

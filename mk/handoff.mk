@@ -3,11 +3,10 @@
 # ----------------------------------------------------------------------
 # Views come from the databases of one release, HANDOFF_RELEASE, whatever
 # STAGE make signoff builds. The default is the last release that signed
-# off. Releases 1.2 and 1.3 are not signed off, and their views serve
-# checks only. Release 1.1 builds from its own commit, whose metal stage
-# has no clock plan. A later release adds a line naming the stage it ends
-# on.
-HANDOFF_RELEASE        ?= 1.0
+# off. Release 1.2 is not signed off, and its views serve checks only.
+# Release 1.1 builds from its own commit, whose metal stage has no clock
+# plan. A later release adds a line naming the stage it ends on.
+HANDOFF_RELEASE        ?= 1.3
 RELEASE_STAGE_1.0      := eco
 RELEASE_STAGE_1.2      := metal
 RELEASE_STAGE_1.3      := relayout
