@@ -134,15 +134,18 @@ def stream_lag(stimulus, track, stream, first_sample):
 def track_report(stimulus, track, unit, pin_to_input):
     """Per-stream figures of one lane, matched to the schedule."""
     rows = []
-    for stream, (start, count, sync) in zip(unit.streams, stimulus.schedule[track]):
+    schedule = {start + pin_to_input: (start, count, sync)
+                for start, count, sync in stimulus.schedule[track]}
+    for stream in unit.streams:
+        if stream.t0 not in schedule:
+            raise RuntimeError('stream start mismatch on track %d' % track)
+        start, count, sync = schedule[stream.t0]
         row = dict(t0=stream.t0, length=2 * count, offset=stream.offset, state=stream.state,
                    pairs=len(stream.positions), slips=stream.slips, drift=stream.drift,
                    read_margin=stream.min_read_margin, errors=0, bits=0, lag=None,
                    mark_time=None, start_delay=None)
         if stream.start is not None:
             row['start_delay'] = stream.start - (stream.t0 + model.ceil_half(stream.offset) + 4)
-        if stream.t0 != start + pin_to_input:
-            raise RuntimeError('stream start mismatch on track %d' % track)
         lag, d = stream_lag(stimulus, track, stream, 2 * start)
         if lag is not None:
             bits = stimulus.media.bits[track]
@@ -196,8 +199,22 @@ def check_margins(name, units, allow_error=()):
 # ======================================================================
 
 
+def det_word(pins):
+    word = 0
+    for t, (det_valid, soft0, soft1, decision) in enumerate(pins):
+        if det_valid:
+            lane_word = (1 << 22) | (soft_field(soft0, soft1) << 2) | decision
+            word |= lane_word << (24 * t)
+    return word
+
+
+def core_reset(reset, cycle):
+    return reset is not None and reset <= cycle < reset + RESET_LOW + model.RESET_SYNC_EDGES
+
+
 def run_top(name, stimulus, ring, command, top_status=True, load_clearance=60,
-            keep_offsets=True, asym=False, allow_error=(), status_cycles=(), frequency=True):
+            keep_offsets=True, asym=False, allow_error=(), status_cycles=(), frequency=True,
+            reset=None, ready=None):
     last = max(start + count for lane in stimulus.schedule for start, count, _ in lane)
     cycles = last + 2400
     valid, sample = stimulus.afe(cycles)
@@ -215,16 +232,12 @@ def run_top(name, stimulus, ring, command, top_status=True, load_clearance=60,
         for t in range(model.TRACKS):
             word |= ((afe[t][0] << 16) | afe[t][1]) << (20 * t)
         afe_words.append(word)
-        pins = top.step(afe)
+        if cycle == ready:
+            top.configure()
+        pins = top.step(afe, core_reset(reset, cycle))
         statuses.append([unit.read_status(model.ADDR_STATUS) for unit in top.tracks])
-        word = 0
-        active = False
-        for t, (det_valid, soft0, soft1, decision) in enumerate(pins):
-            if det_valid:
-                active = True
-                lane_word = (1 << 22) | (soft_field(soft0, soft1) << 2) | decision
-                word |= lane_word << (24 * t)
-        det_words.append(word)
+        det_words.append(det_word(pins))
+        active = det_words[-1] != 0
         busy = active or any(unit.busy() or any(p is not None for p in unit.pipe)
                              for unit in top.tracks)
         if cycle >= last and not busy:
@@ -259,6 +272,8 @@ def run_top(name, stimulus, ring, command, top_status=True, load_clearance=60,
     files = {'afe.hex': (afe_words, 40), 'det.hex': (det_words, 48)}
     if status_cycles:
         files['status.hex'] = (timed_status(name, statuses, status_cycles), 16)
+    if reset is not None:
+        files['reset.hex'] = ([reset], 8)
     size = write_case(name, stimulus.seed, cycles, ring, final, files, command)
     reports = [track_report(stimulus, t, top.tracks[t], 2) for t in range(model.TRACKS)]
     figures = summarize(name, reports, top.tracks, range(model.TRACKS))
@@ -266,7 +281,7 @@ def run_top(name, stimulus, ring, command, top_status=True, load_clearance=60,
     print('  cycles %d, size %d bytes' % (cycles, size))
     if keep_offsets and (len(top.loads) != 2 or top.loads[0][1] != top.loads[1][1]):
         raise RuntimeError('%s: second sync mark moved the offsets' % name)
-    figures.update(cycles=cycles, size=size, top=top, reports=reports)
+    figures.update(cycles=cycles, size=size, top=top, reports=reports, det=det_words)
     return figures
 
 
@@ -511,8 +526,12 @@ def case_tdmr_asym_underflow_exact(command):
 # OFFSET_MIN at 1,934 brings every lane near the high end after the first
 # sector. The channel runs at -6,000 ppm, far beyond the bound, so each
 # read side falls behind until the packer writes a word that it has not
-# fetched (DS 3.6). Compared in every cycle to the end.
+# fetched (DS 3.6). Compared in every cycle to the end. The fetch runs two
+# words ahead of the head, which puts the overflow about 670 cycles later
+# than with one, so the second stream runs 12,700 cycles past its mark to
+# keep the overflow well inside it in both revisions.
 OVERFLOW_OFFSET_MIN = 1934
+OVERFLOW_CYCLES     = 12700
 
 
 def overflow_top(name, command, asym=False):
@@ -523,7 +542,7 @@ def overflow_top(name, command, asym=False):
     second = stimulus.sector(4000, 30000)
     for t in range(model.TRACKS):
         stimulus.sector_stream(t, first, 1100)
-        stimulus.sector_stream(t, second, stimulus.arrival_cycle(t, second) + 12000)
+        stimulus.sector_stream(t, second, stimulus.arrival_cycle(t, second) + OVERFLOW_CYCLES)
     ring = [ring_word(1, model.ADDR_OFFSET_MIN, OVERFLOW_OFFSET_MIN)]
     figures = run_top(name, stimulus, ring, command, top_status=False, keep_offsets=False,
                       asym=asym, allow_error=range(model.TRACKS))
@@ -533,7 +552,9 @@ def overflow_top(name, command, asym=False):
                 or unit.max_distance != model.BUFFER_WORDS - 1:
             raise RuntimeError('%s: lane %d second stream %s at offset %d'
                                % (name, lane, stream.state, stream.offset))
-    print('  overflow cycles %s' % [unit.max_distance_cycle for unit in figures['top'].tracks])
+    print('  overflow cycles %s, stream ends %s'
+          % ([unit.max_distance_cycle for unit in figures['top'].tracks],
+             [unit.streams[-1].end_cycle for unit in figures['top'].tracks]))
     return figures
 
 
@@ -793,7 +814,7 @@ def case_trk_slicer_zero(command):
 # lane reads. This is a Release 1.0 case, whose high end is 2,000.
 def case_trk_overflow(command):
     seed = 41
-    length = 12000
+    length = 14000
     reference = 1900
     runs = {}
     for offset in (reference, OFFSET_MAX):
@@ -875,9 +896,8 @@ def case_trk_asym_overflow_1936(command):
 
 
 # Two 40,000-sample sectors back to back at -200 ppm, the second starting
-# one cycle after the first ends, so that DS 3.4 delays its read start by
-# about 20 cycles. This is the longest distance between the read and write
-# sides within the bounds of DS 8. Only the recorded lane reads.
+# one cycle after the first ends, five cycles below the gap bound, so that
+# DS 3.4 delays its read start by 5 cycles. Only the recorded lane reads.
 BOUND_SAMPLES = 40000
 BOUND_PPM     = -200.0
 
@@ -944,11 +964,14 @@ def case_trk_bound_1937(command):
     return bound_case('trk_bound_1937', 51, 1937, command, expect_error=True)
 
 
-# Bad input for the bench's distance check: the same at -1,100 ppm, far
+# Bad input for the bench's distance check: the same at -1,600 ppm, far
 # beyond the bound, where the read side comes within one word of the
-# overwrite distance without reaching it.
+# overwrite distance without reaching it. With the second stream 5 cycles
+# late rather than 23 and the fetch two words ahead of the head, the read
+# side keeps about five words more than in Release 1.3, so the drift that
+# reaches 254 words is larger.
 def case_trk_bound_margin_bad(command):
-    figures = bound_case('trk_bound_margin_bad', 51, 1936, command, ppm=-1100.0)
+    figures = bound_case('trk_bound_margin_bad', 51, 1936, command, ppm=-1600.0)
     if figures['distance'] != model.BUFFER_WORDS - 2:
         raise RuntimeError('trk_bound_margin_bad: distance %d words' % figures['distance'])
     return figures
@@ -1305,17 +1328,152 @@ def case_tdmr_offset_rounds_replace(command):
 
 
 # ======================================================================
+# Offset rounds after a core reset
+# ======================================================================
+# Round settings as in round_ring, on readers skewed by 0 to 199 samples.
+# rst_n is low for four cycles, 930 cycles into a first stream of 1,000
+# cycles on every track. Ten cycles after that stream ends a stream of
+# 5,000 cycles starts, which every partition ignores, because its
+# configuration becomes ready while the stream runs (DS 3.1, 7.3). Eight
+# sectors follow, the first 600 cycles after the ignored stream and each
+# 600 cycles after the previous one's last pair, so that a lane never
+# has a stream waiting and never stays quiet long enough to clear offset
+# control's queue copy. Each round must count from the stream in which
+# its marks were found, so every round loads OFFSET_MIN plus each lane's
+# lead and sectors 1 to 7 are aligned.
+#
+# The model ends the resend in one chosen cycle. The design ends it some
+# 800 cycles after the reset, at a time that depends on the ring clock.
+# The ignored stream starts before any node can be ready and ends long
+# after, so every ready cycle inside it gives the same outputs, which the
+# generator checks at its first and last cycle.
+RESET_LEAD    = 120
+RESET_CUT     = 1000
+RESET_AT      = 930
+RESET_LOW     = 4
+RESET_GAP     = 10
+RESET_IGNORED = 5000
+RESET_SPACING = 600
+
+
+def reset_stimulus(seed):
+    rng = np.random.default_rng(seed)
+    skew = [int(s) for s in rng.integers(0, 200, model.TRACKS)]
+    lengths = [2 * int(v) for v in rng.integers(ROUND_SAMPLES[0] // 2, ROUND_SAMPLES[1] // 2 + 1,
+                                                 ROUND_SECTORS)]
+    cut = RESET_LEAD
+    ignored = cut + RESET_CUT + RESET_GAP
+    first = ignored + RESET_IGNORED - 1 + RESET_SPACING
+    span = 2 * (first + sum(lengths) // 2 + RESET_SPACING * ROUND_SECTORS) + 800
+    stimulus = Stimulus(seed, span, skew, 0.0)
+    stimulus.channel = TargetChannel(stimulus.media, skew)
+
+    # Random bits under the first two streams, sectors after them
+    stimulus.media.bits[:, 2 * first:] = 0
+    for t in range(model.TRACKS):
+        stimulus.stream(t, cut, RESET_CUT)
+        stimulus.stream(t, ignored, RESET_IGNORED)
+    preamble = [0, 0, 1, 1] * (ROUND_PREAMBLE // 4)
+    start = first
+    for length in lengths:
+        bits = preamble + channel.sync_bits(model.SYNC_PATTERN_RESET)
+        bits += list(stimulus.rng.integers(0, 2, length - len(bits)))
+        position = 2 * start
+        for t in range(model.TRACKS):
+            stimulus.media.place(t, position, bits)
+            stimulus.stream(t, start + (skew[t] + 1) // 2, length // 2, position + ROUND_PREAMBLE)
+        stimulus.syncs.append(position + ROUND_PREAMBLE)
+        start += length // 2 - 1 + RESET_SPACING
+    return stimulus, skew, lengths, cut, ignored
+
+
+def replay_top(stimulus, ring, cycles, asym, reset, ready):
+    top = model.Tdmr(FIR_TAPS, asym, OFFSET_MAX)
+    for word in ring:
+        top.ring_write(word)
+    valid, sample = stimulus.afe(cycles)
+    words = []
+    for cycle in range(cycles):
+        afe = [(int(valid[t, cycle]), int(sample[t, cycle])) for t in range(model.TRACKS)]
+        if cycle == ready:
+            top.configure()
+        words.append(det_word(top.step(afe, core_reset(reset, cycle))))
+    return words
+
+
+def case_tdmr_reset_ignored(command):
+    name = 'tdmr_reset_ignored'
+    stimulus, skew, lengths, cut, ignored = reset_stimulus(65)
+    ring = round_ring()
+    reset = cut + RESET_AT
+
+    # The partition input register is two cycles behind the pins. A
+    # configure() ahead of cycle c is a ready flag set in cycle c.
+    earliest = ignored + 3
+    latest = ignored + RESET_IGNORED + 1
+    figures = run_top(name, stimulus, ring, command, keep_offsets=False, reset=reset,
+                      ready=earliest)
+
+    # Both revisions, and the latest ready cycle, give the same outputs
+    for asym, ready in ((False, latest), (True, earliest), (True, latest)):
+        words = replay_top(stimulus, ring, figures['cycles'], asym, reset, ready)
+        if words != figures['det']:
+            cycle = next(c for c, w in enumerate(words) if w != figures['det'][c])
+            raise RuntimeError('%s: %s, ready in cycle %d, differs in cycle %d'
+                               % (name, 'asym' if asym else 'base', ready, cycle))
+
+    # The first stream is cut, the second ignored
+    top = figures['top']
+    streams = [unit.streams for unit in top.tracks]
+    for t in range(model.TRACKS):
+        if len(streams[t]) != ROUND_SECTORS + 1 or streams[t][0].state != 'reset' \
+                or any(s.state != 'done' for s in streams[t][1:]):
+            raise RuntimeError('%s: lane %d streams %s' % (name, t, [s.state for s in streams[t]]))
+        if streams[t][0].t0 != cut + 2 or streams[t][1].t0 <= ignored + RESET_IGNORED + 2:
+            raise RuntimeError('%s: lane %d takes the ignored stream' % (name, t))
+    if any(time < 2 * reset for _, time, _ in top.marks):
+        raise RuntimeError('%s: a mark before the reset' % name)
+
+    # Every round from its own marks
+    expected = [ROUND_OFFSET_MIN + max(skew) - s for s in skew]
+    if len(top.loads) != ROUND_SECTORS or any(offsets != expected for _, offsets in top.loads):
+        raise RuntimeError('%s: loads %s, expected %s every round' % (name, top.loads, expected))
+    marks = [[time for lane, time, _ in top.marks if lane == t] for t in range(model.TRACKS)]
+    for n in range(1, ROUND_SECTORS):
+        if len(set(marks[t][n] for t in range(model.TRACKS))) != 1:
+            raise RuntimeError('%s: sector %d is not aligned' % (name, n))
+
+    # A queue copy one stream behind counts a round from the sector before
+    stale = []
+    for n in range(1, ROUND_SECTORS):
+        times = [marks[t][n] for t in range(model.TRACKS)]
+        behind = [streams[t][n].offset for t in range(model.TRACKS)]
+        if round_loads(top, times, behind) != expected:
+            stale.append(n)
+    if not stale:
+        raise RuntimeError('%s: no round depends on the ignored stream' % name)
+
+    print('  skew %s, sector lengths %s samples' % (skew, lengths))
+    print('  rst_n low in cycles %d to %d, ready from cycle %d to %d gives the same outputs'
+          % (reset, reset + RESET_LOW - 1, earliest, latest))
+    print('  offsets in force by sector, lane 0: %s' % [s.offset for s in streams[0][1:]])
+    print('  rounds that a copy one stream behind would load wrongly: %s' % stale)
+    figures.update(stale=stale)
+    return figures
+
+
+# ======================================================================
 # Back-to-back streams
 # ======================================================================
 # Streams on one track, each a sector of its own, with a fixed number of
-# cycles of afe_valid at 0 between them. Within the bound of 24 cycles
-# every stream starts reading at S = t0 + ceil(o / 2) + 4 (DS 3.4), so
+# cycles of afe_valid at 0 between them. With gaps of P - L + 1 cycles or
+# more (DS 8) every stream starts reading at S = t0 + ceil(o / 2) + 4, so
 # its first output lies as far from its own t0 as the first stream's.
 # Only the recorded lane reads.
-BACK_PPM   = -200.0
-BACK_PHASE = 0.5
-BACK_NOISE = 2.0
-BACK_BOUND = 24
+BACK_PPM      = -200.0
+BACK_PHASE    = 0.5
+BACK_NOISE    = 2.0
+BACK_WIDE_GAP = 24
 
 
 def back_to_back_stimulus(seed, streams, samples, gap):
@@ -1345,13 +1503,14 @@ def first_outputs(out_words):
     return rises
 
 
-def back_to_back_case(name, seed, streams, samples, gap, offset, command, error_stream=None):
+def back_to_back_case(name, seed, streams, samples, gap, offset, command, error_stream=None,
+                      ring=()):
     stimulus = back_to_back_stimulus(seed, streams, samples, gap)
     loads = {(2, LANE): (1, offset)}
     revisions = {}
     for asym in (False, True):
         stimulus.channel.rng = np.random.default_rng(seed + 1000)
-        revisions[asym] = run_array(stimulus, loads, [], record=LANE, asym=asym)
+        revisions[asym] = run_array(stimulus, loads, ring, record=LANE, asym=asym)
         check_margins(name, revisions[asym][0], allow_error=(LANE,) if error_stream is not None else ())
     starts = [start for start, _, _ in stimulus.schedule[LANE]]
 
@@ -1381,16 +1540,18 @@ def back_to_back_case(name, seed, streams, samples, gap, offset, command, error_
                     or any(d != 0 for d in delays):
                 raise RuntimeError('%s: a stream is late or not delivered whole' % names[asym])
         else:
+            # A pair gives the stream of each revision, whose writes differ by a cycle
+            expected = error_stream[asym] if isinstance(error_stream, tuple) else error_stream
             abandoned = [i for i, state in enumerate(states) if state == 'abandoned']
-            if not unit.range_error or abandoned[:1] != [error_stream]:
+            if not unit.range_error or abandoned[:1] != [expected]:
                 raise RuntimeError('%s: streams %s, expected the range error in stream %d'
-                                   % (names[asym], states, error_stream))
+                                   % (names[asym], states, expected))
         if asym and shared:
             print('  outputs equal to the base model, so %s serves both revisions' % name)
             break
         final = [ring_word(1, address, unit.read_status(address))
                  for address in (model.ADDR_OFFSET, model.ADDR_STATUS)]
-        size = write_case(names[asym], seed, len(in_words), [], final,
+        size = write_case(names[asym], seed, len(in_words), list(ring), final,
                           {'in.hex': (in_words, 9), 'out.hex': (out_words, 7)}, command)
         print('  cycles %d, size %d bytes' % (len(in_words), size))
         figures[asym] = dict(cycles=len(in_words), size=size, states=states)
@@ -1398,18 +1559,52 @@ def back_to_back_case(name, seed, streams, samples, gap, offset, command, error_
 
 
 def case_trk_back_to_back(command):
-    return back_to_back_case('trk_back_to_back', 71, 6, BOUND_SAMPLES, BACK_BOUND, 1936, command)
+    return back_to_back_case('trk_back_to_back', 71, 6, BOUND_SAMPLES, BACK_WIDE_GAP, 1936,
+                             command)
 
 
 def case_trk_back_to_back_short(command):
-    return back_to_back_case('trk_back_to_back_short', 72, 36, 4000, BACK_BOUND, 1000, command)
+    return back_to_back_case('trk_back_to_back_short', 72, 36, 4000, BACK_WIDE_GAP, 1000,
+                             command)
 
 
-# Beyond the bound: one-cycle gaps, so that each stream starts reading
-# later than the one before until the packer overwrites
+# Streams of 1,012 samples, 301 cycles apart at offset 1,936: each stream
+# ends while it waits behind the one before, so its length reaches the
+# queue's waiting slot and is promoted with it. The length is not a whole
+# number of words, so every bit of the end below the word matters.
+def case_trk_waiting_end(command):
+    return back_to_back_case('trk_waiting_end', 75, 6, 1012, 301, 1936, command)
+
+
+# Gaps of 6 cycles, the bound P - L + 1 for a stream of 40,000 samples at
+# -200 ppm (P - L = 5), with the LMS off. Each stream starts at its own S
+# only if stage 0 stays empty for no more than one cycle between streams.
+BACK_GAP = 6
+
+
+def case_trk_back_to_back_gap6(command):
+    ring = [ring_word(1, model.ADDR_CONTROL, model.CONTROL_LOOP | model.CONTROL_CANCELLER
+                      | model.CONTROL_FEEDBACK)]
+    return back_to_back_case('trk_back_to_back_gap6', 73, 6, BOUND_SAMPLES, BACK_GAP, 1936,
+                             command, ring=ring)
+
+
+# The same gap after streams of 4,000 samples, where P - L is 1, so 36
+# streams test the start of the next stream 36 times over.
+def case_trk_back_to_back_short_gap6(command):
+    return back_to_back_case('trk_back_to_back_short_gap6', 74, 36, 4000, BACK_GAP, 1400,
+                             command)
+
+
+# Beyond the bound: one-cycle gaps after streams of 4,000 samples
+# (P - L = 1), so that each stream starts reading one cycle later than the
+# one before. At offset 1,936 stream 67 overflows 67 cycles late in base
+# and stream 68 in asym, whose words are written a cycle later, so each
+# revision has its own vectors. Streams of 40,000 samples would need 14 of
+# them, more cycles than the bench holds.
 def case_trk_back_to_back_beyond(command):
-    return back_to_back_case('trk_back_to_back_beyond', 71, 6, BOUND_SAMPLES, 1, 1936, command,
-                             error_stream=3)
+    return back_to_back_case('trk_back_to_back_beyond', 71, 70, 4000, 1, 1936, command,
+                             error_stream=(67, 68))
 
 
 # ======================================================================
@@ -1663,9 +1858,13 @@ CASES = {
     'tdmr_offset_rounds_random': (case_tdmr_offset_rounds_random, RELEASE_1_1),
     'tdmr_offset_rounds_idle': (case_tdmr_offset_rounds_idle, RELEASE_1_1),
     'tdmr_offset_rounds_replace': (case_tdmr_offset_rounds_replace, RELEASE_1_1),
+    'tdmr_reset_ignored':      (case_tdmr_reset_ignored, RELEASE_1_1),
     'trk_back_to_back':        (case_trk_back_to_back, RELEASE_1_1),
     'trk_back_to_back_short':  (case_trk_back_to_back_short, RELEASE_1_1),
     'trk_back_to_back_beyond': (case_trk_back_to_back_beyond, RELEASE_1_1),
+    'trk_back_to_back_gap6':   (case_trk_back_to_back_gap6, RELEASE_1_1),
+    'trk_waiting_end':         (case_trk_waiting_end, RELEASE_1_1),
+    'trk_back_to_back_short_gap6': (case_trk_back_to_back_short_gap6, RELEASE_1_1),
 }
 
 FIR_TAPS   = 10

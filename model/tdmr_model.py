@@ -15,7 +15,7 @@ OFFSET_MIN_LEGAL = 24
 OFFSET_MAX_LEGAL = 1936
 OFFSET_MAX_1_0   = 2000
 OFFSET_RESET     = 1024
-STREAM_GAP       = 20
+STREAM_GAP       = 2
 BUFFER_WORDS     = 256
 TRACKS           = 8
 MARK_MODULUS     = 1 << 17
@@ -29,6 +29,10 @@ OFFSET_LOAD_DELAY = 2
 # The asym correction writes every word one cycle later, and the read
 # controller sees stream starts and ends one cycle later with it.
 WRITE_DELAY_ASYM = 1
+
+# Edges with the core still in reset after rst_n rises, one for each stage
+# of the reset synchronizer (DS 7.5)
+RESET_SYNC_EDGES = 2
 
 # ======================================================================
 # Reset values
@@ -223,27 +227,40 @@ class Track:
     """Partition trk: buffer, signal chain, loops and register copies."""
 
     def __init__(self, fir_taps=10, asym=False, offset_max=OFFSET_MAX_LEGAL):
-        self.fir_taps = fir_taps
-        self.asym = asym
-        self.offset_max = offset_max
-        self.cycle = 0
+        self.fir_taps    = fir_taps
+        self.asym        = asym
+        self.offset_max  = offset_max
+        self.write_delay = WRITE_DELAY_ASYM if asym else 0
+        self.cycle       = 0
+        self.in_sample   = 0
 
+        # ring-side holding registers, by address
+        self.holding = {}
+
+        # figures kept across a core reset
+        self.streams            = []
+        self.asym_limits        = [0, 0]
+        self.max_distance       = None
+        self.max_distance_cycle = None
+
+        self._reset_core()
+        self.ready = True
+
+    def _reset_core(self):
         # configuration copies
         self.control   = CONTROL_RESET
         self.kp        = 0
         self.ki        = 0
         self.mu        = 0
         self.xmu       = 0
-        self.write(ADDR_LOOP_GAIN, LOOP_GAIN_RESET)
-        self.write(ADDR_LMS_STEP, LMS_STEP_RESET)
-        self.fir_acc   = [signed(FIR_TAP_RESET[k], 12) << 12 for k in range(fir_taps)]
+        self._load(ADDR_LOOP_GAIN, LOOP_GAIN_RESET)
+        self._load(ADDR_LMS_STEP, LMS_STEP_RESET)
+        self.fir_acc   = [signed(FIR_TAP_RESET[k], 12) << 12 for k in range(self.fir_taps)]
         self.cross_acc = [[0] * 4, [0] * 4]
 
         # asymmetry correction
         self.asym_control = ASYM_CONTROL_RESET
         self.asym_acc     = 0
-        self.asym_limits  = [0, 0]
-        self.write_delay  = WRITE_DELAY_ASYM if asym else 0
 
         # loop state
         self.integrator = 0
@@ -251,13 +268,11 @@ class Track:
 
         # buffer and streams
         self.in_valid        = 0
-        self.in_sample       = 0
         self.offset_register = OFFSET_RESET
         self.offset_in_force = OFFSET_RESET
         self.range_error     = 0
         self.next_word       = 0
         self.write_stream    = None
-        self.streams         = []
         self.events          = {}
 
         # read controller (DS 3.6)
@@ -271,18 +286,25 @@ class Track:
         self.running         = False
         self.gap             = 0
         self.distance        = None
-        self.max_distance    = None
-        self.max_distance_cycle = None
 
         self.pipe = [None] * 14
         self.history = deque([IDLE_PINS] * 6, maxlen=6)
+
+        # configuration ready (DS 7.3)
+        self.ready    = False
+        self.ignoring = False
 
     # ------------------------------------------------------------------
     # Registers
     # ------------------------------------------------------------------
 
     def write(self, address, data):
+        """Ring write: the holding register, and the core copy at once."""
         data &= 0xFFFF
+        self.holding[address] = data
+        self._load(address, data)
+
+    def _load(self, address, data):
         if address == ADDR_CONTROL:
             self.control = data
             if data & CONTROL_CLEAR_ERROR:
@@ -301,6 +323,26 @@ class Track:
             self.cross_acc[side][lag] = signed(data, 8) << 6
         elif ADDR_FIR_TAP <= address < ADDR_FIR_TAP + self.fir_taps:
             self.fir_acc[address - ADDR_FIR_TAP] = signed(data, 12) << 12
+
+    # ------------------------------------------------------------------
+    # Core reset
+    # ------------------------------------------------------------------
+
+    def reset_edge(self):
+        """One clock edge with the partition's synchronized rst_n asserted."""
+        cut = [self.write_stream, self.current, self.waiting]
+        cut += [pair.stream for pair in self.pipe if pair is not None]
+        for stream in cut:
+            if stream is not None and stream.state in ('waiting', 'reading', 'done'):
+                stream.state = 'reset'
+        self._reset_core()
+        self.cycle += 1
+
+    def configure(self):
+        """End of the resend after a core reset (DS 7.3)."""
+        for address in sorted(self.holding):
+            self._load(address, self.holding[address])
+        self.ready = True
 
     def read_status(self, address):
         if address == ADDR_STATUS:
@@ -395,6 +437,11 @@ class Track:
         stream = self.write_stream
         if self.in_valid:
             if stream is None:
+                # A stream that runs while the configuration is not ready
+                # is ignored up to its end (DS 3.1).
+                if self.ignoring or not self.ready:
+                    self.ignoring = True
+                    return
                 stream = self._start_stream(cycle)
             # The coefficient is fixed for the stream, so correcting as the
             # samples are stored equals correcting them at the fetch.
@@ -408,7 +455,9 @@ class Track:
                 stream.samples.append(value)
             if len(stream.samples) % 8 == 0:
                 self._event(cycle + 1, 'write', stream)
-        elif stream is not None:
+            return
+        self.ignoring = False
+        if stream is not None:
             stream.length = len(stream.samples)
             stream.end_cycle = cycle
             if stream.length % 8:
@@ -465,13 +514,18 @@ class Track:
         # unfetched word. A word on the read port is not yet fetched.
         fetched_end = self.fetch_pointer - self.read_port
         current_unfetched = False
+        contiguous = False
         if current is not None:
             limit = current.limit(cycle)
             current_unfetched = limit is None or limit > 8 * fetched_end
+            # The next stream starts on the word after this one, so the
+            # fetch runs on into it (DS 3.6).
+            contiguous = (waiting is not None and limit is not None
+                          and waiting.first_word == (limit + 7) >> 3)
         overflow = False
         self.distance = None
         if written is not None and (current_unfetched or waiting is not None):
-            oldest = fetched_end if current_unfetched else waiting.first_word
+            oldest = fetched_end if current_unfetched or contiguous else waiting.first_word
             self.distance = written - 1 - oldest
             if self.max_distance is None or self.distance > self.max_distance:
                 self.max_distance = self.distance
@@ -505,6 +559,8 @@ class Track:
         if overflow and not current_unfetched:
             self._abandon(waiting)
             waiting = None
+            contiguous = False
+        handover = finish and contiguous
         if retire:
             if finish:
                 current.state = 'done'
@@ -522,11 +578,14 @@ class Track:
                 waiting = arriving
 
         # Fetch
-        restart = retire or self.current is None
+        restart = (retire and not handover) or self.current is None
         fetch = 0
         if not restart:
-            space = ((head + 7) >> 3) + 1 - self.fetch_pointer >= 0
+            space = ((head + 7) >> 3) + 2 - self.fetch_pointer >= 0
             inside = limit is None or limit > 8 * self.fetch_pointer
+            if not inside and contiguous:
+                next_limit = self.waiting.limit(cycle)
+                inside = next_limit is None or next_limit > 8 * self.fetch_pointer
             fetch = int(space and self.write_pointer != self.fetch_pointer and inside)
 
         data_valid = self.read_port and not restart
@@ -540,6 +599,8 @@ class Track:
             self.loaded_pointer += self.data_valid
             if entering is not None:
                 self.running = True
+            if handover:
+                self.running = False
         self.data_valid = int(data_valid)
         self.read_port = fetch
         if entering is not None:
@@ -804,21 +865,26 @@ class Tdmr:
         self.tracks = [Track(fir_taps, asym, offset_max) for _ in range(TRACKS)]
         self.offset_max = offset_max
         self.cycle = 0
+        self.holding = {}
+        self.afe_retime = [(0, 0)] * TRACKS
+        self.marks = []
+        self.loads = []
+        self._reset_top()
 
+    def _reset_top(self):
         self.top_control    = TOP_CONTROL_RESET
         self.sync_pattern   = SYNC_PATTERN_RESET
         self.sync_threshold = SYNC_THRESHOLD_RESET
         self.offset_min     = OFFSET_MIN_RESET
 
-        self.afe_retime = [(0, 0)] * TRACKS
+        # Only the valid bits of the retiming registers are reset
+        self.afe_retime = [(0, sample) for _, sample in self.afe_retime]
         self.det_retime = [(0, 0, 0, 0)] * TRACKS
         self.correlators = [Correlator() for _ in range(TRACKS)]
         self.lane_offset = [OFFSET_RESET] * TRACKS
         self.round = [None] * TRACKS
         self.updates = 0
         self.pending_loads = deque()
-        self.marks = []
-        self.loads = []
 
     # ------------------------------------------------------------------
     # Ring
@@ -834,6 +900,10 @@ class Tdmr:
             self.tracks[hop - 2].write(address, data)
 
     def write(self, address, data):
+        self.holding[address] = data
+        self._load(address, data)
+
+    def _load(self, address, data):
         if address == ADDR_TOP_CONTROL:
             self.top_control = data
         elif address == ADDR_SYNC_PATTERN:
@@ -842,6 +912,13 @@ class Tdmr:
             self.sync_threshold = data & 0x1F
         elif address == ADDR_OFFSET_MIN:
             self.offset_min = data & 0x7FF
+
+    def configure(self):
+        """End of every node's resend after a core reset (DS 7.3)."""
+        for address in sorted(self.holding):
+            self._load(address, self.holding[address])
+        for track in self.tracks:
+            track.configure()
 
     def ring_read(self, hop, address):
         if hop == 1:
@@ -857,10 +934,22 @@ class Tdmr:
     # Cycle
     # ------------------------------------------------------------------
 
-    def step(self, afe):
-        """afe[t] = (afe_valid, afe_sample) at the pins; returns det pins."""
+    def step(self, afe, core_reset=False):
+        """afe[t] = (afe_valid, afe_sample) at the pins; returns det pins.
+
+        With core_reset the cycle ends on a clock edge with the
+        synchronized rst_n asserted, so the core and the top's own state
+        return to reset. Until configure() no stream is taken.
+        """
         cycle = self.cycle
         pins = self.det_retime
+        if core_reset:
+            for track in self.tracks:
+                track.reset_edge()
+            self.afe_retime = list(afe)
+            self._reset_top()
+            self.cycle = cycle + 1
+            return pins
 
         loads = [(0, 0)] * TRACKS
         if self.pending_loads and self.pending_loads[0][0] == cycle:

@@ -245,6 +245,74 @@ def test_overflow_at_fetch_pointer():
 
 
 # ======================================================================
+# Back-to-back streams
+# ======================================================================
+
+
+def back_to_back(gap, streams=70, samples=4000, offset=1936):
+    """Streams of one track with the loop held at -200 ppm (P - L = 1)."""
+    unit = model.Track()
+    unit.write(model.ADDR_CONTROL, 0)
+    unit.offset_register = offset
+    unit.integrator = -13 << 10
+    cycles = samples // 2
+    period = cycles + gap
+    last = 2 + streams * period
+    for cycle in range(last + offset // 2 + 100):
+        valid = 2 <= cycle < last and (cycle - 2) % period < cycles
+        unit.step((int(valid), 0x2010, 0, 0, 0, 0, 0, 0))
+    return unit
+
+
+# At the gap P - L + 1 every stream starts at its own S however long the
+# run. One cycle less makes each stream a cycle later than the one before,
+# and at offset 1,936 the run ends in an overflow after about 65 cycles.
+def test_gap_bound_holds_for_a_long_run():
+    unit = back_to_back(2)
+    assert {s.pair for s in unit.streams} == {2001}
+    assert all(s.state == 'done' for s in unit.streams)
+    assert all(s.start == s.t0 + model.ceil_half(s.offset) + 4 for s in unit.streams)
+    assert not unit.range_error
+
+
+def test_gap_below_bound_ends_in_range_error():
+    unit = back_to_back(1)
+    assert unit.range_error
+    first = next(n for n, s in enumerate(unit.streams) if s.state == 'abandoned')
+    assert all(s.start - s.t0 - model.ceil_half(s.offset) - 4 == n
+               for n, s in enumerate(unit.streams[:first]))
+    assert unit.max_distance == model.BUFFER_WORDS - 1
+
+
+# ======================================================================
+# Core reset
+# ======================================================================
+
+
+def test_core_reset_ignores_streams_until_ready():
+    unit = model.Track()
+    unit.write(model.ADDR_CONTROL, 0)
+    unit.write(model.ADDR_FIR_TAP + 3, 0x100)
+    unit.offset_register = 100
+    valid = []
+    for cycle in range(1100):
+        afe_valid = int(10 <= cycle < 110 or 120 <= cycle < 220 or 300 <= cycle < 400)
+        if 50 <= cycle < 56:
+            unit.reset_edge()
+        else:
+            if cycle == 150:
+                unit.configure()
+            unit.step((afe_valid, 0x2010, 0, 0, 0, 0, 0, 0))
+        valid.append(unit.outputs()[0])
+    assert [s.t0 for s in unit.streams] == [11, 301]
+    assert unit.streams[0].state == 'reset'
+    assert unit.streams[1].offset == model.OFFSET_RESET
+    assert unit.control == 0 and unit.fir_taps_now()[3] == 0x100
+    runs = ''.join(str(v) for v in valid).strip('0').split('0')
+    assert [len(r) for r in runs if r] == [100]
+
+
+# ======================================================================
 # Offset control
 # ======================================================================
 
