@@ -39,18 +39,27 @@ ECO_VIEWS    := $(BUILD)/trk/views/$(ECO_VARIANT)
 # A release signs off the last stage of each level: the 1.0 ECO stage
 # (STAGE = eco), the metal-only ECO on the spare cells of Releases 1.1
 # and 1.2 (STAGE = metal), whose configurations are named
-# LEVEL[_asym]_metal, or Release 1.3 (STAGE = relayout): the partition's
-# metal stage under a top laid out again, tdmr[_asym]_relayout.
-STAGE        ?= relayout
-TRK_STAGE     = $(if $(filter relayout,$(STAGE)),metal,$(STAGE))
-TDMR_STAGE    = $(if $(filter relayout,$(STAGE)),relayout_eco,$(STAGE))
+# LEVEL[_asym]_metal, Release 1.3 (STAGE = relayout): the partition's
+# metal stage under a top laid out again, tdmr[_asym]_relayout, or
+# Release 1.4 (STAGE = stream): both levels laid out again and through
+# their ECO stages, LEVEL[_asym]_stream.
+STAGE        ?= stream
+TRK_STAGE     = $(if $(filter relayout,$(STAGE)),metal,$(if $(filter stream,$(STAGE)),stream_eco,$(STAGE)))
+TDMR_STAGE    = $(if $(filter relayout,$(STAGE)),relayout_eco,$(if $(filter stream,$(STAGE)),stream_eco,$(STAGE)))
 FINAL_VARIANT_trk  = $(VARIANT)_$(TRK_STAGE)
 FINAL_VARIANT_tdmr = $(VARIANT)_$(TDMR_STAGE)
 TRK_FINAL     = $(BUILD)/trk/results/asap7/trk/$(FINAL_VARIANT_trk)
 TDMR_FINAL    = $(BUILD)/tdmr/results/asap7/tdmr/$(FINAL_VARIANT_tdmr)
 FINAL_VIEWS   = $(BUILD)/trk/views/$(FINAL_VARIANT_trk)
-CONFIG_STAGE_trk  = $(if $(filter metal relayout,$(STAGE)),_metal)
-CONFIG_STAGE_tdmr = $(if $(filter metal,$(STAGE)),_metal,$(if $(filter relayout,$(STAGE)),_relayout))
+CONFIG_STAGE_trk  = $(if $(filter metal relayout,$(STAGE)),_metal,$(if $(filter stream,$(STAGE)),_stream))
+CONFIG_STAGE_tdmr = $(if $(filter metal,$(STAGE)),_metal,$(if $(filter relayout stream,$(STAGE)),_$(STAGE)))
+
+# Where a level's own flow starts, for CI and the early checks: Release
+# 1.4 lays both levels out again as VARIANT_stream.
+START_VARIANT = $(VARIANT)$(if $(filter stream,$(STAGE)),_stream)
+TRK_START     = $(BUILD)/trk/results/asap7/trk/$(START_VARIANT)
+TDMR_START    = $(BUILD)/tdmr/results/asap7/tdmr/$(START_VARIANT)
+START_FILES   = $(if $(filter stream,$(STAGE)),VERILOG_FILES='$(abspath $(call stream_files,$(1)))')
 
 COMMON_FLOW  := flow/common.mk
 TRK_FLOW     := $(COMMON_FLOW) flow/trk/config.mk flow/constraints/trk.sdc
@@ -66,6 +75,7 @@ help:
 	@echo "make ci-place      trk through global placement, with its checks"
 	@echo "make trk-eco       trk ECO stage; trk-eco-abstract writes its views for the top"
 	@echo "make tdmr-eco      tdmr ECO stage, on the partition after its own"
+	@echo "make stream-src    Release 1.4 source copies; trk-stream and tdmr-stream lay out both levels again"
 	@echo "make signoff       both revisions: every level to GDS, ECO stages, sign-off and own checks"
 	@echo "make handoff       views of the last release signed off; HANDOFF_RELEASE=1.0 for Release 1.0's"
 
@@ -152,14 +162,15 @@ $(TDMR)/6_final.odb: $(TDMR)/5_route.odb flow/scripts/tdmr_final_rc.tcl $(TRK_EC
 # ----------------------------------------------------------------------
 # The flow through global placement fails on an unconstrained endpoint, a
 # name that matches nothing, an illegal macro or an unconnected supply.
-ci-place: $(TRK)/3_place.odb
-	$(call orfs,trk) run DATABASE=$(TRK)/3_place.odb \
+ci-place: $(TRK_START)/3_place.odb
+	$(call orfs,trk) FLOW_VARIANT=$(START_VARIANT) $(call START_FILES,trk) run DATABASE=$(TRK_START)/3_place.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
-	$(PYTHON) scripts/check_floorplan.py --level trk --database $(TRK)/3_place.odb --synthesized $(TRK)/1_synth.odb
+	$(PYTHON) scripts/check_floorplan.py --level trk --database $(TRK_START)/3_place.odb \
+	  --synthesized $(TRK_START)/1_synth.odb --revision $(VARIANT)
 
 # Scan flush through every chain, and the same on a chain with one stage
 # broken, which must fail
-trk-scan-flush: $(TRK)/3_place.odb
+trk-scan-flush: $(or $(SCAN_DB),$(TRK_START)/3_place.odb)
 	$(PYTHON) scripts/scan_flush.py --level trk --database $(or $(SCAN_DB),$<) --work $(BUILD)/checks/$(VARIANT)/trk/scan_flush
 	! $(PYTHON) scripts/scan_flush.py --level trk --database $(or $(SCAN_DB),$<) --work $(BUILD)/checks/$(VARIANT)/trk/scan_flush_bad \
 	  --case tests/cases/scan_flush_se_low
@@ -168,10 +179,10 @@ trk-scan-flush: $(TRK)/3_place.odb
 # the core reset left out, which must fail
 # XCHECK_STAGE takes the netlist of a later synthesis, such as the metal
 # ECO's, from its own folder.
-XCHECK_TRK    = $(if $(XCHECK_STAGE),$(TRK_FINAL),$(TRK))/1_2_yosys.v
-XCHECK_TDMR   = $(if $(XCHECK_STAGE),$(TDMR_FINAL),$(TDMR))/1_2_yosys.v
+XCHECK_TRK    = $(if $(XCHECK_STAGE),$(TRK_FINAL),$(TRK_START))/1_2_yosys.v
+XCHECK_TDMR   = $(if $(XCHECK_STAGE),$(TDMR_FINAL),$(TDMR_START))/1_2_yosys.v
 
-trk-xcheck: $(if $(XCHECK_STAGE),$(TRK_FINAL)/1_2_yosys.v,$(TRK)/1_synth.odb)
+trk-xcheck: $(if $(XCHECK_STAGE),$(TRK_FINAL)/1_2_yosys.v,$(TRK_START)/1_synth.odb)
 	$(PYTHON) scripts/reset_xcheck.py --level trk --netlist $(XCHECK_TRK) --work $(BUILD)/checks/$(VARIANT)/trk/reset_x
 	! $(PYTHON) scripts/reset_xcheck.py --level trk --netlist $(XCHECK_TRK) --work $(BUILD)/checks/$(VARIANT)/trk/reset_x_bad \
 	  --case tests/cases/reset_x_no_core_reset
@@ -180,15 +191,17 @@ tdmr-scan-flush: $(TDMR_FINAL)/6_final.odb $(TRK_FINAL)/6_final.odb
 	$(PYTHON) scripts/scan_flush.py --level tdmr --database $(TDMR_FINAL)/6_final.odb --database $(TRK_FINAL)/6_final.odb \
 	  --work $(BUILD)/checks/$(VARIANT)/tdmr/scan_flush
 
-tdmr-xcheck: $(if $(XCHECK_STAGE),$(TDMR_FINAL)/1_2_yosys.v $(TRK_FINAL)/1_2_yosys.v,$(TDMR)/1_2_yosys.v $(TRK)/1_synth.odb)
+tdmr-xcheck: $(if $(XCHECK_STAGE),$(TDMR_FINAL)/1_2_yosys.v $(TRK_FINAL)/1_2_yosys.v,$(TDMR_START)/1_2_yosys.v $(TRK_START)/1_synth.odb)
 	$(PYTHON) scripts/reset_xcheck.py --level tdmr --netlist $(XCHECK_TDMR) --netlist $(XCHECK_TRK) \
 	  --work $(BUILD)/checks/$(VARIANT)/tdmr/reset_x
 
-trk-early: $(TRK)/3_place.odb
-	signoff run signoff/trk.toml --early $< -D build=$(BUILD)
+EARLY_NAME    = $(1)$(if $(filter stream,$(STAGE)),$(REVISION)_stream)
 
-tdmr-early: $(TDMR)/1_2_yosys.v
-	signoff run signoff/tdmr.toml --early $< -D build=$(BUILD)
+trk-early: $(TRK_START)/3_place.odb
+	signoff run signoff/$(call EARLY_NAME,trk).toml --early $< -D build=$(BUILD)
+
+tdmr-early: $(TDMR_START)/1_2_yosys.v
+	signoff run signoff/$(call EARLY_NAME,tdmr).toml --early $< -D build=$(BUILD)
 
 # The top's levels check reads the partition's run under build/signoff.
 # Each run's exit status is kept, so that the project's own checks still
@@ -211,7 +224,8 @@ signoff_run   = signoff run signoff/$(call signoff_name,$(1)).toml -D build=$(BU
 # The metal stage's benches run from the patched copy of tb/, which no
 # flow stage makes (run REL11 stopped every bench on its absence).
 SIGNOFF_SOURCES = $(if $(filter metal relayout,$(STAGE)),$(BUILD)/metal/$(VARIANT)/src/tb/.patched) \
-                  $(if $(filter relayout,$(STAGE)),$(BUILD)/relayout/$(VARIANT)/src/tb/.patched)
+                  $(if $(filter relayout,$(STAGE)),$(BUILD)/relayout/$(VARIANT)/src/tb/.patched) \
+                  $(if $(filter stream,$(STAGE)),$(BUILD)/stream/$(VARIANT)/src/tb/.patched)
 
 # The partition's run is a file, its exit status, so that make signoff can
 # run it beside the top's last flow stage and the top's run does not repeat
@@ -236,7 +250,7 @@ tdmr-signoff: $(TDMR_FINAL)/6_final.odb $(FINAL_VIEWS)/trk_typical.lib $(TRK_RUN
 signoff-revision: tdmr-signoff
 	status=0; \
 	$(MAKE) --no-print-directory -k trk-scan-flush trk-xcheck tdmr-scan-flush tdmr-xcheck figures \
-	  SCAN_DB=$(TRK_FINAL)/6_final.odb $(if $(filter metal relayout,$(STAGE)),XCHECK_STAGE=1) || status=1; \
+	  SCAN_DB=$(TRK_FINAL)/6_final.odb $(if $(filter metal relayout stream,$(STAGE)),XCHECK_STAGE=1) || status=1; \
 	for run in $(TRK_RUN) $(TDMR_RUN); do \
 	  echo "signoff $$run exit $$(cat $$run.status)"; \
 	  [ "$$(cat $$run.status)" = 0 ] || status=1; \
@@ -256,18 +270,22 @@ SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
 # The top's stages that read nothing of the partition's stages after its
 # ECO views: through its spare cells for STAGE = metal, through its ECO
-# stage for STAGE = eco, and its synthesis for STAGE = relayout, whose
-# floorplan already reads the partition's metal views
-SIGNOFF_TOP_FIRST = $(if $(filter metal,$(STAGE)),tdmr-spare-cells,$(if $(filter relayout,$(STAGE)),tdmr-relayout-synth,tdmr-eco))
+# stage for STAGE = eco, and its synthesis for STAGE = relayout or
+# stream, whose next step reads the partition's views of that stage
+SIGNOFF_TOP_FIRST = $(if $(filter metal,$(STAGE)),tdmr-spare-cells,$(if $(filter relayout stream,$(STAGE)),tdmr-$(STAGE)-synth,tdmr-eco))
 
 # The release whose hand-off views the sign-off halves build beside their
 # runs, from the same databases
-SIGNOFF_RELEASE   = $(if $(filter metal,$(STAGE)),1.2,$(if $(filter relayout,$(STAGE)),1.3,1.0))
+SIGNOFF_RELEASE   = $(if $(filter metal,$(STAGE)),1.2,$(if $(filter relayout,$(STAGE)),1.3,$(if $(filter stream,$(STAGE)),1.4,1.0)))
+
+# The stage's source copies are made before the chain, so that no two
+# steps of a revision make them at once.
+SIGNOFF_SOURCE_COPIES = $(if $(filter stream,$(STAGE)),stream-src,asym-src)
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory asym-src || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SOURCE_COPIES) || status=1; \
 	bash scripts/signoff_chain.sh flow $(SIGNOFF_LOGS) $(STAGE) $(SIGNOFF_TOP_FIRST) '$(MAKE)' || status=1; \
 	bash scripts/signoff_chain.sh signoff $(SIGNOFF_LOGS) $(STAGE) $(SIGNOFF_TOP_FIRST) '$(MAKE)' \
 	  $(SIGNOFF_RELEASE) || status=1; \
@@ -317,4 +335,4 @@ clean:
 # ----------------------------------------------------------------------
 # Revision asym, ECO stage and hand-off views
 # ----------------------------------------------------------------------
-include mk/asym.mk mk/eco.mk mk/spare.mk mk/metal_src.mk mk/metal.mk mk/relayout.mk mk/handoff.mk
+include mk/asym.mk mk/eco.mk mk/spare.mk mk/metal_src.mk mk/metal.mk mk/relayout.mk mk/stream.mk mk/handoff.mk

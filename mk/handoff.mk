@@ -5,11 +5,14 @@
 # STAGE make signoff builds. The default is the last release that signed
 # off. Release 1.2 is not signed off, and its views serve checks only.
 # Release 1.1 builds from its own commit, whose metal stage has no clock
-# plan. A later release adds a line naming the stage it ends on.
+# plan. A later release adds a line naming the stage it ends on. Release
+# 1.4 ends both levels on their ECO stage after the stream layout, and
+# becomes the default once it is signed off.
 HANDOFF_RELEASE        ?= 1.3
 RELEASE_STAGE_1.0      := eco
 RELEASE_STAGE_1.2      := metal
 RELEASE_STAGE_1.3      := relayout
+RELEASE_STAGE_1.4      := stream_eco
 HANDOFF_STAGE           = $(or $(RELEASE_STAGE_$(HANDOFF_RELEASE)),$(error no stage is known for release $(HANDOFF_RELEASE)))
 
 # Release 1.3 takes the partition's metal stage under the top laid out again

@@ -14,7 +14,9 @@
 #   four at once would not fit in the machine's 47 GB. With STAGE =
 #   relayout the top's layout waits for the partition's metal stage, so
 #   at most two such stages run at once and both revisions' partitions
-#   take their later stages together.
+#   take their later stages together. STAGE = stream has no ECO views of
+#   Release 1.0 to start from: its partition is laid out from synthesis
+#   in the later stages, both revisions together as for relayout.
 # signoff: both revisions' sign-off halves side by side, once both flows
 #   have ended: the top's run, the project's own checks, and the pin and
 #   SRAM comparisons with base; beside each, the hand-off views of
@@ -48,7 +50,7 @@ both() {  # both "LOG VARIANT GOAL..." "LOG VARIANT GOAL...", side by side
 }
 
 lane() {  # lane COMMAND...: one revision at a time
-    if [ "$stage" = relayout ]; then
+    if [ "$stage" = relayout ] || [ "$stage" = stream ]; then
         "$@"
         return
     fi
@@ -58,12 +60,42 @@ lane() {  # lane COMMAND...: one revision at a time
     ) 9> $logs/partition.lane
 }
 
+# The asym partition's configurations of STAGE = eco and stream freeze
+# its outline and pins against base's partition, so its sign-off waits
+# until base's partition has ended. Base marks that end whatever the
+# result, and also when its revision stops early.
+partition_ended() {  # partition_ended VARIANT
+    touch $logs/partition_$1.ended
+}
+
+after_base_partition() {  # after_base_partition VARIANT COMMAND...
+    local v=$1
+    shift
+    if [ $v != base ] && { [ "$stage" = eco ] || [ "$stage" = stream ]; }; then
+        while [ ! -e $logs/partition_base.ended ]; do
+            sleep 60
+        done
+    fi
+    "$@"
+}
+
+partition_stage() {  # partition_stage VARIANT
+    local v=$1 rc
+    lane step flow_${v}_partition_$stage $v trk-$stage-abstract
+    rc=$?
+    partition_ended $v
+    return $rc
+}
+
 flow_revision() {  # flow_revision VARIANT
     local v=$1
-    step flow_${v}_partition $v trk-eco-abstract || return 1
-    both "lane step flow_${v}_partition_$stage $v trk-$stage-abstract" \
+    trap "partition_ended $v" EXIT
+    if [ "$stage" != stream ]; then
+        step flow_${v}_partition $v trk-eco-abstract || return 1
+    fi
+    both "partition_stage $v" \
          "step flow_${v}_top $v $top_first" || return 1
-    both "step signoff_${v}_partition $v trk-signoff-status" \
+    both "after_base_partition $v step signoff_${v}_partition $v trk-signoff-status" \
          "step flow_${v}_top_$stage $v tdmr-$stage trk-$stage-abstract"
 }
 
@@ -80,6 +112,7 @@ signoff_revision() {  # signoff_revision VARIANT GOAL...
 
 case $phase in
     flow)
+        rm -f $logs/partition_*.ended
         both "flow_revision base" "flow_revision asym" ;;
     signoff)
         both "signoff_revision base pin-order-check" \

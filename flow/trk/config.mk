@@ -59,8 +59,9 @@ export MAX_ROUTING_LAYER        =  M5
 # once buffer and clone moves had created and undone cells and the repair
 # legalized. Setup repair there is held to sizing, Vt and pin swaps, which
 # create no cell, and the clock tree stage, where the router is not yet
-# loaded, repairs setup to a 50 ps margin so less is left for it.
-ifeq ($(FLOW_VARIANT),asym)
+# loaded, repairs setup to a 50 ps margin so less is left for it. The
+# Release 1.4 layout of asym (asym_stream) keeps the same settings.
+ifneq ($(filter asym asym_stream,$(FLOW_VARIANT)),)
 do-4_1_cts: export SETUP_SLACK_MARGIN   =  50
 do-5_1_grt: export SETUP_MOVE_SEQUENCE  =  vt_swap,sizeup,swap
 endif
