@@ -145,31 +145,34 @@ B1    serious   Two back-to-back 40,000-sample streams at offset  High end lower
                                                                                                                             ``tdmr_overflow``
 ===== ========= ================================================= ========================================================= ====================================
 
-7 Offset Rounds and Stream Gaps (Release 1.3)
-=============================================
+7 Offset Rounds and Stream Gaps (Releases 1.3 and 1.4)
+========================================================
 
-The two cases below were found at the ``tdmr`` and ``trk`` pins with legal
-input after Release 1.2. C1 is fixed in Release 1.3, and C2 is fixed in the
-specification.
+The cases below were found at the ``tdmr`` and ``trk`` pins with legal
+input after Release 1.2. Release 1.3 mended part of each, and Release 1.4
+mends both in the RTL.
 
 ===== ========= ================================================= ========================================================= ====================================
 id    severity  failing case                                      fix                                                       covered by
 ===== ========= ================================================= ========================================================= ====================================
-C1    serious   Eight sectors of about 1,300 samples, 200 cycles  The top keeps a copy of each partition's stream queue,    ``tdmr_tb``:
-                apart, reader skew 20 samples a track: the next   current and waiting stream with their offsets in force,   ``tdmr_offset_rounds``,
-                sector starts on every lane before the current    16 cycles behind it, and takes ``force(i)`` from the      ``tdmr_offset_rounds_random``
-                one's mark has left it. Offset control took       current stream (6.3). The top is laid out again on the    (fail on Release 1.1, pass on
-                ``force(i)`` from the newest stream at the        partitions of Release 1.1.                                1.3); fault
-                lane's input, so four of the six sectors after                                                              ``offset_newest_stream``
-                the first round were misaligned by the whole
-                skew.
-C2    serious   Back-to-back streams with one-cycle gaps: the     Operating bound of a gap of at least 24 cycles between    ``trk_tb offsets``:
-                20-cycle start delay (3.4) and the excess pairs   two streams of a track (8), derived in 3.4; the start     ``trk_back_to_back``,
-                of a stream at -200 ppm make each stream start    delay term leaves the high-end derivation (3.3). No RTL   ``trk_back_to_back_short`` (pass);
-                23 cycles later than the one before, and the      change: no design that delivers one pair a cycle keeps    ``trk_back_to_back_beyond``
-                fourth of six 40,000-sample streams at offset     up with streams whose pairs outnumber their cycles plus   (range error, as the model)
-                1,936 was abandoned on overflow. The              their gaps.
-                specification bounded neither the gap nor the
-                number of such streams.
+C1    serious   Eight sectors of about 1,300 samples, 200 cycles  Release 1.3: the top keeps a copy of each partition's     ``tdmr_tb``:
+                apart, reader skew 20 samples a track: the next   stream queue, current and waiting stream with their       ``tdmr_offset_rounds``,
+                sector starts on every lane before the current    offsets in force, 16 cycles behind it, and takes          ``tdmr_offset_rounds_random``
+                one's mark has left it. Offset control took       ``force(i)`` from the current stream. Release 1.4: the    (fail on Release 1.1),
+                ``force(i)`` from the newest stream at the        copy also counts down to each current stream's first      ``tdmr_reset_ignored`` (fails on
+                lane's input, so four of the six sectors after    pair, which the correlator reports in the same copy       Release 1.3); faults
+                the first round were misaligned by the whole      cycle, and drops a stream whose first pair does not come  ``offset_newest_stream``,
+                skew. Release 1.3's copy kept a stream that the   (6.3). Both levels are laid out again.                    ``queue_never_retires``
+                partition ignored after a core reset, so six of
+                the seven sectors after it were misaligned.
+C2    serious   Back-to-back streams with one-cycle gaps: the     The read side leaves one idle stage-0 cycle between two   ``trk_tb offsets``:
+                20-cycle start delay (3.4) and the excess pairs   streams instead of 20, fetches on from a stream into the  ``trk_back_to_back`` (24 cycles),
+                of a stream at -200 ppm make each stream start    next one through a FIFO of four words held by buffer      ``trk_back_to_back_gap6``,
+                23 cycles later than the one before, and the      address, and masks the FIR and LMS sample histories at    ``trk_back_to_back_short_gap6``
+                fourth of six 40,000-sample streams at offset     the stream boundary (3.4, 3.6, 4.7). The gap bound is     (fail on Release 1.3),
+                1,936 was abandoned on overflow. Release 1.3      ``P - L + 1`` cycles (8), the least any design can meet,  ``trk_back_to_back_beyond``
+                bounded the gap at 24 cycles, which lost streams  and the high end of 1,936 stays below the bound, now      (range error below the bound)
+                at gaps from 6 to 23 cycles that the channel      1,984 with the larger FIFO (3.3).
+                allows.
 ===== ========= ================================================= ========================================================= ====================================
 

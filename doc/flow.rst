@@ -486,7 +486,8 @@ builds ``trk-metal-abstract`` and ``tdmr-relayout``, and sign-off runs
 and ``LEVEL_asym_metal`` on the ``VARIANT_metal`` databases. Their benches run from the revision's patched copy of ``tb/``
 under ``build/metal``, which no flow stage makes, so the partition's
 sign-off target makes it first. ``STAGE=eco`` builds and signs off Release 1.0 exactly as before,
-with its own configurations.
+with its own configurations. Release 1.4 made ``STAGE=stream`` the default
+(section 13).
 
 ``make handoff`` builds the views for chip integration from both routed
 databases of the release that ``HANDOFF_RELEASE`` names (default 1.3, the
@@ -1314,4 +1315,141 @@ its ECO views, then its spare and metal stages beside the top's synthesis,
 and then the top's layout beside the partition's sign-off run. The top's
 floorplan already reads the partition's metal views, so at most two routes
 run at once, and both revisions take their partition stages together
-rather than one after the other.
+rather than one after the other. Release 1.4 replaces it as the default
+with ``STAGE=stream`` (section 13).
+
+13 Layout of Release 1.4
+========================
+
+Release 1.4 changes the partition's read side and the top's copy of each
+partition's stream queue (design review, findings C1 and C2). Both levels
+of both revisions are laid out again from their RTL, in the outlines,
+floorplans and pin placement of the earlier releases and with the SRAMs
+where they were. The stages, scripts and settings are those of the Release
+1.0 flow (sections 2 to 7), followed by the ECO stage of section 9. No spare
+stage, metal stage or clock plan is part of Release 1.4.
+
+``mk/stream.mk`` makes the sources with ``make stream-src``: the Release
+1.3 copies of section 12 with ``eco/stream_gap_rtl.patch`` and
+``eco/stream_queue_rtl.patch``, which serve both revisions, and the benches
+with ``eco/stream_tb.patch``. RTL and benches are copied apart, so that a
+bench change does not start the flow again. A patch that does not apply
+stops its copy and names itself, which ``make stream-cases`` checks.
+
+13.1 Variants and stages
+------------------------
+
+Each level's flow is the variant ``VARIANT_stream``, and its ECO stage the
+variant ``VARIANT_stream_eco``, which sign-off judges
+(``signoff/LEVEL[_asym]_stream.toml``). The stages of one revision run in
+the order below.
+
+====== ============================= ============================================================
+step   target                        result
+====== ============================= ============================================================
+1      ``make trk-stream-route``     partition from synthesis through routing in the frozen
+                                     outline, with the pins of ``flow/pins/trk.pins`` and the
+                                     SRAM placement of ``trk_macros.tcl``
+2      ``make trk-stream``           final stage, then the partition's ECO stage
+                                     (``VARIANT_stream_eco``)
+3      ``make trk-stream-abstract``  ``trk.lef`` and the slow, typical and fast Liberty under
+                                     ``build/trk/views/VARIANT_stream_eco``, one OpenROAD
+                                     session per corner
+4      ``make tdmr-stream-synth``    top netlist, with ``trk`` as a black box
+5      ``make tdmr-stream-route``    top from ``1_synth.odb`` on the views of step 3 through
+                                     routing, in the same outline, floorplan and pins
+6      ``make tdmr-stream``          final stage with the partition's ECO GDS merged, then the
+                                     top's ECO stage
+====== ============================= ============================================================
+
+``flow/tdmr/config.mk`` gives every top variant whose name does not hold
+``_relayout`` the partition's ECO variant, so both ``VARIANT_stream`` and
+``VARIANT_stream_eco`` of the top read ``VARIANT_stream_eco`` of the
+partition. The ECO stage's variables are private to the stream's ECO
+targets, so that a stage of the other level that they wait for keeps its
+own.
+
+In ``asym``, setup repair at global route crashed the router's pin access
+once buffer and clone moves had created and undone cells. Setup repair
+there is therefore held to sizing, Vt and pin swaps, and the clock tree
+stage repairs setup to a 50 ps margin. ``flow/trk/config.mk`` applies these
+settings to ``asym_stream`` as well.
+
+13.2 Sign-off run
+-----------------
+
+``make signoff`` takes ``STAGE=stream`` by default and makes the copies of
+both revisions before the chain starts. ``scripts/signoff_chain.sh`` then
+leaves out step 1 of section 8, since no ECO views of Release 1.0 are
+needed. Step 2 runs ``trk-stream-abstract`` beside ``tdmr-stream-synth``,
+and step 3 the partition's sign-off run beside ``tdmr-stream``. Both
+revisions take their partition stages together, as for ``relayout``. The
+``asym`` partition's sign-off run waits until the ``base`` partition has
+ended, because its ``[frozen]`` entry reads the outline and pins of
+``base_stream_eco``. Step 4 builds the hand-off views of Release 1.4 beside
+the sign-off halves. ``make handoff`` still defaults to Release 1.3, the
+last release signed off.
+
+CI runs the Release 1.4 partition of ``base`` through placement with its
+floorplan checks (``make ci-place`` on ``base_stream``), the top's synthesis
+(``make tdmr-stream-synth``) and the early sign-off of ``trk_stream`` and
+``tdmr_stream`` on those databases.
+
+13.3 RTL changes for timing
+---------------------------
+
+Before the Release 1.4 variants existed, the partition was laid out by hand
+from the mended RTL to judge the timing of the new read side (runs SL1 to
+SL3 of the run record Release 1.4: Back-to-Back Streams and Queue Copy,
+section 2). Each run was one ``make trk-final NUM_CORES=7`` with the Release
+1.0 targets in a scratch build folder, with ``VERILOG_FILES_trk`` naming the
+mended copy and ``VARIANT`` set to ``base`` or ``asym``, through routing and
+GDS without the ECO stage. The worst setup slack at SS in the flow's own
+reports is given below.
+
+======================== ================================= ============= =============
+run                      RTL                               global route  after routing
+======================== ================================= ============= =============
+Release 1.0 ``base``     Release 1.0                       -2.67 ps      +2.84 ps
+Release 1.0 ``asym``     Release 1.0                       -19.82 ps     +6.99 ps
+SL1 ``base``             first mend                        -5.24 ps      +5.84 ps
+SL1 ``asym``             first mend                        -77.56 ps     -53.45 ps
+SL2 ``base``             read side restructured            -1.05 ps      -70.40 ps
+SL2 ``asym``             read side restructured            -0.04 ps      not routed
+SL3 ``base``             equalizer line of its own         -2.01 ps      stopped
+SL3 ``asym``             equalizer line of its own         -19.89 ps     stopped
+======================== ================================= ============= =============
+
+SL1's ``asym`` partition missed on the read controller's overflow path. It
+runs from ``read_enable`` through the fetch pointer less the read on the
+port, the 13-bit margin of the current stream, the choice of the oldest
+unfetched word and the distance, to the retire and handover terms and the
+queue slots (3,561 ps total negative slack). The RTL was changed in two
+steps.
+
+* SL2 keeps ``fetched_end`` as a register of its own and each queue slot's
+  end word, and forms both overwrite distances ahead, so that the oldest
+  unfetched word only selects the comparison. ``asym`` then came within
+  0.04 ps at global route and was stopped for SL3.
+* SL2's ``base`` partition missed after routing on the equalizer's
+  stream-boundary mask, whose link register drove a buffer with 118 loads
+  in front of the multipliers. SL3 gave the equalizer a short sample line
+  of its own, four pairs that an empty cycle clears, in place of the mask.
+  That raised the synthesized ``base`` partition to 53.1% of the core, and
+  the floorplan check of section 8 (49% to 53%) failed on it in CI, so the
+  Release 1.4 RTL keeps SL2's mask at 52.6%. The miss lies on one net of
+  high fan-out, which the ECO stage's setup repair can buffer on the
+  routed database. No ECO stage has run on it yet, and SL3 was stopped.
+
+SL2 left the bench results unchanged. The two revisions ran
+side by side with other work, so their run times are not figures.
+
+The ``base`` top was also laid out once by hand from the mended top RTL
+(run ST1, ``make tdmr-stream-route`` in a scratch build) on the views of
+SL1's ``base`` partition, which has the same pins and outline. Its
+placement, clock tree and global route met setup at SS in the flow's
+reports (worst slack 0.00 ps after repair), with the queue copy's new
+registers in place. It was not taken through its ECO stage or sign-off.
+
+The Release 1.4 variants of this section, which start from a clean build,
+had not been run through routing at the time of writing.

@@ -505,7 +505,7 @@ B1). The figures of each release are given below.
 release      legal offset        reader skew aligned, ``OFFSET_MIN`` 24
 ===========  ==================  =====================================
 1.0          24 to 2,000         up to 1,976 samples
-1.1 to 1.3   24 to 1,936         up to 1,912 samples
+1.1 to 1.4   24 to 1,936         up to 1,912 samples
 ===========  ==================  =====================================
 
 The down-track skew between the head's readers, over the whole stroke, must
@@ -522,22 +522,33 @@ in which the lane's mark was found (Maewo-TDMR Design Specification, section
 6.3). Releases 1.0 to 1.2 counted it from the stream last started at the
 lane's input, so when sectors follow each other closely enough that the next
 sector starts before the current one's mark has left the lane, their rounds
-alternate between aligned and misaligned offsets. Release 1.3 mends this in
-the top (design review finding C1). Its copy of each partition's stream
-queue counts a stream that starts before that partition is ready (section
-7) although the partition ignores it, and then runs one stream behind until
-the track has been idle for 1,024 cycles, so firmware should start no
-stream on a track before its partition is ready. In every release the AFE must leave at
-least 24 cycles with ``afe_t<N>_valid`` at 0 between two streams of a track
-(finding C2). With a shorter gap each stream is read later against its own
-samples than the one before, because the read side delivers one pair a cycle
-and waits 20 cycles between streams, and a long enough run of such sectors
-ends in a range error. A round that lowers a track's offset between two
-sectors that close delays the second one's output by up to half the drop,
-in cycles (specification, section 3.4).
+alternate between aligned and misaligned offsets. The top keeps a copy of
+each partition's stream queue for this from Release 1.3 on (design review
+finding C1). From Release 1.4 the copy also drops a stream whose first pair
+does not leave the partition when the partition would have issued it, such
+as a stream that starts before the partition is ready after a core reset
+(section 7). Sectors may therefore follow a core reset at any spacing within
+the channel bounds.
+
+The AFE must leave at least ``P - L + 1`` cycles with ``afe_t<N>_valid`` at
+0 after each stream of a track, where ``P`` is the number of output pairs of
+the stream and ``L`` its length in cycles (finding C2). Within the channel
+bounds 6 cycles always suffice. Releases 1.0 to 1.3 need 24 cycles, because
+their read side waits 20 cycles between streams. With a shorter gap each
+stream is read later against its own samples than the one before, because
+the read side delivers one pair a cycle, and a long enough run of such
+sectors ends in a range error. A round that lowers a track's offset between
+two sectors that close delays the second one's output by up to half the
+drop, in cycles (specification, section 3.4).
 
 Release 1.1 is made as a metal-only change of the Release 1.0 layouts of both
 levels and both revisions (Maewo-TDMR Design Specification, section 12), so
 its ports and registers are those of Release 1.0. Release 1.3 keeps Release
 1.1's partitions and lays the top out again in the same outline and pins,
-with the registers of the stream queue copy added to its offset control.
+with the registers of the stream queue copy added to its offset control. Release
+1.4 lays both levels of both revisions out again from their RTL in the same
+outlines, floorplans and pins, with a read side that starts a stream one
+cycle after the one before in the partition, and a first-pair check for the
+stream queue copy in the top (section 11). Its ports
+and registers are those of Release 1.3. Release 1.4 is not yet signed off,
+and the figures of these notes stay those of Release 1.3 until it is.

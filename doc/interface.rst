@@ -38,12 +38,16 @@ input register in cycle ``a + 2``. A pair at the partition's stage 12 in cycle
 delays its samples by its offset (Maewo-TDMR Design Specification, section
 3.4), so a stream with offset ``o`` that starts on the pins in cycle ``a0``
 shows its first output pair in cycle ``a0 + ceil(o / 2) + 19``. That holds
-while the streams of a track are separated by at least 24 cycles with
-``afe_t<N>_valid`` at 0 (Maewo-TDMR Design Specification, section 8), and
-no round lowers the track's offset between two streams that close. Section
-3.4 of that document gives the delay otherwise. A shorter gap delays each
-stream against the one before, until a long enough run of them overflows the
-buffer.
+while each stream of a track is followed by at least ``P - L + 1`` cycles
+with ``afe_t<N>_valid`` at 0, where ``P`` is the stream's number of output
+pairs and ``L`` its length in cycles (at most 6 cycles within the channel
+bounds, Maewo-TDMR Design Specification, section 8), and no round lowers the
+track's offset between two streams that close. The first output pair of a
+stream then comes at the earliest two cycles after the last pair of the
+stream before, with one cycle of ``det_t<N>_valid`` at 0 between them.
+Section 3.4 of that document gives the delay otherwise. A shorter gap delays
+each stream against the one before, until a long enough run of them
+overflows the buffer.
 
 ``det_t<N>_valid`` is 1 for every pair of a stream, without a gap, from the
 first to the last. ``det_t<N>_soft`` and ``det_t<N>_decision`` carry no

@@ -148,27 +148,29 @@ that lie between the write and read sides of a stream are listed below.
 term                                   samples section
 ====================================== ======= ========
 write-to-read latency of one word      16      3.2, 3.6
-sample FIFO, three words               24      3.6
+sample FIFO, four words                32      3.6
 buffer drift in one stream             8       8
 word in flight in the packer           8       3.2
-total                                  56
+total                                  64
 ====================================== ======= ========
 
-The offset may therefore be at most 2,048 - 56 = 1,992 samples. A stream
-starts reading at ``S`` (section 3.4) as long as the streams of a track keep
-the gap of section 8, so no start delay enters the bound. The high end
-``OFFSET_MAX_LEGAL`` is 1,936, the largest value below 2,000 that differs
-from it in one bit (bit 6 cleared), so that the metal-only change of the
-Release 1.0 layout stayed smallest. It leaves 56 samples (7 words) to the
-derived bound.
+The offset may therefore be at most 2,048 - 64 = 1,984 samples. As long as
+the streams of a track keep the gap of section 8, a stream starts reading at
+``S`` (section 3.4), or later only after a load has lowered its offset below
+that of the stream before, so the read side never lags the write side by
+more than the larger of the two offsets and no start delay enters the bound.
+The high end ``OFFSET_MAX_LEGAL`` is 1,936, the largest value below 2,000
+that differs from it in one bit (bit 6 cleared), so that the metal-only
+change of the Release 1.0 layout stayed smallest. It leaves 48 samples (6
+words) to the derived bound.
 
 The case ``trk_bound_1936`` runs two streams of 40,000 samples at -200 ppm
-with a gap of one cycle, well below the gap of section 8. The second stream
-starts 23 cycles late there, and at offset 1,936 the read side still came at
-most 246 words behind the last word written, 9 words (72 samples) short of
-the overwrite distance of 255 words (section 3.6). The figure is from runs
-OB1 and OB4 of the run record Release 1.1 Offset High End (245 words for
-``asym``).
+with a gap of one cycle, below the gap of section 8. The second stream
+starts 5 cycles late there, and at offset 1,936 the read side still came at
+most 240 words behind the last word written, 15 words (120 samples) short of
+the overwrite distance of 255 words (section 3.6), in the reference model
+and, cycle by cycle, in the RTL (run SG1 of the run record Release 1.4:
+Back-to-Back Streams and Queue Copy).
 
 3.4 Read start and head
 -----------------------
@@ -191,31 +193,38 @@ where ``n(q)`` (1, 2 or 3) is the number of samples that the timing loop
 consumes in pair ``q`` (section 4.2). With an odd offset the stream's sample 0
 is skipped.
 
-A new stream's ``S`` is delayed, if need be, to at least 20 cycles after the
+A new stream's ``S`` is delayed, if need be, to at least 2 cycles after the
 previous stream's last pair entered the interpolator input register, so that
-the previous stream's loop and LMS updates are complete. A stream of ``P``
-pairs that is ``L`` cycles long ends ``P - L`` cycles later against its write
-side than it started, because the read side issues one pair a cycle. With
-``g`` cycles of ``afe_valid`` at 0 between two streams, offsets ``o`` and
-``o'`` in force and the first stream ``d`` cycles late against its own
-``S``, the second stream is
+stage 0 is empty for one cycle between two streams and ``det_valid`` falls
+between them (section 3.1). The previous stream's pairs are then still in
+the pipeline. The timing loop and the LMS run on across the boundary, so the
+loop outputs and tap updates of the previous stream's last pairs take effect
+in the first pairs of the next stream, in the stages of sections 4.6 and 5.2.
+Every sample history restarts with the stream (sections 4.3 and 4.7).
 
-    ``d' = max(0, d + (P - L) + 19 - g + ceil(o / 2) - ceil(o' / 2))``
+A stream of ``P`` pairs that is ``L`` cycles long ends ``P - L`` cycles later
+against its write side than it started, because the read side issues one
+pair a cycle. With ``g`` cycles of ``afe_valid`` at 0 between two streams,
+offsets ``o`` and ``o'`` in force and the first stream ``d`` cycles late
+against its own ``S``, the second stream is
 
-cycles late against its own ``S``. ``P - L`` is 5 at the bounds of section
-8: a stream of 40,000 samples at -200 ppm has 20,005 pairs and a drift of 9
-samples, one more than section 8 allows for, because the timing loop also
-pulls in its start phase (case ``trk_back_to_back``). With equal offsets the
-gap bound of 24 cycles in section 8 therefore keeps every stream at its own
-``S``, for any number of streams. A load that lowers a lane's offset between
-two streams that close delays the second by up to the drop in ``ceil(o /
-2)``, and each later stream at the same offset is late by at least ``g -
-24`` cycles less, so at a gap of exactly 24 cycles the delay can stay. With
-a gap below the bound each
-stream starts ``19 - g + (P - L)`` cycles later against its write side than
-the one before, and a long enough run of such streams ends in an overflow
-(section 3.6). No design that delivers one pair a cycle keeps up with
-streams whose pairs outnumber their cycles plus their gaps.
+    ``d' = max(0, d + (P - L) + 1 - g + ceil(o / 2) - ceil(o' / 2))``
+
+cycles late against its own ``S``. A gap of ``g >= P - L + 1`` after each
+stream therefore keeps every stream at its own ``S`` at equal offsets, for
+any number of streams, and this is the gap bound of section 8. It is the
+least that any design can meet: the stream needs ``P`` cycles of
+``det_valid`` at 1 and one at 0, and its input gives it ``L + g``. ``P -
+L`` is 5 at the bounds of section 8: a stream of 40,000 samples at -200 ppm
+has 20,005 pairs and a drift of 9 samples, one more than section 8 allows
+for, because the timing loop also pulls in its start phase (case
+``trk_back_to_back``). A load that lowers a lane's offset between two close
+streams delays the second by up to the drop in ``ceil(o / 2)``, and each
+later stream at the same offset is late by ``g - (P - L + 1)`` cycles less
+than the one before, so at a gap of exactly the bound the delay can stay.
+With a gap below the bound each stream starts ``(P - L) + 1 - g`` cycles
+later against its write side than the one before, and a long enough run of
+such streams ends in an overflow (section 3.6).
 
 3.5 End of a stream
 -------------------
@@ -233,12 +242,18 @@ longer draining, and it is no range error under the replace rule of section
 
 The read side fetches the words of its current stream, the oldest draining
 stream, from the buffer into the sample FIFO, in order and at most one a
-cycle. The fetch pointer ``F`` is the next word to fetch. In the cycle in
-which a stream becomes current, ``F`` is set to the stream's first word and
-nothing is fetched. After that, word ``F`` is fetched in cycle ``c`` when it
-has been written in an earlier cycle, lies inside the stream, and
+cycle. The FIFO holds four words, buffer word ``w`` in slot ``w mod 4``. The
+fetch pointer ``F`` is the next word to fetch. When the waiting stream starts
+on the word after the current stream's last word, as two streams do that
+follow each other at the input (section 3.2), the fetch runs on from the
+current stream into the waiting one, and the waiting stream later becomes
+current with ``F`` and the FIFO as they are. Any other stream that becomes
+current restarts the fetch: in that cycle ``F`` is set to the stream's first
+word and nothing is fetched. Word ``F`` is fetched in cycle ``c`` when it has
+been written in an earlier cycle, lies inside the current stream or, when the
+fetch runs on, inside the waiting one, and
 
-    ``F <= ceil(h / 8) + 1``
+    ``F <= ceil(h / 8) + 2``
 
 where ``h`` is the buffer address of the head of the pair that is due in
 cycle ``c``, eight times the stream's first word plus ``b``. The word is on the
@@ -261,7 +276,8 @@ stream is abandoned, when any of the following occurs:
   ``b + 4`` (section 4.2) is not yet in the sample FIFO. A word takes three
   cycles from the SRAM to the FIFO, so at offset 24 this first happens at a
   drift of 12 samples, beyond the bound of section 8. The first pair of a stream waits for its window instead, which
-  can be late only for a stream that becomes current behind an abandoned one.
+  can be late only for a stream that restarts the fetch with its start
+  already due, behind an abandoned or a replaced stream.
 
 When a stream is abandoned the read side issues no further pair of it, so
 ``det_valid`` falls once the pairs already issued have left the pipeline. It is
@@ -405,8 +421,13 @@ The loop output of pair ``q`` takes effect in the phase increment from pair
 
     ``phi(q + 13) = (phi(q + 12) + 2 (65536 + s(q))) mod 65536``
 
-The first twelve increments of a stream, from ``phi(0)`` to ``phi(12)``,
-use the idle value ``I >>> 10``.
+Counted in cycles, the increment of the pair that enters stage 0 in cycle
+``t`` uses the loop output of the pair that entered stage 0 in cycle ``t -
+12``, of whichever stream, and the idle value ``I >>> 10`` when stage 0 was
+empty in that cycle. The first twelve increments of a stream, from
+``phi(0)`` to ``phi(12)``, therefore use the idle value, except where the
+stream follows the previous one within twelve cycles (section 3.4) and the
+loop outputs of that stream's last pairs apply.
 
 4.7 LMS
 -------
@@ -418,6 +439,8 @@ The LMS error is taken at the canceller output:
 Sign-error LMS updates each FIR tap but tap 4 once a pair:
 
     ``A_k = sat24(A_k - ((sgn3(err[2q]) u[2q-k] + sgn3(err[2q+1]) u[2q+1-k]) <<< MU))``
+
+with ``u`` of the same stream, 0 before its first sample (section 4.3).
 
 Tap 4, the first postcursor beside the main tap, is held at its loaded value.
 Without that constraint the taps and the sampling phase could drift together
@@ -484,6 +507,11 @@ FIR products                 3             pair ``q - 11``
 detector candidates          6             pair ``q - 8``
 canceller                    10            pair ``q - 4``
 ============================ ============= ========================
+
+The table counts pairs of one stream. Across a stream boundary the same
+stages apply by cycle: a pair uses the updates of every pair of either
+stream that entered stage 0 at least 11, 8 or 4 cycles before it, and of no
+later one.
 
 Configuration fields take effect for the pair that reads them in the stage
 below. A field loaded while a stream runs therefore changes that stream from
@@ -593,12 +621,29 @@ each stream end in the partition's order. A stream end comes 16 cycles after
 the stream leaves the partition's queue, so the copy works 16 cycles behind
 it and starts go through the same delay. A stream that the partition never
 reads leaves no stream end: one that starts while the partition's
-configuration is not ready (section 3.1), or, beyond the bounds of section 8,
-one abandoned on overflow before its first pair. The copy of that lane then
-runs one stream behind the partition's queue, and its rounds count from the
-offset of the stream before the marked one, until the lane's input and
-output have both been idle for 1,024 cycles, longer than any stream waits in
-the queue, which clears the copy. When every lane has found a mark
+configuration is not ready (section 3.1), or, beyond the bounds of section
+8, one abandoned on overflow before its first pair. The copy therefore also
+follows each stream's first pair. For its current stream it counts down to
+the cycle in which the partition would issue pair 0, ``ceil(o / 2) + 2``
+cycles after the partition takes the stream start (``+ 1`` in ``asym``) and
+not before the stream gap of section 3.4 has passed after the last pair of
+the stream before. The correlator reports the rise of the lane's
+``det_valid`` 16 cycles after the issue of its pair, in the copy cycle of
+that issue. A rise while the current stream is due marks it started. A rise
+while it is not yet due shows that the partition does not hold it, so it
+leaves the copy, and the waiting stream becomes current and started. A
+current stream that is due and sees no rise within 8 cycles also leaves the
+copy. The 8 cycles cover the wait of a first pair for its window behind an
+abandoned stream (section 3.6). Within the bounds of section 8 a stream that
+the partition ignores is followed by the partition's next first pair at
+least that far after its own predicted cycle, or the two streams carry the
+same offset, because no round loads a lane before its first mark after a
+core reset. Beyond the bounds, after an overflow, a first pair that comes
+within the 8 cycles of an unread stream is taken for it, and that stream's
+rounds count from the unread stream's offset until its stream end, after
+which the copy agrees with the partition again.
+
+When every lane has found a mark
 in its current stream, and ``TOP_CONTROL.OFFSET_CONTROL`` is set, the top
 computes
 
@@ -764,12 +809,16 @@ bound                               value
 =================================== ==================================
 residual frequency offset           within +/-200 ppm
 longest stream (one sector)         40,000 samples
-gap between two streams of a track  at least 24 cycles
+gap between two streams of a track  at least ``P - L + 1`` cycles
 buffer drift in one stream          at most 8 samples
 legal offset (Release 1.1)          24 to 1,936 samples
 legal offset (Release 1.0)          24 to 2,000 samples
 status shadow age                   at most 160 ``ring_clk`` cycles
 =================================== ==================================
+
+In the gap bound, ``P`` is the number of pairs of the stream before the gap
+and ``L`` its length in cycles (section 3.4). Within the other bounds ``P -
+L`` is at most 5, so a gap of 6 cycles always meets it.
 
 9 Scan and Clock Gating
 =======================
@@ -1020,6 +1069,17 @@ queue adds registers to the top, which is laid out again from its RTL in the
 same outline and with the same pins, on the partitions of Release 1.1,
 which the mend does not change. Section 8 gains the gap between streams
 that section 3.4 needs (finding C2), which changes no RTL.
+
+Release 1.4 mends both faults in the RTL. The partition's read side leaves
+one idle cycle between two streams and fetches on from one stream into the
+next (sections 3.4 and 3.6), which lowers the gap bound of section 8 to
+``P - L + 1`` cycles, and the top's queue copy drops streams that the
+partition never reads (section 6.3). Both levels of both revisions are laid
+out again from their RTL in the same outlines and with the same pins and
+SRAM placement. The mended partition synthesizes to 52.6% of the core
+area of the table below in ``base`` and 55.9% in ``asym``, against 50.4%
+and 54.3% for Release 1.0 (run SL2 of the run record Release 1.4:
+Back-to-Back Streams and Queue Copy).
 
 The outlines are given below.
 

@@ -38,7 +38,9 @@ finding of the Maewo-TDMR Design Review (R1 to R16) that a run covers.
 
 The benches in ``tb/`` are those of Release 1.0, whose legal offset range is
 24 to 2,000, and sections 2 to 12 describe them. Release 1.1 runs them with
-the changes of section 13.
+the changes of section 13, and Releases 1.3 and 1.4 add those of sections 14
+and 15. The vectors in ``tests/cases`` are written by the Release 1.4 model
+(section 15.3).
 
 2 Stimulus and Timing
 =====================
@@ -294,6 +296,13 @@ R11     ``tdmr_tb`` outer_gaps.
 B1      Release 1.1 ``trk_tb`` offsets plays ``trk_bound_1936``, ``trk_bound_2000``,
         ``trk_bound_1937`` and the overflow case of the revision, and ``tdmr_tb``
         skew plays ``tdmr_skew_clamp`` and ``tdmr_overflow`` (section 13).
+C1      ``tdmr_tb`` runs offset_rounds and offset_rounds_random (section 14),
+        and controls plays ``tdmr_reset_ignored`` (section 15). The faults
+        ``offset_newest_stream`` and ``queue_never_retires`` plant the
+        earlier forms of offset control.
+C2      ``trk_tb`` offsets plays ``trk_back_to_back_gap6`` and
+        ``trk_back_to_back_short_gap6`` at the gap bound of DS 8, and
+        ``trk_back_to_back_beyond`` below it (section 15).
 ======= ========================================================================
 
 7 Figures
@@ -610,7 +619,8 @@ The Release 1.0 cases ``tdmr_underflow`` and ``trk_overflow`` keep their
 ``trk_overflow`` moves from cycle 7,667 to 11,164, 20 cycles before the
 model's outputs at 2,000 end at the overflow. The Release 1.0 benches pass with both on the Release 1.0 RTL of
 both revisions (run OB2). Release 1.1 has cases of its own for each revision,
-compared to the end (section 13).
+compared to the end (section 13). These limits are Release 1.1's, and
+Release 1.4 writes ``trk_overflow`` again (section 15.3).
 
 12.4 Revision asym
 ------------------
@@ -720,7 +730,9 @@ same mutation again, and the skew run catches it, as it catches tdmr 0
 ==============
 
 The runs OB1 to OB6 named in sections 12 and 13 are recorded in the run
-record Release 1.1 Offset High End.
+record Release 1.1 Offset High End. This section describes Release 1.1 at
+its own commit. Release 1.4 writes several of its cases again and replaces
+``make metal-distance`` with ``make stream-distance`` (section 15).
 
 13.1 Bench changes
 ------------------
@@ -797,6 +809,10 @@ case                            level stimulus                                  
 The Release 1.0 cases stay in ``tests/cases`` for the Release 1.0 benches,
 and the generator writes them at the high end of 2,000 (section 12.3).
 
+The figures of the table are those of the Release 1.1 vectors. Section 15.3
+gives those of ``trk_bound_1936``, ``trk_bound_margin_bad``,
+``trk_overflow_1936`` and ``tdmr_overflow`` as the tree now holds them.
+
 13.3 Runs
 ---------
 
@@ -834,10 +850,16 @@ copies. ``.ci/run`` makes the copies, checks the bad patches, runs ``make
 metal-distance`` and runs ``--only lock,design,bench`` on ``trk_metal`` and
 ``tdmr_metal``, but it was not run as a whole. The design's distance is
 checked on the RTL of the partition alone, outside sign-off, so neither
-``gatesim`` nor ``mutants`` sees it.
+``gatesim`` nor ``mutants`` sees it. CI now runs the Release 1.4
+configurations only (section 15).
 
 14 Offset Rounds and Back-to-Back Streams
 =========================================
+
+This section describes Release 1.3 at commit 19ef692. Release 1.4 lowers
+the gap bound of DS 8 from 24 cycles to ``P - L + 1``, redesigns
+``trk_back_to_back_beyond`` and runs every case of this section in the
+benches of the ``*_stream`` configurations (section 15).
 
 14.1 Cases and runs
 -------------------
@@ -1007,6 +1029,11 @@ largest distance of the read side 240 words (both revisions)
 The case passed on the Release 1.1 RTL, so the partition has no fault here.
 The fault was the missing bound, and the case checks the design within it.
 
+In Release 1.4 the bound for these streams is 6 cycles, so 24 cycles is a
+wide gap beside ``trk_back_to_back_gap6`` (section 15.2). The vectors are
+unchanged, and with the Release 1.4 model the read side is at most 239
+words behind.
+
 14.5 Many short back-to-back streams
 ------------------------------------
 
@@ -1014,10 +1041,17 @@ The fault was the missing bound, and the case checks the design within it.
 24 cycles at offset 1,000, with the channel of section 14.4, and makes the
 same checks. Each stream has 2,001 pairs and a drift of -1 or -2 samples,
 every start delay is 0, every stream's first output comes 517 cycles after
-its start on the pins, and the read side is at most 122 words behind.
+its start on the pins, and the read side is at most 122 words behind. With
+the Release 1.4 model the vectors are unchanged and the read side is at most
+121 words behind. ``trk_back_to_back_short_gap6`` runs 36 such streams with
+gaps of 6 cycles (section 15.2).
 
 14.6 Back-to-back streams beyond the bound
 ------------------------------------------
+
+This is the case of Release 1.3. Release 1.4 redesigns it with 70 streams
+of 4,000 samples (section 15.2), so the figures below no longer describe
+the vectors in the tree.
 
 ``trk_back_to_back_beyond`` drives the streams of section 14.4 with gaps of
 one cycle. The case documents the behavior beyond the bound of DS 8. Each
@@ -1237,7 +1271,8 @@ ahead of the stream and its sync mark ``400 + d`` samples after the
 stream's first sample. The displacement ``d`` is drawn between 0 and 47
 samples for every stream and track, so every round loads new offsets. The
 readback is the channel of DS 8 without skew or frequency offset, and the
-partitions keep their reset configuration. The only ring write sets
+partitions keep their reset configuration. The bound of 24 cycles is
+Release 1.3's (section 15). The only ring write sets
 ``OFFSET_MIN`` to 1,000, and every lane starts at the reset offset of 1,024.
 
 A stream of ``L`` cycles at offset ``o`` drains until about
@@ -1343,10 +1378,350 @@ The case simulates 25.3 us, about as long as each of the other three
 to 100.1 us. Alone it took 2.0 s of the 8.5 s of ``controls`` in ``base``.
 ``make relayout-src`` applies the patch to the Release 1.3 bench copies of
 both revisions, so every sign-off run of ``tdmr_relayout`` and
-``tdmr_asym_relayout`` runs the case. In the release run REL15 the twelve
-runs took 53.3 s (``base``) and 57.6 s (``asym``) together, with both tops'
-sign-off runs side by side, over the 40 s that sign-off asks for. Its
-``mutants`` check caught 29 of 30 and 18 of 20 in ``tdmr_relayout`` and 30
-of 30 and 18 of 20 in ``tdmr_asym_relayout``, whose control survivors 91
-and 105 are the changes of ``base``'s 91 and 104. ``coverage``,
+``tdmr_asym_relayout`` runs the case, and so does every Release 1.4 top
+bench, whose copies are made from these (section 15.1). In the release run
+REL15 the twelve runs took 53.3 s (``base``) and 57.6 s (``asym``) together,
+with both tops' sign-off runs side by side, over the 40 s that sign-off asks
+for. Its ``mutants`` check caught 29 of 30 and 18 of 20 in ``tdmr_relayout``
+and 30 of 30 and 18 of 20 in ``tdmr_asym_relayout``, whose control survivors
+91 and 105 are the changes of ``base``'s 91 and 104. ``coverage``,
 ``gatesim`` and ``faults`` passed in both.
+
+15 Release 1.4
+==============
+
+Release 1.4 mends two faults that Release 1.3 left at the pins with legal
+input (design review, findings C1 and C2). The partition's read side leaves
+one idle stage-0 cycle between two streams of a track instead of 20, fetches
+on from a stream into the next one and restarts the equalizer's and the
+LMS's sample histories at the boundary (DS 3.4, 3.6, 4.7). The gap bound of
+DS 8 is therefore ``P - L + 1`` cycles, at most 6 within the other bounds.
+Release 1.3 lost a stream at gaps from 6 to 23 cycles. Offset control's copy
+of each partition's stream queue also follows each stream's first pair and
+drops a stream that the partition never reads, such as one started before
+the configuration is ready after a core reset (DS 6.3).
+
+The runs of this section are run SG1 of the run record Release 1.4:
+Back-to-Back Streams and Queue Copy, unless another source is named.
+
+15.1 Sources and bench changes
+------------------------------
+
+``make stream-src`` copies the Release 1.3 copies of both revisions
+(sections 13.1 and 14) to ``build/stream`` and applies
+``eco/stream_gap_rtl.patch`` (partition) and ``eco/stream_queue_rtl.patch``
+(top) to the RTL and ``eco/stream_tb.patch`` to the benches. The same RTL
+patches serve both revisions, because the queue copy counts to the first
+pair from ``STREAM_START_DELAY`` of the package, which the ``asym`` copy
+already sets one cycle later. The designs ``designs/*_stream.json`` name
+these copies. Their bench runs are those of Release 1.3, twelve at the top,
+11 in the ``base`` partition and 12 in the ``asym`` one, so the new cases
+run inside existing runs. ``make stream-cases`` requires a patch that does
+not apply to stop its copy and name itself.
+
+The bench patch makes the changes below.
+
+* ``tdmr_tb`` reads ``reset.hex`` where a case has one and holds ``rst_n``
+  low for four cycles from the cycle that it names. ``rst_n`` falls after
+  the outputs of that cycle are sampled, so the first edge in reset ends the
+  cycle, as in the model.
+* ``tdmr_tb`` controls plays ``tdmr_reset_ignored`` after
+  ``tdmr_offset_rounds_replace``.
+* ``trk_tb`` offsets plays the revision's ``trk_back_to_back_beyond``
+  (``trk_asym_back_to_back_beyond`` with ``+revision=asym``), then
+  ``trk_back_to_back_gap6``, ``trk_back_to_back_short_gap6`` and
+  ``trk_waiting_end``, 13 cases in all.
+* ``tb/trk_distance_monitor.sv`` takes the current stream's fetched end as
+  the oldest unfetched word while the waiting stream starts on the word
+  after the current stream's last, because the fetch then runs on into it.
+
+``make stream-distance`` replaces ``make metal-distance`` (section 13.1).
+It builds ``trk_tb`` from each revision's Release 1.4 copy with the monitor
+bound in, requires the design's distance in ``trk_bound_1936`` to equal the
+model's in every cycle, and requires ``trk_bound_margin_bad`` to fail on the
+design's figure.
+
+15.2 New cases
+--------------
+
+The new cases come from ``model/gen_cases.py --fir-taps 8 NAME`` with the
+high end at 1,936, and each is compared to its end in every cycle. The
+generator runs the model of both revisions and requires equal outputs, so
+each case serves both, except ``trk_back_to_back_beyond``. Each can also be
+run alone by its own name. The cases are listed below.
+
+================================ ======== ===================== ======== ============
+case                             seed     run                   cycles   ring writes
+================================ ======== ===================== ======== ============
+``tdmr_reset_ignored``           65       ``tdmr_tb`` controls  16,542   74
+``trk_back_to_back_gap6``        73       ``trk_tb`` offsets    121,121  1
+``trk_back_to_back_short_gap6``  74       ``trk_tb`` offsets    73,029   0
+``trk_waiting_end``              75       ``trk_tb`` offsets    5,628    0
+``trk_back_to_back_beyond``      71       ``trk_tb`` offsets    141,157  0
+``trk_asym_back_to_back_beyond`` 71       ``trk_tb`` offsets    141,156  0
+================================ ======== ===================== ======== ============
+
+``tdmr_reset_ignored`` takes the register settings, preamble, sync mark and
+readback of section 14.2, with ``OFFSET_MIN`` at 700 and reader skews of 34,
+9, 118, 103, 61, 74, 186 and 45 samples on tracks 0 to 7. Every track reads
+a stream of 1,000 cycles from cycle 120, and ``rst_n`` is low in cycles
+1,050 to 1,053. Ten cycles after that stream ends, a stream of 5,000 cycles
+starts, which every partition ignores because its configuration becomes
+ready while the stream runs (DS 3.1, 7.3). Eight sectors of 1,242 to 1,316
+samples follow, the first 600 cycles after the ignored stream and each 600
+cycles after the last pair of the one before, so no lane has a stream
+waiting and none is idle long enough to clear a Release 1.3 copy. The
+design ends its resend some 800 cycles after the reset, at a time that
+depends on the ring clock. The generator therefore requires the same
+outputs in both revisions with the model's resend ending in cycle 1,133 or
+in cycle 6,131, near the start and the end of the ignored stream.
+
+The generator also requires the first stream to be cut by the reset, the
+ignored stream to be missing from every partition's list, and all eight
+rounds to load ``700 + 186 - s(k)`` for a skew ``s(k)``, that is 852, 877,
+768, 783, 825, 812, 700 and 841, so that sectors 1 to 7 leave every lane in
+the same cycle. The model makes no decision error in 21,804 bits. It also
+computes each round as a copy one stream behind would, and requires at
+least one round to load other offsets. Round 1 does, because its marks lie
+in sector 1, which runs at the loads of round 0, while sector 0 ran at
+1,024. A wrong round 1 then moves every later sector.
+
+``trk_back_to_back_gap6`` drives six streams of 40,000 samples at -200 ppm
+and offset 1,936, as in section 14.4, with gaps of 6 cycles, the bound
+``P - L + 1`` for these streams. Its one ring write sets ``CONTROL`` to
+0x0019, so that both LMS are off.
+``trk_back_to_back_short_gap6`` drives 36 streams of 4,000 samples at
+offset 1,400 with gaps of 6 cycles and keeps the reset ``CONTROL``, so the
+LMS runs across its 35 boundaries. Its streams have 2,001 pairs each, so the
+bound for them is 2 cycles. ``trk_waiting_end`` drives six streams of 1,012
+samples (126.5 words) at offset 1,936 with gaps of 301 cycles. A stream
+starts reading about 970 cycles after its start on the pins, so each stream
+after the first is written whole while it waits behind the one before, and
+its end reaches the queue's waiting slot and is promoted with it. Because
+the length is not a whole number of words, the bits of the end below the
+word also matter.
+
+For these three cases the generator requires every stream to be delivered
+whole at its own ``S``, with a start delay of 0, and its first output to lie
+as far after its start on the pins as the first stream's, as in section
+14.4. The model's figures are given below.
+
+================================ ======== ============== ====================== ===================
+case                             pairs    drift          first output after     largest distance
+                                 each     (samples)      the pin start          of the read side
+================================ ======== ============== ====================== ===================
+``trk_back_to_back_gap6``        20,005   -9             985 cycles             239 words
+``trk_back_to_back_short_gap6``  2,001    -1 or -2       717 cycles             171 words
+``trk_waiting_end``              507      -1             985 cycles             164 words (163 in
+                                                                                ``asym``)
+================================ ======== ============== ====================== ===================
+
+``trk_back_to_back_beyond`` is redesigned, because six streams with
+one-cycle gaps no longer reach an overflow with the Release 1.4 read side.
+It drives 70 streams of 4,000 samples at offset 1,936 with gaps of one
+cycle, one below the bound of these streams. Stream ``k`` then starts ``k``
+cycles late against its own ``S``. In ``base`` stream 67 is abandoned on
+overflow in cycle 135,168 after 2 pairs, and in ``asym``, whose words are
+written a cycle later, stream 68 in cycle 137,174 after 6 pairs, so each
+revision has its own vectors. The stream after the abandoned one starts on
+time again. The generator requires the range error to abandon that stream
+first, and the final read of ``STATUS`` must give 0x0001. Streams of 40,000
+samples would need 14 of them, more cycles than the bench holds.
+
+15.3 Regenerated cases
+----------------------
+
+The cases below were written again with the Release 1.4 model. Streams that
+the 20-cycle pause held now start at their own ``S``, and overflows fall in
+other cycles with the fetch two words ahead of the head (DS 3.6).
+
+============================== ============================================================
+case                           change of the model's figures
+============================== ============================================================
+``trk_bound_1936``             second stream 5 cycles late instead of 23, read side at
+                               most 240 words behind in both revisions (246 and 245 in
+                               Release 1.1)
+``trk_bound_margin_bad``       -1,600 ppm instead of -1,100 ppm, so that the read side
+                               again comes 254 words behind
+``trk_overflow_1936``          overflow in cycle 23,148 (23,481 in
+                               ``trk_asym_overflow_1936``)
+``tdmr_overflow``              the second sector runs 12,700 cycles past its mark, and
+                               the lanes overflow in cycles 13,871 to 13,987 (14,040 to
+                               14,156 in ``tdmr_asym_overflow``)
+``trk_overflow``               a longer stream (14,043 pairs at offset 1,900), compared
+                               exactly up to cycle 12,504
+``trk_end_of_stream``,         streams that the pause held now start at their own ``S``
+``tdmr_outer_gaps``
+============================== ============================================================
+
+The figures come from ``model/gen_cases.py --fir-taps 8 --cases-dir`` run on
+these cases into a scratch folder, whose files equalled the tree's. The
+vectors of ``trk_back_to_back`` and ``trk_back_to_back_short`` are
+unchanged, but with the Release 1.4 model their read side comes at most 239
+and 121 words behind, one word less than in sections 14.4 and 14.5. The
+tree's vectors are therefore those of Release 1.4, and the benches of
+Release 1.3 and earlier releases pass at their own commits only.
+
+15.4 Runs and verdicts
+----------------------
+
+The runs by hand were made with benches built by Verilator 5.046 at ``-O0``
+from the bench copies with ``eco/stream_tb.patch``, run with
+``+period_ns=0.8888``. On Release 1.3 (the copies of ``make relayout-src``)
+the new cases failed in both revisions as follows.
+
+::
+
+  trk_back_to_back_gap6:
+  MISMATCH cycle 21046 track 0 expected valid 1 soft -90 34 decision 01 neighbor 1 00 got valid 1 soft -90 34 decision 01 neighbor 0 00
+  80,942 mismatches from cycle 21046 (stream 1 starts 18 cycles late), a stream lost, final RANGE_ERROR 1 against 0
+  trk_back_to_back_short_gap6: 69,477 mismatches from cycle 2778, a stream lost, final RANGE_ERROR 1 against 0
+  tdmr_reset_ignored:
+  MISMATCH cycle 9615 track 1 expected valid 0 soft 0 0 decision 00 got valid 1 soft 0 0 decision 10
+  28,065 mismatches from cycle 9615 (sector 2, lane 1), every LANE_OFFSET final read differs
+
+The Release 1.3 model abandons stream 4 of the six long streams and stream
+24 of the 36 short ones before their first pair, in both revisions, and the
+RTL shows the same by its missing output runs. ``tdmr_reset_ignored`` also
+failed with the Release 1.4 partition under the Release 1.3 top, so the
+case depends on the top's mend. The regenerated cases fail on Release 1.3
+too, in ``base`` for example ``trk_end_of_stream`` with 1,032 mismatches
+from cycle 2,906 and ``tdmr_outer_gaps`` with 7,856 from cycle 2,033.
+
+On Release 1.4 every case passes in both revisions. The sign-off runs of
+SG1 are given below.
+
+====================== ============================== ========================================
+configuration          command                        result
+====================== ============================== ========================================
+``trk_stream``         ``--only lock,design,bench``   passed, 15 items
+``tdmr_stream``        ``--only lock,design,bench``   passed, 16 items
+``trk_asym_stream``    ``--only lock,design,bench``   passed, 16 items
+``tdmr_asym_stream``   ``--only lock,design,bench``   passed, 16 items
+``trk_stream``         ``--only coverage,mutants,     passed: coverage 3 of 3 items, mutants
+                       faults``                       28 of 30 (all) and 19 of 20 (control),
+                                                      faults 5 of 5
+====================== ============================== ========================================
+
+``make stream-distance`` passed on both revisions. The design's read side
+came at most 240 words behind the write side in ``trk_bound_1936``, 15
+words short of the overwrite distance and equal to the model in every cycle,
+and ``trk_bound_margin_bad`` failed at 254 words on the model's and the
+design's figure.
+
+15.5 Survivors
+--------------
+
+The ``mutants`` checks of this section ran on the RTL of run SL3, whose
+equalizer had a sample line of its own. The Release 1.4 RTL keeps the
+equalizer's mask of run SL2 instead (run record Release 1.4, section 2),
+so the draw of the release run will differ. The read controller, where
+most survivors lie, is the same in both. The three survivors of the
+``mutants`` check of ``trk_stream`` are listed below.
+
+====== ================================================================ ==============================
+mutant change                                                           outcome
+====== ================================================================ ==============================
+0      ``read_controller.sv`` line 201, bit 2 of ``waiting.limit``      caught by ``trk_waiting_end``
+       inverted at the register output                                  when emulated (below)
+16     ``sample_ram.sv`` line 15, ``read_enable[0]`` held at 1 on       equivalent (12.1, as trk 17)
+       ``ren_in`` of ``u_ram0``
+92     ``read_controller.sv`` line 243, ``inside_current`` held at 1    argued equivalent, not proved
+====== ================================================================ ==============================
+
+Mutant 0 changes a stream's limit only while the stream waits, so it needs
+a stream that ends while it waits in the queue, and ``trk_waiting_end``
+was written for it. The mutant was emulated in a copy of the Release 1.4
+RTL, with the waiting slot's register output XORed with one bit of the
+limit, and that copy failed ``+test=offsets`` with 8 mismatches. The case
+passes on the design. An inverted register output toggles the stored bit in
+every cycle in which the slot holds, so the gap must be odd. With a gap of
+300 cycles every stream was promoted in a cycle in which the bit held its
+right value, and the mutant changed nothing. The ``mutants`` check has not
+run again with the case.
+
+Mutant 16 is trk 17 of section 12.1. The sample FIFO takes the word on the
+read port only in the cycle after a fetch, so the extra reads are never
+loaded and no output changes.
+
+Mutant 92 lets the fetch run on past the current stream's end into words
+that no queued stream owns. Those words are only ever fetched again or
+belong to the next contiguous stream, so no output changes in any case of
+this plan. This is argued, not proved.
+
+The ``mutants`` check of ``tdmr_stream`` (run SG1) passed its bars and
+left the four survivors below, three of them in the partition's read
+controller, which the top's bench reaches only through the top cases. None
+has a case or an argument yet, and each is open.
+
+====== ================================================================ ==============================
+mutant change                                                           state
+====== ================================================================ ==============================
+28     ``read_controller.sv`` line 193, bit 9 of the first word of a    open
+       stream that enters the waiting slot inverted (``u_trk7``)
+29     ``read_controller.sv`` line 291, ``fetched_end`` not set to the  open
+       new first word on a restart (``u_trk5``)
+92     ``alignment_buffer.sv`` line 45, ``load_pin`` set in reset       open
+       (``u_trk5``)
+104    ``read_controller.sv`` line 98, ``far_waiting`` held at 0, so no open
+       overflow counts from a waiting stream that does not follow the
+       current one (``u_trk3``)
+====== ================================================================ ==============================
+
+Buffer word ``w`` and word ``w + 512`` share one SRAM row, so mutant 28
+reads the right samples and changes only the overflow distance and the
+contiguity test of that stream. Mutant 29 leaves the old fetch pointer in
+``fetched_end`` for one cycle, which equals the new first word whenever the
+new stream follows the old one in the buffer. Mutant 104 needs an overflow
+while a replacing stream waits behind a fully fetched one. These are
+readings of the RTL, not proofs.
+
+15.6 Queue copy
+---------------
+
+The copy retires a stream in two ways: a first pair that comes while the
+current stream is not yet due, and no first pair within 8 cycles once it is
+due (DS 6.3). No case within the bounds of DS 8 can tell the two rules
+apart, because after a core reset every stream carries the same offset
+until the first round. With either rule removed alone the bench still
+passes. ``tests/faults/queue_never_retires.patch`` removes both, as Release
+1.3 had it, and the copies with it fail ``+test=controls`` in
+``tdmr_reset_ignored`` with 28,065 mismatches. It is a ``[[fault]]`` of
+both top configurations. No case reaches the 8-cycle late window.
+
+One more build of each top bench had a monitor bound in that compared each
+partition's issue of pair 0 with the copy's first-pair strobe 16 cycles
+later. It found no difference in any top case of either revision. The
+monitor is not part of the tree.
+
+15.7 Run times
+--------------
+
+The twelve runs of each top bench took 59 s (``base``) and 76 s (``asym``)
+together in SG1, on a machine loaded with layout runs, against 53.3 s and
+57.6 s in REL15 (section 14.9). Both are over the 40 s that keeps
+gate-level runs and mutants short.
+
+15.8 Not run
+------------
+
+The following had not been run at the time of writing.
+
+* A release run of Release 1.4, and every layout, timing and physical check
+  of sign-off on the four configurations. The layouts made so far are the
+  runs by hand of the Maewo-TDMR Flow Notes, section 13.
+* Gate-level runs (``gatesim``) of any Release 1.4 configuration.
+* ``mutants`` and ``faults`` of ``tdmr_stream``, whose ``coverage`` check
+  is not part of SG1 either.
+* Every check but ``lock``, ``design`` and ``bench`` of ``trk_asym_stream``
+  and ``tdmr_asym_stream``.
+* The ``mutants`` check of ``trk_stream`` with ``trk_waiting_end`` in the
+  bench.
+* The new vectors of ``trk_overflow``, a Release 1.0 case at offset 2,000
+  that only the Release 1.0 bench plays. No RTL has the Release 1.0 high
+  end with the Release 1.4 read side, so they are unchecked.
+* A case that reaches the queue copy's 8-cycle window or tells its two
+  retirement rules apart (section 15.6).
+
+As in Release 1.1, the design's distance is checked on the partition's RTL
+outside sign-off, so neither ``gatesim`` nor ``mutants`` sees it.

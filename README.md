@@ -19,6 +19,42 @@ registers, the correlators and offset control. Release 1.3 keeps this
 outline, floorplan and pin placement. The routed partition is in
 [runs/trk_route.png](runs/trk_route.png).
 
+## Release 1.4, not yet signed off
+
+Release 1.4 mends two data-path faults that Release 1.3 left open, both
+seen at the `tdmr` pins with legal input in both revisions (design review,
+findings C1 and C2):
+
+* Offset control drops from its copy of a partition's stream queue any
+  stream whose first pair does not leave the partition in the cycle in
+  which the partition would have issued it (specification, section 6.3).
+  Release 1.3's copy kept a stream that the partition ignored because it
+  started before the partition was ready after a core reset, so the rounds
+  of every later sector counted from the offset of the stream before the
+  marked one, and sectors after a core reset stayed misaligned until the
+  track had been idle for 1,024 cycles.
+* The read side leaves one idle cycle between two streams of a track
+  instead of 20, fetches on from a stream into the next one, and restarts
+  the equalizer's and the LMS's sample histories at the boundary
+  (specification, sections 3.4 and 3.6). The gap after a stream must be at
+  least `P - L + 1` cycles, its pairs less its cycles plus the one cycle in
+  which `det_valid` falls, which is at most 6 cycles within the channel
+  bounds (section 8). Release 1.3 lost a stream with a range error at gaps
+  from 6 to 23 cycles.
+
+Both levels of both revisions are laid out again from their RTL in the same
+outlines, floorplans and pins. The sources are the Release 1.3 copies with
+`eco/stream_gap_rtl.patch` (partition), `eco/stream_queue_rtl.patch` (top)
+and `eco/stream_tb.patch` (benches), and the configurations are
+`trk_stream`, `tdmr_stream`, `trk_asym_stream` and `tdmr_asym_stream`.
+`make signoff` builds them by default. The cases that show the faults fail
+on Release 1.3 and pass on Release 1.4 in the benches of both revisions
+([runs/stream.rst](runs/stream.rst), section 1). None of the four
+configurations is signed off yet: no release run has been made, and the
+layouts run so far were made by hand as a check of the RTL's timing
+([runs/stream.rst](runs/stream.rst), section 2). Until then Release 1.3
+remains the hand-off of record.
+
 ## Release 1.3
 
 Release 1.3 is signed off. It is commit 79cac57, and run REL15 is its
@@ -65,10 +101,14 @@ design review table (findings B1, C1 and C2):
   their cycles plus their gaps, so this is closed by the operating bound and
   the RTL is unchanged for it.
 
-The RTL and bench changes are patches in `eco/` applied to copies, so each
-earlier release still builds from the same tree. The cases that show the
-faults failed on the Release 1.1 RTL and pass on Release 1.3 (verification
-plan, section 14; [runs/relayout.rst](runs/relayout.rst), section 1).
+The RTL and bench changes are patches in `eco/` applied to copies. The
+cases that show the faults failed on the Release 1.1 RTL and pass on
+Release 1.3 (verification plan, section 14;
+[runs/relayout.rst](runs/relayout.rst), section 1). Release 1.4 changes
+the expected outputs of cases whose streams the 20-cycle pause delayed, so
+Release 1.3 and the earlier releases build and pass their benches at their
+own commits (the table below), and their configurations, copies and
+patches stay in the tree outside CI.
 
 ## Targets and measured figures, Release 1.3
 
@@ -98,15 +138,15 @@ extracted netlist inside the top.
 
 ## Earlier releases
 
-The table gives the earlier releases. Each builds with `make signoff` in a
-checkout of its commit, and Release 1.0 also from this tree with `make
-signoff STAGE=eco`.
+The table gives the earlier releases. Each builds and passes its benches
+with `make signoff` in a checkout of its commit.
 
 | release | commit | release run | state |
 |---|---|---|---|
 | 1.0 | 8e62a23 | REL ([runs/release.rst](runs/release.rst)) | signed off: SIGNOFF PASS with the release bars on all four configurations, every project check passed |
 | 1.1 | 3e125ee | REL13 ([runs/release_1.1.rst](runs/release_1.1.rst)) | not signed off: both tops miss setup at SS on `high_limit` (-40.4 and -55.6 ps) |
 | 1.2 | d755973 | REL14, stopped ([runs/release_1.2.rst](runs/release_1.2.rst)) | not signed off: no complete release run; the tops' clock plan met setup and hold on the `base` top by hand (CP6, CP7) |
+| 1.3 | 79cac57 | REL15 ([runs/release_1.3.rst](runs/release_1.3.rst)) | signed off: SIGNOFF PASS with the release bars on all four configurations, every project check passed |
 
 Release 1.1 made its change in metal only at both levels, and its tops
 missed setup at SS after three patch forms, because the released adder left
@@ -116,7 +156,7 @@ the miss up with the clock of the tops' metal stage
 ([runs/clock_plan.rst](runs/clock_plan.rst)). Release 1.3 lays the tops out
 again instead, so neither the tops' spare and metal stages nor the clock
 plan are part of it. They stay in the tree and build with `make signoff
-STAGE=metal`, and `tdmr_asym_metal` stays in `signoff/pending` with
+STAGE=metal` at commit 19ef692, and `tdmr_asym_metal` stays in `signoff/pending` with
 REL13's -55.6 ps (flat -55.63 ps, `flat_func_ss_setup`), since no sign-off
 run has judged a clock plan database of that top. The Release 1.0 and 1.1
 targets against their figures are in the README of commit 79cac57.
@@ -130,27 +170,30 @@ targets against their figures are in the README of commit 79cac57.
   after the unpacker three wide as first planned (design review A1).
 * Per-sector alignment under a frequency offset can move a lane by one bit
   between sync marks (specification, section 8).
-* A stream that a partition never reads (one started before its
-  configuration is ready, or one abandoned on overflow before its first
-  pair, beyond the bounds) leaves the top's copy of that lane one stream
-  behind until the lane has been idle for 1,024 cycles, and rounds in
-  between count from the previous stream's offset (specification, section
-  6.3). Firmware should start no stream before the partition is ready.
-* The gap bound of 24 cycles is exact for 5 excess pairs, the figure at the
-  bounds of section 8, and a round that lowers a lane's offset between two
-  close streams still delays the second (specification, section 3.4).
-  Streams with gaps of one cycle, as in the case that found the fault,
-  cannot all be delivered by any design that delivers one pair a cycle.
+* Release 1.4 is not signed off: its release run has not been made
+  ([runs/stream.rst](runs/stream.rst)).
+* The gap bound is `P - L + 1` cycles, one more than a stream's pairs less
+  its cycles, because `det_valid` must fall between two streams
+  (specification, sections 3.1 and 3.4). A round that lowers a lane's
+  offset between two close streams still delays the second.
+* Beyond the bounds, after an overflow, the top's queue copy can take a
+  first pair that comes within 8 cycles of an unread stream's predicted
+  one for that stream, and that stream's rounds count from the unread
+  stream's offset until its end (specification, section 6.3). No case
+  reaches the 8-cycle window, and no case tells the copy's two retirement
+  rules apart, because after a core reset every stream carries the same
+  offset until the first round ([runs/stream.rst](runs/stream.rst),
+  section 1).
 * The partitions' spare stage and metal ECO keep the released wires except
   near the spares and the patch (1 um, 2 um in the `asym` partition),
   because full reroutes moved the partition's timing by up to 13 ps
   (runs/metal.rst, section 5). Hold misses get spare buffers in rounds, and
   setup misses get their paths rerouted, with no spare gate.
 * Sign-off's bench sees only the pins, so the read controller's own
-  distance in `trk_bound_1936` is checked by `make metal-distance`, with a
-  monitor bound into `trk_tb` (run OB6 in runs/offset_bound.rst). CI runs
-  it, `make signoff` does not, and mutants and gate-level runs do not see
-  it.
+  distance in `trk_bound_1936` is checked by `make stream-distance`, with a
+  monitor bound into `trk_tb` (run OB6 in runs/offset_bound.rst; 240 words
+  with Release 1.4). CI runs it, `make signoff` does not, and mutants and
+  gate-level runs do not see it.
 * Mutant 29 of `trk_metal` (bit 1 of the west-only slicer's difference held
   at 1) changes no output, because the comparison against a signed zero
   reads bit 11 alone (verification plan, section 12.1). The command proved
@@ -180,26 +223,23 @@ The test command is
 
     bash .ci/run
 
-It runs the reference model's self-checks; `signoff run --only
-lock,design,bench,coverage,mutants` on both levels of `base` and `--only
-lock,design,bench` on both of `asym`, on `trk_metal` after making the
-Release 1.1 copies and checking that a bad patch stops them, and on
-`tdmr_relayout` and `tdmr_asym_relayout` after making the Release 1.3
-copies; `make metal-distance` on both revisions; the partition through placement with
-its floorplan checks; the scan flush and the four-state reset check on the
-partition; every own script and patch check on its bad input; the top's
-synthesis; and `signoff run --early` on both levels.
+It runs the reference model's self-checks; the Release 1.4 copies, with a
+check that a bad patch stops them; `signoff run --only
+lock,design,bench,coverage,mutants` on `trk_stream` and `tdmr_stream` and
+`--only lock,design,bench` on `trk_asym_stream` and `tdmr_asym_stream`;
+`make stream-distance` on both revisions; the Release 1.4 partition through
+placement with its floorplan checks; the scan flush and the four-state
+reset check on the partition; every own script and patch check on its bad
+input; the top's synthesis; and `signoff run --early` on both levels.
+Configurations of earlier releases are not run in CI.
 
 | command | result |
 |---|---|
-| `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, the project's own checks, and the hand-off views read back; `STAGE=relayout` (default, Release 1.3), `STAGE=metal` (Release 1.2) or `STAGE=eco` (Release 1.0); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | both revisions side by side from a clean checkout to GDS, `signoff run` on each, the project's own checks, and the hand-off views read back; Release 1.4 (`STAGE=stream`, the default); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make trk-stream`, `make tdmr-stream` | the Release 1.4 partition and top from their RTL through routing and the ECO stage (`VARIANT=asym` for `asym`); `trk-stream-abstract` writes the partition's views, and `-synth`, `-place` and `-route` stop earlier |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of Release 1.3, the last release signed off, under `build/handoff/release_1.3/`; `HANDOFF_RELEASE` selects another release |
-| `make trk-final`, `make tdmr-final` | a level of `base` through routing to GDS under `build/` |
-| `make VARIANT=asym tdmr-final` | the same for `asym`, from the patches in `eco/` applied to a copy |
-| `make trk-eco`, `make tdmr-eco` | the ECO stage on a level's routed database |
-| `make trk-spare`, `make trk-metal` | the partition's spare stage and metal-only ECO on its 1.0 database |
-| `make tdmr-relayout` | the Release 1.3 top laid out again from its patched RTL, with its ECO stage, on the partition's metal stage; `tdmr-relayout-place` and `tdmr-relayout-route` stop earlier |
-| `make tdmr-spare`, `make tdmr-metal`, `make tdmr-clock-table` | the Release 1.1 and 1.2 top stages, kept for reference |
+| `make trk-final`, `make tdmr-final`, `make trk-eco`, `make tdmr-eco` | Release 1.0's stages, kept for reference |
+| `make trk-spare`, `make trk-metal`, `make tdmr-relayout`, `make tdmr-spare`, `make tdmr-metal`, `make tdmr-clock-table` | the stages of Releases 1.1 to 1.3, kept for reference; their benches pass at their own commits |
 
 `build/` is not committed. `make signoff` took 6 h 45 min for Release 1.3
 (REL15): 5 h 34 min for the flow halves and 1 h 11 min for sign-off. Each level's ECO stage can be
@@ -209,5 +249,5 @@ resumed from a saved pass with `ECO_START` and `ECO_FIRST_PASS`
 Folders: `doc/` (specification, interface, review, verification plan, flow
 notes, integration notes, pin order), `rtl/`, `model/`, `tb/`, `tests/`
 (cases and faults), `eco/` (the `asym` patches and those of Releases 1.1 to
-1.3), `flow/`, `mk/`, `scripts/` (the project's own checks), `designs/`,
+1.4), `flow/`, `mk/`, `scripts/` (the project's own checks), `designs/`,
 `signoff/` and `runs/`.
