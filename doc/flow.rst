@@ -1437,9 +1437,10 @@ steps.
   of its own, four pairs that an empty cycle clears, in place of the mask.
   That raised the synthesized ``base`` partition to 53.1% of the core, and
   the floorplan check of section 8 (49% to 53%) failed on it in CI, so the
-  Release 1.4 RTL keeps SL2's mask at 52.6%. The miss lies on one net of
-  high fan-out, which the ECO stage's setup repair can buffer on the
-  routed database. No ECO stage has run on it yet, and SL3 was stopped.
+  Release 1.4 RTL keeps SL2's mask at 52.6%, and SL3 was stopped. The
+  partition's ECO stage on SL2's ``base`` database (run SL2E) took the miss
+  from -70.4 ps to -41.2 ps in its first pass, and whether it closes the
+  partition was not known when the run record was written.
 
 SL2 left the bench results unchanged. The two revisions ran
 side by side with other work, so their run times are not figures.

@@ -1612,18 +1612,17 @@ design's figure.
 15.5 Survivors
 --------------
 
-The ``mutants`` checks of this section ran on the RTL of run SL3, whose
-equalizer had a sample line of its own. The Release 1.4 RTL keeps the
-equalizer's mask of run SL2 instead (run record Release 1.4, section 2),
-so the draw of the release run will differ. The read controller, where
-most survivors lie, is the same in both. The three survivors of the
+The ``mutants`` checks first ran in run SG1 on the RTL of run SL3, whose
+equalizer had a sample line of its own, and then in CI on the Release 1.4
+RTL at commit c7b215e, with the equalizer's mask of run SL2 (run record
+Release 1.4, section 2). Both drew the same mutants. The survivors of the
 ``mutants`` check of ``trk_stream`` are listed below.
 
 ====== ================================================================ ==============================
 mutant change                                                           outcome
 ====== ================================================================ ==============================
 0      ``read_controller.sv`` line 201, bit 2 of ``waiting.limit``      caught by ``trk_waiting_end``
-       inverted at the register output                                  when emulated (below)
+       inverted at the register output                                  in CI (below)
 16     ``sample_ram.sv`` line 15, ``read_enable[0]`` held at 1 on       equivalent (12.1, as trk 17)
        ``ren_in`` of ``u_ram0``
 92     ``read_controller.sv`` line 243, ``inside_current`` held at 1    argued equivalent, not proved
@@ -1637,8 +1636,9 @@ limit, and that copy failed ``+test=offsets`` with 8 mismatches. The case
 passes on the design. An inverted register output toggles the stored bit in
 every cycle in which the slot holds, so the gap must be odd. With a gap of
 300 cycles every stream was promoted in a cycle in which the bit held its
-right value, and the mutant changed nothing. The ``mutants`` check has not
-run again with the case.
+right value, and the mutant changed nothing. In CI at commit c7b215e,
+with the case in the bench, the check caught 29 of 30 mutants of the whole
+draw and 19 of 20 of the control draw, and mutant 0 is caught.
 
 Mutant 16 is trk 17 of section 12.1. The sample FIFO takes the word on the
 read port only in the cycle after a fetch, so the extra reads are never
@@ -1649,8 +1649,9 @@ that no queued stream owns. Those words are only ever fetched again or
 belong to the next contiguous stream, so no output changes in any case of
 this plan. This is argued, not proved.
 
-The ``mutants`` check of ``tdmr_stream`` (run SG1) passed its bars and
-left the four survivors below, three of them in the partition's read
+The ``mutants`` check of ``tdmr_stream`` (run SG1, and again in CI at
+commit c7b215e, 28 of 30 and 18 of 20 caught) passed its bars and left the
+four survivors below, three of them in the partition's read
 controller, which the top's bench reaches only through the top cases. None
 has a case or an argument yet, and each is open.
 
@@ -1687,7 +1688,10 @@ until the first round. With either rule removed alone the bench still
 passes. ``tests/faults/queue_never_retires.patch`` removes both, as Release
 1.3 had it, and the copies with it fail ``+test=controls`` in
 ``tdmr_reset_ignored`` with 28,065 mismatches. It is a ``[[fault]]`` of
-both top configurations. No case reaches the 8-cycle late window.
+both top configurations, and ``signoff run --only faults`` on
+``tdmr_stream`` caught all five faults, this one among them (run SG1, on
+the RTL of run SL3, whose top is the same). No case reaches the 8-cycle
+late window.
 
 One more build of each top bench had a monitor bound in that compared each
 partition's issue of pair 0 with the copy's first-pair strobe 16 cycles
@@ -1711,12 +1715,8 @@ The following had not been run at the time of writing.
   of sign-off on the four configurations. The layouts made so far are the
   runs by hand of the Maewo-TDMR Flow Notes, section 13.
 * Gate-level runs (``gatesim``) of any Release 1.4 configuration.
-* ``mutants`` and ``faults`` of ``tdmr_stream``, whose ``coverage`` check
-  is not part of SG1 either.
 * Every check but ``lock``, ``design`` and ``bench`` of ``trk_asym_stream``
   and ``tdmr_asym_stream``.
-* The ``mutants`` check of ``trk_stream`` with ``trk_waiting_end`` in the
-  bench.
 * The new vectors of ``trk_overflow``, a Release 1.0 case at offset 2,000
   that only the Release 1.0 bench plays. No RTL has the Release 1.0 high
   end with the Release 1.4 read side, so they are unchecked.

@@ -107,7 +107,13 @@ On Release 1.3 (the copies of ``make relayout-src`` with
 
 On Release 1.4 they pass. ``signoff run --only lock,design,bench`` passed
 on ``trk_stream`` (15 items), ``tdmr_stream`` (16), ``trk_asym_stream``
-(16) and ``tdmr_asym_stream`` (16). ``make stream-distance`` passed on
+(16) and ``tdmr_asym_stream`` (16), and ``--only coverage,mutants,faults``
+on ``trk_stream`` and ``tdmr_stream`` (coverage 3 of 3 items each, faults
+5 of 5 each, the top's ``queue_never_retires`` among them), those on the
+RTL of run SL3, which differs only in the equalizer (section 2). CI at commit
+c7b215e passed all 17 of its steps in 17 minutes; its mutants checks caught
+29 of 30 and 19 of 20 on ``trk_stream`` and 28 of 30 and 18 of 20 on
+``tdmr_stream`` (survivors in the verification plan, section 15.5). ``make stream-distance`` passed on
 both revisions: the design's read side was at most 240 words behind the
 write side in ``trk_bound_1936``, equal to the model in every cycle, and
 the bad case failed at 254 words.
@@ -124,8 +130,8 @@ samples at offset 1,936 with one-cycle gaps, and stream 67 (68 in
 ``asym``, whose writes come a cycle later) is the first abandoned, with
 separate vectors for each revision.
 
-2 Layout Checks by Hand (SL1 to SL3, ST1)
-=========================================
+2 Layout Checks by Hand (SL1 to SL3, SL2E, ST1)
+===============================================
 
 The partition was laid out from the mended RTL by hand, to judge the
 timing of the new read side before the release run. Each run is one
@@ -183,10 +189,21 @@ which holds the ``base`` netlist to 49% to 53%, failed on it at 53.2%::
   trk_utilization_pct 53.234
   FAIL trk_floorplan_utilization 53.2% outside 49 to 53%
 
-The Release 1.4 RTL therefore keeps SL2's mask, at 52.6% of the core. Its
-miss after routing lies on one net of high fan-out, which the ECO stage's
-setup repair can buffer on the routed database, but no ECO stage has run
-on it yet. SL3 was stopped once that was decided.
+The Release 1.4 RTL therefore keeps SL2's mask, at 52.6% of the core, and
+SL3 was stopped. The ECO stage (``make trk-eco`` on SL2's ``base``
+database, run SL2E) took the miss from -70.4 ps to -41.2 ps at SS in its
+first pass with extracted parasitics (one threshold-voltage swap and four
+hold buffers), leaving 9 failing endpoints::
+
+  eco: func   1      slow   setup    -70.4 ps   18  hold     18.2 ps    0
+  eco: func   2      slow   setup    -41.2 ps    9  hold     12.3 ps    0
+
+Its second pass was still running when this record was written, so
+whether the ECO stage closes the partition with this RTL is not known.
+If it does not, the equalizer needs a form that neither fails the
+utilization check nor puts one register in front of a hundred multiplier
+inputs, for example the mask's link register kept once for each half of a
+pair with synthesis prevented from merging the copies.
 
 ST1 laid out the ``base`` top from the mended top RTL (``make
 tdmr-stream-route`` in a scratch build) on the views of SL1's ``base``

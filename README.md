@@ -171,7 +171,11 @@ targets against their figures are in the README of commit 79cac57.
 * Per-sector alignment under a frequency offset can move a lane by one bit
   between sync marks (specification, section 8).
 * Release 1.4 is not signed off: its release run has not been made
-  ([runs/stream.rst](runs/stream.rst)).
+  ([runs/stream.rst](runs/stream.rst)). In the layout by hand, the `base`
+  partition missed setup by 70.4 ps after routing on the fan-out of the
+  equalizer's stream-boundary mask, and the first pass of its ECO stage
+  left -41.2 ps (runs SL2, SL2E); whether the ECO stage closes it was not
+  known when this was written.
 * The gap bound is `P - L + 1` cycles, one more than a stream's pairs less
   its cycles, because `det_valid` must fall between two streams
   (specification, sections 3.1 and 3.4). A round that lowers a lane's
