@@ -365,7 +365,10 @@ While it waits, every valid output is 0 and the partition takes no ring
 frame. The SoC can therefore tell that a track is configured from a ring read
 of that partition that returns with ``respond`` set. A stream that is already
 running on ``afe_t<N>_valid`` when the core becomes ready is ignored up to
-its end.
+its end. Sectors may keep arriving across a core reset. From Release 1.4
+offset control drops such an ignored stream from its copy of the
+partition's queue, so the rounds of later sectors count from the right
+offsets (section 11).
 
 A partition is ready at most 116 ``ring_clk`` cycles after the later of the
 two resets is released, or 122 in ``asym``, so firmware that polls a partition
