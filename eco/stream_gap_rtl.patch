@@ -311,7 +311,7 @@
  
    always_ff @(posedge clk) begin
      history[1] <= u_valid ? u_pair : 18'd0;
-@@ -32,6 +34,41 @@
+@@ -32,6 +34,44 @@
        history[j] <= history[j-1];
    end
  
@@ -329,8 +329,11 @@
 +  // Stream boundaries
 +  // One empty cycle can separate two streams, so the pairs of the stream
 +  // before are still in the line. A reader sees an entry only while no
-+  // empty cycle lies between it and the reader's own pair; the links are
-+  // formed a cycle ahead to keep them off the product paths.
++  // empty cycle lies between it and the reader's own pair. The FIR applies
++  // its links to the registered products in stage 5, so that their fan-out
++  // stays off the multipliers; the LMS links are formed a cycle ahead.
++  // fir_link[j] holds in stage 5 for the products of the pair that was in
++  // stage 3 a cycle before.
 +  logic fir_link [1:HALF];
 +  logic lms_link [LMS_LAG+1:DEPTH];
 +
@@ -341,9 +344,9 @@
 +      for (int j = LMS_LAG + 1; j <= DEPTH; j++)
 +        lms_link[j] <= 1'b0;
 +    end else begin
-+      fir_link[1] <= u_valid;
++      fir_link[1] <= present[1];
 +      for (int j = 2; j <= HALF; j++)
-+        fir_link[j] <= u_valid && fir_link[j-1];
++        fir_link[j] <= present[1] && fir_link[j-1];
 +      lms_link[LMS_LAG+1] <= present[LMS_LAG];
 +      for (int j = LMS_LAG + 2; j <= DEPTH; j++)
 +        lms_link[j] <= present[LMS_LAG] && lms_link[j-1];
@@ -353,19 +356,8 @@
    // Newest first: sample 2j is the later half of pair j, 2j+1 the earlier.
    logic [8:0] samples [2*DEPTH+2];
  
-@@ -44,9 +81,21 @@
-     end
-   end
+@@ -46,7 +86,10 @@
  
-+  logic [8:0] equalizer_samples [FIR_TAPS+1];
-+
-+  always_comb begin
-+    equalizer_samples[0] = samples[0];
-+    equalizer_samples[1] = samples[1];
-+    for (int i = 2; i <= FIR_TAPS; i++)
-+      equalizer_samples[i] = fir_link[i/2] ? samples[i] : 9'd0;
-+  end
-+
    always_comb begin
      for (int i = 0; i <= FIR_TAPS; i++)
 -      lms_samples[9*i +: 9] = samples[2*LMS_LAG + i];
@@ -376,23 +368,38 @@
    end
  
    // ====================================================================
-@@ -57,8 +106,8 @@
- 
-   always_comb begin
-     for (int k = 0; k < FIR_TAPS; k++) begin
--      product_first[k]  = 21'(signed'(taps[12*k +: 12])) * 21'(signed'(samples[k+1]));
--      product_second[k] = 21'(signed'(taps[12*k +: 12])) * 21'(signed'(samples[k]));
-+      product_first[k]  = 21'(signed'(taps[12*k +: 12])) * 21'(signed'(equalizer_samples[k+1]));
-+      product_second[k] = 21'(signed'(taps[12*k +: 12])) * 21'(signed'(equalizer_samples[k]));
-     end
-   end
- 
-@@ -76,8 +125,6 @@
+@@ -76,7 +119,16 @@
    // ====================================================================
    // Stage 5: partial sums
    // ====================================================================
 -  localparam int HALF = FIR_TAPS / 2;
--
++  // A product of sample i >= 2 counts only while fir_link[i/2] holds.
++  logic signed [20:0] term_first  [FIR_TAPS];
++  logic signed [20:0] term_second [FIR_TAPS];
++
++  always_comb begin
++    for (int k = 0; k < FIR_TAPS; k++) begin
++      term_first[k]  = (k + 1 < 2 || fir_link[(k + 1) / 2]) ? product_first_4[k]  : 21'sd0;
++      term_second[k] = (k < 2     || fir_link[k / 2])       ? product_second_4[k] : 21'sd0;
++    end
++  end
+ 
    logic signed [23:0] early_first;
    logic signed [23:0] late_first;
-   logic signed [23:0] early_second;
+@@ -89,12 +141,12 @@
+     early_second = 24'sd0;
+     late_second  = 24'sd0;
+     for (int k = 0; k < HALF; k++) begin
+-      early_first  = early_first  + 24'(product_first_4[k]);
+-      early_second = early_second + 24'(product_second_4[k]);
++      early_first  = early_first  + 24'(term_first[k]);
++      early_second = early_second + 24'(term_second[k]);
+     end
+     for (int k = HALF; k < FIR_TAPS; k++) begin
+-      late_first  = late_first  + 24'(product_first_4[k]);
+-      late_second = late_second + 24'(product_second_4[k]);
++      late_first  = late_first  + 24'(term_first[k]);
++      late_second = late_second + 24'(term_second[k]);
+     end
+   end
+ 
