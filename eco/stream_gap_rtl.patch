@@ -311,7 +311,7 @@
  
    always_ff @(posedge clk) begin
      history[1] <= u_valid ? u_pair : 18'd0;
-@@ -32,6 +34,44 @@
+@@ -32,6 +34,43 @@
        history[j] <= history[j-1];
    end
  
@@ -329,11 +329,10 @@
 +  // Stream boundaries
 +  // One empty cycle can separate two streams, so the pairs of the stream
 +  // before are still in the line. A reader sees an entry only while no
-+  // empty cycle lies between it and the reader's own pair. The FIR applies
-+  // its links to the registered products in stage 5, so that their fan-out
-+  // stays off the multipliers; the LMS links are formed a cycle ahead.
-+  // fir_link[j] holds in stage 5 for the products of the pair that was in
-+  // stage 3 a cycle before.
++  // empty cycle lies between it and the reader's own pair. The links are
++  // formed a cycle ahead. The FIR's links clear the products as they are
++  // registered, so that their fan-out runs beside the multipliers instead
++  // of in front of them.
 +  logic fir_link [1:HALF];
 +  logic lms_link [LMS_LAG+1:DEPTH];
 +
@@ -344,9 +343,9 @@
 +      for (int j = LMS_LAG + 1; j <= DEPTH; j++)
 +        lms_link[j] <= 1'b0;
 +    end else begin
-+      fir_link[1] <= present[1];
++      fir_link[1] <= u_valid;
 +      for (int j = 2; j <= HALF; j++)
-+        fir_link[j] <= present[1] && fir_link[j-1];
++        fir_link[j] <= u_valid && fir_link[j-1];
 +      lms_link[LMS_LAG+1] <= present[LMS_LAG];
 +      for (int j = LMS_LAG + 2; j <= DEPTH; j++)
 +        lms_link[j] <= present[LMS_LAG] && lms_link[j-1];
@@ -356,7 +355,7 @@
    // Newest first: sample 2j is the later half of pair j, 2j+1 the earlier.
    logic [8:0] samples [2*DEPTH+2];
  
-@@ -46,7 +86,10 @@
+@@ -46,7 +85,10 @@
  
    always_comb begin
      for (int i = 0; i <= FIR_TAPS; i++)
@@ -368,38 +367,25 @@
    end
  
    // ====================================================================
-@@ -76,7 +119,16 @@
+@@ -66,18 +108,17 @@
+   logic signed [20:0] product_second_4 [FIR_TAPS];
+   logic               valid_4;
+ 
++  // A product of sample i >= 2 counts only while fir_link[i/2] holds.
+   always_ff @(posedge clk) begin
+     for (int k = 0; k < FIR_TAPS; k++) begin
+-      product_first_4[k]  <= product_first[k];
+-      product_second_4[k] <= product_second[k];
++      product_first_4[k]  <= (k + 1 < 2 || fir_link[(k + 1) / 2]) ? product_first[k]  : 21'sd0;
++      product_second_4[k] <= (k < 2     || fir_link[k / 2])       ? product_second[k] : 21'sd0;
+     end
+   end
+ 
    // ====================================================================
    // Stage 5: partial sums
    // ====================================================================
 -  localparam int HALF = FIR_TAPS / 2;
-+  // A product of sample i >= 2 counts only while fir_link[i/2] holds.
-+  logic signed [20:0] term_first  [FIR_TAPS];
-+  logic signed [20:0] term_second [FIR_TAPS];
-+
-+  always_comb begin
-+    for (int k = 0; k < FIR_TAPS; k++) begin
-+      term_first[k]  = (k + 1 < 2 || fir_link[(k + 1) / 2]) ? product_first_4[k]  : 21'sd0;
-+      term_second[k] = (k < 2     || fir_link[k / 2])       ? product_second_4[k] : 21'sd0;
-+    end
-+  end
- 
+-
    logic signed [23:0] early_first;
    logic signed [23:0] late_first;
-@@ -89,12 +141,12 @@
-     early_second = 24'sd0;
-     late_second  = 24'sd0;
-     for (int k = 0; k < HALF; k++) begin
--      early_first  = early_first  + 24'(product_first_4[k]);
--      early_second = early_second + 24'(product_second_4[k]);
-+      early_first  = early_first  + 24'(term_first[k]);
-+      early_second = early_second + 24'(term_second[k]);
-     end
-     for (int k = HALF; k < FIR_TAPS; k++) begin
--      late_first  = late_first  + 24'(product_first_4[k]);
--      late_second = late_second + 24'(product_second_4[k]);
-+      late_first  = late_first  + 24'(term_first[k]);
-+      late_second = late_second + 24'(term_second[k]);
-     end
-   end
- 
+   logic signed [23:0] early_second;
