@@ -298,7 +298,7 @@
  endmodule
 --- a/rtl/fir_equalizer.sv
 +++ b/rtl/fir_equalizer.sv
-@@ -22,9 +22,11 @@
+@@ -22,9 +22,15 @@
    // The line runs on to stage 12, where the LMS takes the window of the
    // pair nine places behind the one in stage 3.
    localparam int LMS_LAG = 9;
@@ -307,21 +307,25 @@
 +  localparam int DEPTH   = LMS_LAG + HALF;
  
    logic [17:0] history [1:DEPTH];
-+  logic        present [1:DEPTH];
++  // present[j] holds while entry j of the line holds a pair. Entries 1 to
++  // 3 are those of valid_4, valid_5 and y_valid, kept below.
++  logic        present [4:LMS_LAG];
++  logic        valid_4;
++  logic        valid_5;
  
    always_ff @(posedge clk) begin
      history[1] <= u_valid ? u_pair : 18'd0;
-@@ -32,6 +34,43 @@
+@@ -32,6 +38,46 @@
        history[j] <= history[j-1];
    end
  
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
-+      for (int j = 1; j <= DEPTH; j++)
++      for (int j = 4; j <= LMS_LAG; j++)
 +        present[j] <= 1'b0;
 +    end else begin
-+      present[1] <= u_valid;
-+      for (int j = 2; j <= DEPTH; j++)
++      present[4] <= y_valid;
++      for (int j = 5; j <= LMS_LAG; j++)
 +        present[j] <= present[j-1];
 +    end
 +  end
@@ -333,29 +337,32 @@
 +  // formed a cycle ahead. The FIR's links clear the products as they are
 +  // registered, so that their fan-out runs beside the multipliers instead
 +  // of in front of them.
-+  logic fir_link [1:HALF];
-+  logic lms_link [LMS_LAG+1:DEPTH];
++  logic [HALF:1] fir_link;
++  logic [HALF:2] fir_run;
++  logic          lms_link [LMS_LAG+1:DEPTH];
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
-+      for (int j = 1; j <= HALF; j++)
-+        fir_link[j] <= 1'b0;
++      fir_run <= '0;
 +      for (int j = LMS_LAG + 1; j <= DEPTH; j++)
 +        lms_link[j] <= 1'b0;
 +    end else begin
-+      fir_link[1] <= u_valid;
-+      for (int j = 2; j <= HALF; j++)
-+        fir_link[j] <= u_valid && fir_link[j-1];
++      fir_run[2] <= u_valid && valid_4;
++      for (int j = 3; j <= HALF; j++)
++        fir_run[j] <= u_valid && fir_run[j-1];
 +      lms_link[LMS_LAG+1] <= present[LMS_LAG];
 +      for (int j = LMS_LAG + 2; j <= DEPTH; j++)
 +        lms_link[j] <= present[LMS_LAG] && lms_link[j-1];
 +    end
 +  end
 +
++  // The first link is valid_4 itself.
++  assign fir_link = {fir_run, valid_4};
++
    // Newest first: sample 2j is the later half of pair j, 2j+1 the earlier.
    logic [8:0] samples [2*DEPTH+2];
  
-@@ -46,7 +85,10 @@
+@@ -46,7 +92,10 @@
  
    always_comb begin
      for (int i = 0; i <= FIR_TAPS; i++)
@@ -367,18 +374,29 @@
    end
  
    // ====================================================================
-@@ -66,18 +108,17 @@
-   logic signed [20:0] product_second_4 [FIR_TAPS];
-   logic               valid_4;
+@@ -64,20 +113,25 @@
  
-+  // A product of sample i >= 2 counts only while fir_link[i/2] holds.
-   always_ff @(posedge clk) begin
-     for (int k = 0; k < FIR_TAPS; k++) begin
+   logic signed [20:0] product_first_4  [FIR_TAPS];
+   logic signed [20:0] product_second_4 [FIR_TAPS];
+-  logic               valid_4;
+ 
+-  always_ff @(posedge clk) begin
+-    for (int k = 0; k < FIR_TAPS; k++) begin
 -      product_first_4[k]  <= product_first[k];
 -      product_second_4[k] <= product_second[k];
-+      product_first_4[k]  <= (k + 1 < 2 || fir_link[(k + 1) / 2]) ? product_first[k]  : 21'sd0;
-+      product_second_4[k] <= (k < 2     || fir_link[k / 2])       ? product_second[k] : 21'sd0;
++  // A product of sample i >= 2 counts only while fir_link[i/2] holds.
++  // Each tap's product registers are named in a block of their own.
++  for (genvar k = 0; k < FIR_TAPS; k++) begin : g_product
++    logic signed [20:0] first_4;
++    logic signed [20:0] second_4;
++
++    always_ff @(posedge clk) begin
++      first_4  <= (k + 1 < 2 || fir_link[(k + 1) / 2]) ? product_first[k]  : 21'sd0;
++      second_4 <= (k < 2     || fir_link[k / 2])       ? product_second[k] : 21'sd0;
      end
++
++    assign product_first_4[k]  = first_4;
++    assign product_second_4[k] = second_4;
    end
  
    // ====================================================================
@@ -389,3 +407,11 @@
    logic signed [23:0] early_first;
    logic signed [23:0] late_first;
    logic signed [23:0] early_second;
+@@ -102,7 +156,6 @@
+   logic signed [23:0] late_first_5;
+   logic signed [23:0] early_second_5;
+   logic signed [23:0] late_second_5;
+-  logic               valid_5;
+ 
+   always_ff @(posedge clk) begin
+     early_first_5  <= early_first;
