@@ -1439,8 +1439,14 @@ steps.
   the floorplan check of section 8 (49% to 53%) failed on it in CI, so the
   Release 1.4 RTL keeps SL2's mask at 52.6%, and SL3 was stopped. The
   partition's ECO stage on SL2's ``base`` database (run SL2E) took the miss
-  from -70.4 ps to -41.2 ps in its first pass, and whether it closes the
-  partition was not known when the run record was written.
+  from -70.4 ps to -41.2 ps in its first pass; its second pass ended with
+  the machine before it wrote a result.
+* The Release 1.4 RTL (commit 52eed88) keeps SL2's links, one register per
+  pair, but clears each product as stage 4 registers it instead of masking
+  the samples, so the links' fan-out runs beside the multipliers. Masking
+  the registered products in stage 5 instead (commit ea57011) put the
+  fan-out in front of the partial-sum adders and missed -40.37 ps at global
+  route in the first start of the release run, which was stopped there.
 
 SL2 left the bench results unchanged. The two revisions ran
 side by side with other work, so their run times are not figures.
@@ -1452,5 +1458,10 @@ placement, clock tree and global route met setup at SS in the flow's
 reports (worst slack 0.00 ps after repair), with the queue copy's new
 registers in place. It was not taken through its ECO stage or sign-off.
 
-The Release 1.4 variants of this section, which start from a clean build,
-had not been run through routing at the time of writing.
+The Release 1.4 variants of this section ran from a clean build for the
+first time in the release run REL16 (run record Release 1.4: First Release
+Run). Both partitions closed setup and hold in their ECO stages (``base``
++5.0 ps setup at SS and +4.8 ps hold at FF in two passes, ``asym`` +1.5 ps
+and +4.2 ps in one), and the tops were laid out on their views. No stage
+repairs slew after routing, and the ``base`` partition's sign-off found 5
+pins 0.5 ps over the limit at FF.

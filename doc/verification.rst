@@ -1625,6 +1625,8 @@ mutant change                                                           outcome
        inverted at the register output                                  in CI (below)
 16     ``sample_ram.sv`` line 15, ``read_enable[0]`` held at 1 on       equivalent (12.1, as trk 17)
        ``ren_in`` of ``u_ram0``
+30     ``read_controller.sv`` line 95, bit 9 of ``distance_fetched``    argued equivalent, not proved
+       held at 0 (drawn at commit 52eed88)
 92     ``read_controller.sv`` line 243, ``inside_current`` held at 1    argued equivalent, not proved
 ====== ================================================================ ==============================
 
@@ -1649,8 +1651,47 @@ that no queued stream owns. Those words are only ever fetched again or
 belong to the next contiguous stream, so no output changes in any case of
 this plan. This is argued, not proved.
 
-The ``mutants`` check of ``tdmr_stream`` (run SG1, and again in CI at
-commit c7b215e, 28 of 30 and 18 of 20 caught) passed its bars and left the
+The equalizer change of commit 52eed88 changed the draw. On that RTL the
+check (``--only coverage,mutants,faults`` by hand, before the release run)
+left 16, 30 and 92 and caught the rest, and mutant 30 is new. It leaves an
+overwrite seen only while the distance from ``fetched_end`` has bit 8 set.
+The distance grows by at most one word a write, and it is checked on every
+write from the cycle in which ``fetched_end`` is loaded with a stream's
+first word (a restart) or a contiguous stream starts waiting, both a few
+words behind the write pointer; the first check at 256 abandons the stream.
+So bit 9 is never the first bit set in a checked write. This is a reading
+of the RTL, not a proof, and no case was written for it.
+
+At commit 33f8868, whose equalizer differs from 52eed88 in register names
+only, the check by hand drew other mutants again and left 16 and 92.
+
+The release run REL16 (run record Release 1.4: First Release Run) ran the
+``mutants`` checks of all four configurations for the first time on the
+``asym`` partition. ``trk_stream`` left 16, 30 and 92, as above, and the
+command proved 27 (a constant in the ``present`` line) and 106
+equivalent. ``trk_asym_stream`` caught 28 of 30 and 19 of 20 and left the
+survivors below.
+
+====== ================================================================ ==============================
+mutant change                                                           state
+====== ================================================================ ==============================
+0      ``read_controller.sv`` line 202, bit 2 of ``waiting.limit``      open: the ``asym`` form of
+       inverted at the register output                                  ``base`` mutant 0
+18     ``sample_ram.sv`` line 15, ``read_enable[0]`` held at 1 on       equivalent (as ``base`` 16)
+       ``ren_in`` of ``u_ram0``
+92     ``read_controller.sv`` line 244, ``inside_current`` held at 1    argued equivalent (as
+                                                                        ``base`` 92), not proved
+====== ================================================================ ==============================
+
+``asym`` mutant 0 is the mutant that ``trk_waiting_end`` was written to
+catch in ``base``. The case was tuned to ``base``'s timing (an odd gap,
+above), and ``asym``'s writes come a cycle later; that this is why it
+misses in ``asym`` has not been checked. No ``asym`` case has been written
+for it, and the mutant is open.
+
+The ``mutants`` check of ``tdmr_stream`` (run SG1, again in CI at
+commit c7b215e, 28 of 30 and 18 of 20 caught, and by hand at commit
+52eed88 with the same survivors) passed its bars and left the
 four survivors below, three of them in the partition's read
 controller, which the top's bench reaches only through the top cases. None
 has a case or an argument yet, and each is open.

@@ -71,6 +71,24 @@ tdmr_asym_relayout,setup_slack_ns,0.080616
 tdmr_asym_relayout,synth_cells,11168
 tdmr_asym_relayout,timed_endpoints,10990
 tdmr_asym_relayout,wire_length_um,115357
+tdmr_asym_stream,bench_cycles,5617
+tdmr_asym_stream,bench_samples_per_cycle,16
+tdmr_asym_stream,bench_track_samples_per_cycle,2
+tdmr_asym_stream,bench_window_end_ns,37599.3
+tdmr_asym_stream,bench_window_start_ns,34081
+tdmr_asym_stream,cell_area_um2,2395.14
+tdmr_asym_stream,core_area_um2,108290
+tdmr_asym_stream,die_area_um2,109455
+tdmr_asym_stream,excepted_endpoints,2844
+tdmr_asym_stream,exceptions,12
+tdmr_asym_stream,hold_slack_ns,0.00031
+tdmr_asym_stream,max_delays_ns,10.8888
+tdmr_asym_stream,period_ns,0.8888
+tdmr_asym_stream,power_mw,4.99822
+tdmr_asym_stream,setup_slack_ns,0.066905
+tdmr_asym_stream,synth_cells,12584
+tdmr_asym_stream,timed_endpoints,11310
+tdmr_asym_stream,wire_length_um,121722
 tdmr_metal,bench_cycles,5621
 tdmr_metal,bench_samples_per_cycle,16
 tdmr_metal,bench_track_samples_per_cycle,2
@@ -107,6 +125,24 @@ tdmr_relayout,setup_slack_ns,0.089578
 tdmr_relayout,synth_cells,11192
 tdmr_relayout,timed_endpoints,10954
 tdmr_relayout,wire_length_um,114907
+tdmr_stream,bench_cycles,5621
+tdmr_stream,bench_samples_per_cycle,16
+tdmr_stream,bench_track_samples_per_cycle,2
+tdmr_stream,bench_window_end_ns,10176
+tdmr_stream,bench_window_start_ns,6659.6
+tdmr_stream,cell_area_um2,2405.03
+tdmr_stream,core_area_um2,108290
+tdmr_stream,die_area_um2,109455
+tdmr_stream,excepted_endpoints,2826
+tdmr_stream,exceptions,12
+tdmr_stream,hold_slack_ns,0.000595
+tdmr_stream,max_delays_ns,10.8888
+tdmr_stream,period_ns,0.8888
+tdmr_stream,power_mw,5.62208
+tdmr_stream,setup_slack_ns,0.083789
+tdmr_stream,synth_cells,12665
+tdmr_stream,timed_endpoints,11274
+tdmr_stream,wire_length_um,122421
 trk,bench_cycles,4133
 trk,bench_track_samples_per_cycle,2
 trk,bench_window_end_ns,6386.1
@@ -158,6 +194,23 @@ trk_asym_metal,setup_slack_ns,0.002565
 trk_asym_metal,synth_cells,38577
 trk_asym_metal,timed_endpoints,12236
 trk_asym_metal,wire_length_um,160318
+trk_asym_stream,bench_cycles,9393
+trk_asym_stream,bench_track_samples_per_cycle,2
+trk_asym_stream,bench_window_end_ns,9423
+trk_asym_stream,bench_window_start_ns,7904.5
+trk_asym_stream,cell_area_um2,5245.74
+trk_asym_stream,core_area_um2,9520.62
+trk_asym_stream,die_area_um2,9795.89
+trk_asym_stream,excepted_endpoints,5178
+trk_asym_stream,exceptions,10
+trk_asym_stream,hold_slack_ns,0.004244
+trk_asym_stream,max_delays_ns,10.8888
+trk_asym_stream,period_ns,0.8888
+trk_asym_stream,power_mw,31.5597
+trk_asym_stream,setup_slack_ns,0.001526
+trk_asym_stream,synth_cells,39736
+trk_asym_stream,timed_endpoints,12658
+trk_asym_stream,wire_length_um,163680
 trk_metal,bench_cycles,4133
 trk_metal,bench_track_samples_per_cycle,2
 trk_metal,bench_window_end_ns,6386.1
@@ -175,3 +228,20 @@ trk_metal,setup_slack_ns,0.010084
 trk_metal,synth_cells,35379
 trk_metal,timed_endpoints,11478
 trk_metal,wire_length_um,147504
+trk_stream,bench_cycles,4133
+trk_stream,bench_track_samples_per_cycle,2
+trk_stream,bench_window_end_ns,6386.1
+trk_stream,bench_window_start_ns,2960.1
+trk_stream,cell_area_um2,4972.25
+trk_stream,core_area_um2,9520.62
+trk_stream,die_area_um2,9795.89
+trk_stream,excepted_endpoints,4882
+trk_stream,exceptions,10
+trk_stream,hold_slack_ns,0.004371
+trk_stream,max_delays_ns,10.8888
+trk_stream,period_ns,0.8888
+trk_stream,power_mw,29.3544
+trk_stream,setup_slack_ns,0.004976
+trk_stream,synth_cells,36495
+trk_stream,timed_endpoints,11900
+trk_stream,wire_length_um,155581

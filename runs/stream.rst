@@ -198,12 +198,31 @@ hold buffers), leaving 9 failing endpoints::
   eco: func   1      slow   setup    -70.4 ps   18  hold     18.2 ps    0
   eco: func   2      slow   setup    -41.2 ps    9  hold     12.3 ps    0
 
-Its second pass was still running when this record was written, so
-whether the ECO stage closes the partition with this RTL is not known.
-If it does not, the equalizer needs a form that neither fails the
-utilization check nor puts one register in front of a hundred multiplier
-inputs, for example the mask's link register kept once for each half of a
-pair with synthesis prevented from merging the copies.
+Its second pass ended with the machine it ran on, before it wrote a
+result, so whether the ECO stage would have closed SL2's partition is not
+known.
+
+The equalizer was then changed twice, each time in the release run REL16
+(run record Release 1.4: Release Run, section 2), not by hand:
+
+* Commit ea57011 applied the links to the registered products in stage 5.
+  That put the links' fan-out in front of the partial-sum adders, and at
+  global route the ``base`` partition missed -40.37 ps from the link
+  register (merged by synthesis with ``valid_5``) to ``early_second_5``
+  (``asym`` -23.12 ps). The run was stopped there.
+* Commit 52eed88 clears each product as stage 4 registers it, so that the
+  links' fan-out runs beside the multipliers and meets the product only at
+  the register's input. REL16 laid this out and met timing, but the
+  partitions failed sign-off's ``rtl`` check on the equalizer's registers.
+* Commit 33f8868 keeps 52eed88's logic and changes register names only:
+  the sample-presence line starts at entry 4 behind ``y_valid``, the first
+  FIR link is ``valid_4``, and each tap's product registers sit in a
+  generate block. ``rtl`` passes on its synthesized partitions. This is
+  the Release 1.4 RTL, and it has not been laid out.
+
+All three forms pass the partition benches of both revisions. The synthesized
+``base`` partition of the first form took 52.1% of the core and ``asym``
+55.6%, inside CI's bands.
 
 ST1 laid out the ``base`` top from the mended top RTL (``make
 tdmr-stream-route`` in a scratch build) on the views of SL1's ``base``

@@ -49,11 +49,30 @@ and `eco/stream_tb.patch` (benches), and the configurations are
 `trk_stream`, `tdmr_stream`, `trk_asym_stream` and `tdmr_asym_stream`.
 `make signoff` builds them by default. The cases that show the faults fail
 on Release 1.3 and pass on Release 1.4 in the benches of both revisions
-([runs/stream.rst](runs/stream.rst), section 1). None of the four
-configurations is signed off yet: no release run has been made, and the
-layouts run so far were made by hand as a check of the RTL's timing
-([runs/stream.rst](runs/stream.rst), section 2). Until then Release 1.3
-remains the hand-off of record.
+([runs/stream.rst](runs/stream.rst), section 1).
+
+**Release 1.4 is not signed off.** Its first release run, REL16 (`make
+signoff NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit
+52eed88, [runs/release_1.4.rst](runs/release_1.4.rst)), laid out all four
+configurations and met setup and hold in every flow stage, but no
+configuration passed sign-off:
+
+| configuration | verdict in REL16 |
+|---|---|
+| `trk_stream` | SIGNOFF FAIL: `rtl`, `electrical` (5 pins 0.5 ps over the slew limit at FF), `record`; setup +5.0 ps, hold +4.4 ps |
+| `trk_asym_stream` | SIGNOFF FAIL: `rtl`, `record`; setup +1.5 ps, hold +4.2 ps |
+| `tdmr_stream` | SIGNOFF FAIL: `record`, `levels` (reads the partition's failing report); setup +83.8 ps, hold +0.6 ps |
+| `tdmr_asym_stream` | SIGNOFF FAIL: `record`, `levels`; setup +66.9 ps, hold +0.3 ps |
+
+`record` failed because `runs/signoff.csv` had no Release 1.4 rows; they
+are now recorded from REL16. The `rtl` misses lie behind the equalizer's
+register names, and commit 33f8868 renames them with the same logic, so
+that `rtl` passes on the synthesized partitions of both revisions; that
+RTL has not been laid out, and the next release run is of it.
+
+The misses are in `signoff/pending` with their figures. The last
+signed-off release, and the hand-off of record, is still **Release 1.3 at
+commit 79cac57**, and it carries both faults above.
 
 ## Release 1.3
 
@@ -170,12 +189,16 @@ targets against their figures are in the README of commit 79cac57.
   after the unpacker three wide as first planned (design review A1).
 * Per-sector alignment under a frequency offset can move a lane by one bit
   between sync marks (specification, section 8).
-* Release 1.4 is not signed off: its release run has not been made
-  ([runs/stream.rst](runs/stream.rst)). In the layout by hand, the `base`
-  partition missed setup by 70.4 ps after routing on the fan-out of the
-  equalizer's stream-boundary mask, and the first pass of its ECO stage
-  left -41.2 ps (runs SL2, SL2E); whether the ECO stage closes it was not
-  known when this was written.
+* Release 1.4 is not signed off (REL16,
+  [runs/release_1.4.rst](runs/release_1.4.rst)). The partitions' `rtl`
+  check does not show 174 registers equal to the RTL, all of them behind
+  the equalizer's Release 1.4 registers (a sample-presence line whose first
+  stages repeat existing valid flags, and products with a synchronous
+  clear). Commit 33f8868 renames them with the same logic and passes `rtl`
+  on the synthesized partitions; it has not been laid out, and a by-hand
+  partition run of it at 4 threads stopped in global route (GRT-0183).
+  The `base` partition has 5 pins 0.5 ps over the slew limit at FF,
+  which no stage repairs after routing.
 * The gap bound is `P - L + 1` cycles, one more than a stream's pairs less
   its cycles, because `det_valid` must fall between two streams
   (specification, sections 3.1 and 3.4). A round that lowers a lane's
