@@ -19,10 +19,12 @@ set corners       $::env(ECO_CORNERS)
 # ----------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------
-# Worst slack and failing endpoints of each corner, to the log and the
-# stage summary; true when nothing fails.
+# Worst slack and failing endpoints of each corner, and the pins over
+# the slew target or a capacitance limit at any loaded corner, to the log
+# and the stage summary. Sets eco_timing_clean and eco_electrical_clean;
+# true when nothing fails.
 proc eco_report {} {
-    global mode corners
+    global mode corners eco_timing_clean eco_electrical_clean
     set clean 1
     set summary [open $::env(ECO_SUMMARY) a]
     foreach corner $corners {
@@ -40,8 +42,19 @@ proc eco_report {} {
         puts "eco: $line"
         puts $summary $line
     }
+    set eco_timing_clean $clean
+    set slew_over [sta::max_slew_violation_count]
+    set cap_over  [sta::max_capacitance_violation_count]
+    set eco_electrical_clean [expr {!$slew_over && !$cap_over}]
+    set line [format "%-6s %-6s all    slew over %.0f ps %4d  capacitance over limit %4d" \
+        $mode $::env(ECO_PASS) $::env(ECO_SLEW_TARGET) $slew_over $cap_over]
+    puts "eco: $line"
+    puts $summary $line
     close $summary
-    return $clean
+    if {!$eco_electrical_clean} {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    return [expr {$eco_timing_clean && $eco_electrical_clean}]
 }
 
 proc eco_ends {side corner below} {
@@ -131,6 +144,15 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Slew that routing adds. The flow repairs slew before routing with
+# SLEW_MARGIN, on estimated wires, and extracted wires can take a pin past
+# the library's limit after that (REL16: 5 pins up to 0.3205 ns against
+# 0.32 ns at FF). The ECO times the extracted routes, so it holds every
+# pin under ECO_SLEW_TARGET, below the library's limit by the margin that
+# rerouting the repaired nets may take up; STA keeps the lower of this
+# design limit and each pin's own. The sign-off SDC is not changed.
+set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+
 # A clean pass writes no database, and make keeps its input.
 if {[eco_report] || !$::env(ECO_REPAIR)} {
     eco_status [expr {$::env(ECO_REPAIR) ? "clean" : "checked"}]
@@ -199,6 +221,9 @@ if {$::env(ECO_PASS) > 1} {
 }
 
 global_route -start_incremental
+if {!$eco_electrical_clean} {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+}
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -260,9 +285,17 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# A pass that changes nothing would only reroute and fail again
+# A pass that changes nothing would only reroute and fail again. Pins
+# that repair_design leaves over the slew target, with timing clean, end
+# the stage as they are: sign-off judges them against the library's limit,
+# and the summary lists them.
 if {![llength $changed] && [eco_connections $block] eq $connections} {
-    eco_status unrepaired
+    if {$eco_timing_clean} {
+        puts "eco: repair_design changed nothing; pins over the slew target stay"
+        eco_status clean
+    } else {
+        eco_status unrepaired
+    }
     exit
 }
 
