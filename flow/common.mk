@@ -52,6 +52,8 @@ export SETUP_SLACK_MARGIN       =  0
 export SKIP_CTS_REPAIR_TIMING   =  1
 export PRE_CTS_TCL              =  $(SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL             =  $(SCRIPTS)/post_cts.tcl
+# Inert unless GRT_FULL_REROUTE = 1 (mk/stream.mk)
+export PRE_GLOBAL_ROUTE_TCL     =  $(SCRIPTS)/grt_fallback.tcl
 
 # ----------------------------------------------------------------------
 # Finishing

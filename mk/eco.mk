@@ -22,6 +22,9 @@ ECO_REROUTE_tdmr ?= all
 
 eco_work          = $(BUILD_ABS)/$(1)/objects/asap7/$(1)/$(ECO_VARIANT)/eco
 eco_orfs          = $(call orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
+# A pass that the installed router stops with GRT-0183 runs once more with
+# GRT_FULL_REROUTE = 1 (flow/scripts/grt_fallback.tcl); its log is kept.
+eco_log           = $(BUILD_ABS)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)/6_eco_$${mode}_$${pass}.log
 
 .PHONY: trk-eco trk-eco-abstract tdmr-eco
 
@@ -61,7 +64,10 @@ eco_passes        = rm -rf $(call eco_work,$(1)) && mkdir -p $(call eco_work,$(1
                       for pass in $$(seq $(ECO_FIRST_PASS) $(ECO_PASSES)); do \
                         output=$(call eco_work,$(1))/$${mode}_$${pass}.odb; \
                         $(call eco_extract,$(1)); \
-                        $(call eco_pass,$(1)) ECO_REPAIR=1 || exit 1; \
+                        $(call eco_pass,$(1)) ECO_REPAIR=1 || \
+                          { grep -q 'GRT-0183' $(call eco_log,$(1)) && \
+                            cp $(call eco_log,$(1)) $(basename $(call eco_log,$(1)))_GRT-0183.log && \
+                            $(call eco_pass,$(1)) ECO_REPAIR=1 GRT_FULL_REROUTE=1; } || exit 1; \
                         grep -qx clean $$output.status && break; \
                         grep -qx repaired $$output.status || exit 1; \
                         database=$$output; \

@@ -26,6 +26,16 @@ STREAM_VIEWS       := $(BUILD)/trk/views/$(STREAM_ECO)
 stream_files        = $(patsubst build/stream/%,$(STREAM_SRC)/%,$(call rtl_files,$(1)$(REVISION)_stream))
 stream_orfs         = $(call orfs,$(1)) FLOW_VARIANT=$(2) VERILOG_FILES='$(abspath $(call stream_files,$(1)))'
 
+# The route stage of LEVEL. A global route stage that the installed router
+# stops with GRT-0183 runs once more with GRT_FULL_REROUTE = 1, whose full
+# routes take the place of the incremental ones (flow/scripts/
+# grt_fallback.tcl); the stopped stage's log is kept beside it.
+stream_grt_log      = $(BUILD)/$(1)/logs/asap7/$(1)/$(STREAM_VARIANT)/5_1_grt
+stream_route        = $(call stream_orfs,$(1),$(STREAM_VARIANT)) do-route || \
+                      { grep -q 'GRT-0183' $(call stream_grt_log,$(1)).log && \
+                        cp $(call stream_grt_log,$(1)).log $(call stream_grt_log,$(1))_GRT-0183.log && \
+                        $(call stream_orfs,$(1),$(STREAM_VARIANT)) GRT_FULL_REROUTE=1 do-route; }
+
 .PHONY: stream-src stream-cases trk-stream-synth trk-stream-floorplan trk-stream-place trk-stream-route \
         trk-stream trk-stream-abstract tdmr-stream-synth tdmr-stream-place tdmr-stream-route tdmr-stream
 
@@ -108,8 +118,8 @@ $(TRK_STREAM)/3_place.odb: $(TRK_STREAM)/3_3_place_gp.odb
 $(TRK_STREAM)/4_cts.odb: $(TRK_STREAM)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 	$(call stream_orfs,trk,$(STREAM_VARIANT)) do-cts
 
-$(TRK_STREAM)/5_route.odb: $(TRK_STREAM)/4_cts.odb
-	$(call stream_orfs,trk,$(STREAM_VARIANT)) do-route
+$(TRK_STREAM)/5_route.odb: $(TRK_STREAM)/4_cts.odb flow/scripts/grt_fallback.tcl
+	$(call stream_route,trk)
 
 $(TRK_STREAM)/6_final.odb: $(TRK_STREAM)/5_route.odb
 	$(call stream_orfs,trk,$(STREAM_VARIANT)) do-final do-gds
@@ -177,8 +187,8 @@ $(TDMR_STREAM)/4_cts.odb: $(TDMR_STREAM)/3_place.odb flow/scripts/post_cts.tcl f
                           flow/scripts/tdmr_post_cts.tcl flow/scripts/tdmr_trunk.tcl flow/scripts/tdmr_clock_ports.tcl
 	$(call stream_orfs,tdmr,$(STREAM_VARIANT)) do-cts
 
-$(TDMR_STREAM)/5_route.odb: $(TDMR_STREAM)/4_cts.odb
-	$(call stream_orfs,tdmr,$(STREAM_VARIANT)) do-route
+$(TDMR_STREAM)/5_route.odb: $(TDMR_STREAM)/4_cts.odb flow/scripts/grt_fallback.tcl
+	$(call stream_route,tdmr)
 
 $(TDMR_STREAM)/6_final.odb: $(TDMR_STREAM)/5_route.odb flow/scripts/tdmr_final_rc.tcl $(TRK_STREAM_ECO)/6_final.gds
 	$(call stream_orfs,tdmr,$(STREAM_VARIANT)) do-final do-gds

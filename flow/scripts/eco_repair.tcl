@@ -5,6 +5,7 @@
 # hang on reference pins that OpenSTA can't replace. Each pass therefore
 # times one mode, and make runs the passes.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] grt_fallback.tcl]
 suppress_message STA 1010
 suppress_message STA 1111
 suppress_message STA 1212
