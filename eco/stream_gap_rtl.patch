@@ -374,7 +374,7 @@
    end
  
    // ====================================================================
-@@ -64,20 +113,25 @@
+@@ -64,45 +113,87 @@
  
    logic signed [20:0] product_first_4  [FIR_TAPS];
    logic signed [20:0] product_second_4 [FIR_TAPS];
@@ -403,11 +403,79 @@
    // Stage 5: partial sums
    // ====================================================================
 -  localparam int HALF = FIR_TAPS / 2;
--
-   logic signed [23:0] early_first;
-   logic signed [23:0] late_first;
-   logic signed [23:0] early_second;
-@@ -102,7 +156,6 @@
++  // Each half's products are added in a carry-save chain and one
++  // parallel-prefix (Kogge-Stone) adder, written out in gates: the sum is
++  // the same modulo 2**24 as a chain of adders, and its depth is HALF - 2
++  // full adders and five prefix levels in whatever form synthesis meets it.
++  // Written as a chain of '+', the sum was 27 gates deep on the asym
++  // partition's worst path at global route in run REL17.
++  function automatic logic [47:0] carry_save(logic [23:0] a, logic [23:0] b, logic [23:0] c);
++    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
++  endfunction
++
++  // Group generate and propagate over distances 1, 2, 4, 8 and 16; a
++  // group that reaches bit 0 keeps its final generate, and its propagate
++  // is no longer read.
++  function automatic logic [23:0] prefix_sum(logic [23:0] a, logic [23:0] b);
++    logic [23:0] half_sum, group_generate, group_propagate;
++    half_sum        = a ^ b;
++    group_generate  = a & b;
++    group_propagate = half_sum;
++    for (int distance = 1; distance < 24; distance = 2 * distance) begin
++      group_generate  = group_generate | (group_propagate & (group_generate << distance));
++      group_propagate = group_propagate & (group_propagate << distance);
++    end
++    return half_sum ^ (group_generate << 1);
++  endfunction
+ 
+-  logic signed [23:0] early_first;
+-  logic signed [23:0] late_first;
+-  logic signed [23:0] early_second;
+-  logic signed [23:0] late_second;
++  function automatic logic [23:0] half_total(logic [24*HALF-1:0] terms);
++    logic [23:0] sum, carry;
++    sum   = terms[23:0];
++    carry = terms[47:24];
++    for (int k = 2; k < HALF; k++)
++      {sum, carry} = carry_save(sum, carry, terms[24*k +: 24]);
++    return prefix_sum(sum, carry);
++  endfunction
++
++  logic [24*HALF-1:0] early_first_terms;
++  logic [24*HALF-1:0] early_second_terms;
++  logic [24*HALF-1:0] late_first_terms;
++  logic [24*HALF-1:0] late_second_terms;
+ 
+   always_comb begin
+-    early_first  = 24'sd0;
+-    late_first   = 24'sd0;
+-    early_second = 24'sd0;
+-    late_second  = 24'sd0;
+     for (int k = 0; k < HALF; k++) begin
+-      early_first  = early_first  + 24'(product_first_4[k]);
+-      early_second = early_second + 24'(product_second_4[k]);
+-    end
+-    for (int k = HALF; k < FIR_TAPS; k++) begin
+-      late_first  = late_first  + 24'(product_first_4[k]);
+-      late_second = late_second + 24'(product_second_4[k]);
++      early_first_terms[24*k +: 24]  = 24'(product_first_4[k]);
++      early_second_terms[24*k +: 24] = 24'(product_second_4[k]);
++      late_first_terms[24*k +: 24]   = 24'(product_first_4[HALF + k]);
++      late_second_terms[24*k +: 24]  = 24'(product_second_4[HALF + k]);
+     end
+   end
+ 
++  logic signed [23:0] early_first;
++  logic signed [23:0] late_first;
++  logic signed [23:0] early_second;
++  logic signed [23:0] late_second;
++
++  assign early_first  = half_total(early_first_terms);
++  assign early_second = half_total(early_second_terms);
++  assign late_first   = half_total(late_first_terms);
++  assign late_second  = half_total(late_second_terms);
++
+   logic signed [23:0] early_first_5;
    logic signed [23:0] late_first_5;
    logic signed [23:0] early_second_5;
    logic signed [23:0] late_second_5;
