@@ -577,7 +577,8 @@ The sign-off SDC can be read only once in a session, because its input delays
 hang on reference pins that OpenSTA can't replace. Each pass is therefore one
 session in one sign-off mode. make runs the passes of ``func`` and then those
 of ``shift``, up to ``ECO_PASSES`` a mode, and moves on to the next mode once a
-pass finds no failing endpoint at any loaded corner. A pass that finds none
+pass finds no failing endpoint and no pin over the slew target or a
+capacitance limit at any loaded corner. A pass that finds none
 writes no database. A check of every mode on the last database closes the
 stage, and each pass adds its figures to ``eco/summary.txt`` in the variant's
 objects folder.
@@ -595,8 +596,9 @@ timing      SS and FF Liberty as the ``slow`` and ``fast`` corners, the SPEF by
             ``read_spef -corner`` for each, then the level's SDC with
             ``SIGNOFF_MODE`` and ``clock_tree_built`` set, as sign-off reads it
 repair      ``remove_fillers``, ``global_route -start_incremental``,
-            ``repair_timing -setup`` and ``-hold`` with the margins of section
-            9.2, then delay cells by ``insert_buffer -load_pins`` on any hold
+            the slew repair of ``eco_slew.tcl`` when a pin is over the slew
+            target or a capacitance limit (below), ``repair_timing -setup`` and
+            ``-hold`` with the margins of section 9.2, then delay cells by ``insert_buffer -load_pins`` on any hold
             endpoint that repair leaves (RSZ-0064), one at a time while the
             pin keeps its setup margin. An endpoint that failed the pass
             before gets at least one cell, and a pass that changes nothing
@@ -612,6 +614,30 @@ finish      ``check_antennas``, the router's markers (a pass that leaves one
             stops), filler cells, ``global_connect``, ``check_placement``, and
             the pass's database
 ==========  ================================================================
+
+Slew that routing adds is repaired here. The flow repairs slew before
+routing with ``SLEW_MARGIN`` on estimated wires, and extracted wires can
+take a pin past the library's 320 ps limit after that: REL16's ``base``
+partition had 5 pins at up to 0.3205 ns at FF that no stage repaired. Each
+pass therefore sets a design limit of ``ECO_SLEW_TARGET`` (OpenSTA keeps the
+lower of it and each pin's own), counts the pins over it and over their
+capacitance limits with ``sta::max_slew_violation_count`` and
+``sta::max_capacitance_violation_count``, lists them with
+``report_check_types -violators``, and repairs them when any are found.
+``repair_design`` does not serve there: a session with read SPEF has no
+estimated parasitics, so it times nets on wire-load models (EST-0027), and
+on SL5's ``base`` partition it found 1 of 19 pins and changed nothing.
+``flow/scripts/eco_slew.tcl`` instead swaps the driver of each net with a
+pin over the target for the weakest stronger cell of its function and Vt
+that clears the net on the extracted wires, and where none does, or the
+driver is sequential, splits the pins over the target off behind an
+``ECO_SLEW_BUFFER`` at their centroid; the next pass judges the split net
+on a new extraction. The target lies 10% under the library's limit, room
+for the rerouting of repaired nets. If the repair changes nothing while
+timing is clean, the stage ends with those pins listed in its summary, and
+sign-off judges them against the library's limit. Capacitance misses are
+counted and listed but not repaired by this step. The sign-off SDC is not
+changed.
 
 The ICG arcs to ``GCLK`` in the platform's sequential Liberty carry the
 condition ``(ENA) + (!ENA * SE)``. With ``SE`` held at 1 in ``shift``, OpenSTA
@@ -670,6 +696,8 @@ setting               default                meaning
 ``ECO_SETUP_MARGIN``  2 ps                   setup margin of ``repair_timing``
 ``ECO_HOLD_MARGIN``   5 ps                   hold margin; hold inside a partition reads 4 to 6 ps
                                              worse in flat timing than alone
+``ECO_SLEW_TARGET``   288 ps                 slew target of the pass, 10% under the library's 320 ps
+``ECO_SLEW_BUFFER``   ``BUFx4f_ASAP7_75t_SL``  buffer that takes the pins over the target off a net
 ``ECO_DELAY_CELL``    ``BUFx2_ASAP7_75t_L``  delay cell for endpoints that repair leaves; the ``HB``
                                              cells are barred by the platform's ``*xp*``
 ``ECO_DELAY_LIMIT``   4                      delay cells an endpoint at most
@@ -1463,5 +1491,22 @@ first time in the release run REL16 (run record Release 1.4: First Release
 Run). Both partitions closed setup and hold in their ECO stages (``base``
 +5.0 ps setup at SS and +4.8 ps hold at FF in two passes, ``asym`` +1.5 ps
 and +4.2 ps in one), and the tops were laid out on their views. No stage
-repairs slew after routing, and the ``base`` partition's sign-off found 5
-pins 0.5 ps over the limit at FF.
+then repaired slew after routing, and the ``base`` partition's sign-off
+found 5 pins 0.5 ps over the limit at FF; the ECO stage now repairs it
+(section 9.1).
+
+The installed global router can stop an incremental route with
+``GRT-0183`` (heap underflow during 3D maze routing). It stopped the
+``base`` partition of commit 33f8868 in the global route stage after
+``repair_design``, at 4 and at 7 threads, and a full route after the error
+in the same session stopped with ``GRT-0171``. The Release 1.4 route stages
+(``mk/stream.mk``) and every ECO pass (``mk/eco.mk``) therefore run once
+more, with ``GRT_FULL_REROUTE=1``, when they stop with ``GRT-0183``, and
+keep the stopped log beside the new one as ``*_GRT-0183.log``. Under that
+setting ``flow/scripts/grt_fallback.tcl`` (``PRE_GLOBAL_ROUTE_TCL``, and
+sourced by the ECO pass) makes ``global_route -start_incremental`` do
+nothing and routes every net afresh in place of ``global_route
+-end_incremental``; without it the script does nothing, so a layout that
+never meets the fault is unchanged. On REL17's ``base`` database after the
+clock tree, the stage so ended at -11.93 ps worst setup at global route,
+each full route taking about 20 s at 7 threads.

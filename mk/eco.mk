@@ -12,6 +12,8 @@ ECO_SETUP_MARGIN ?= 2
 ECO_HOLD_MARGIN  ?= 5
 # Slew target in ps: the library's 320 ps limit less 10% (eco_repair.tcl)
 ECO_SLEW_TARGET  ?= 288
+# Buffer that takes the pins over the target off a net (eco_slew.tcl)
+ECO_SLEW_BUFFER  ?= BUFx4f_ASAP7_75t_SL
 ECO_DELAY_CELL   ?= BUFx2_ASAP7_75t_L
 ECO_DELAY_LIMIT  ?= 4
 ECO_NEIGHBOUR_UM ?= 0.5
@@ -54,7 +56,7 @@ eco_pass          = $(call eco_session,$(1),repair) RUN_LOG_NAME_STEM=6_eco_$${m
                       ECO_MODE=$$mode ECO_PASS=$$pass ECO_OUTPUT=$$output \
                       ECO_SUMMARY=$(call eco_work,$(1))/summary.txt ECO_CORNERS='$(ECO_CORNERS)' \
                       ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-                      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+                      ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) \
                       ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_LIMIT=$(ECO_DELAY_LIMIT) \
                       ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_REROUTE=$(or $(ECO_REROUTE),$(ECO_REROUTE_$(1)))
 

@@ -202,7 +202,7 @@ metal_timing      = mkdir -p $(call metal_work,$(1))/timing && database=$(abspat
                         ECO_MODE=$$mode ECO_PASS=final ECO_REPAIR=0 \
                         ECO_OUTPUT=$(call metal_work,$(1))/timing/$$mode.odb \
                         ECO_SUMMARY=$(call metal_work,$(1))/timing/summary.txt ECO_CORNERS='$(ECO_CORNERS)' \
-                        ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+                        ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
                         ECO_DELAY_LIMIT=$(ECO_DELAY_LIMIT) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) \
                         ECO_REROUTE=none || exit 1; \
                     done; \

@@ -6,6 +6,7 @@
 # times one mode, and make runs the passes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] grt_fallback.tcl]
+source [file join [file dirname [info script]] eco_slew.tcl]
 suppress_message STA 1010
 suppress_message STA 1111
 suppress_message STA 1212
@@ -223,7 +224,7 @@ if {$::env(ECO_PASS) > 1} {
 
 global_route -start_incremental
 if {!$eco_electrical_clean} {
-    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    eco_repair_slew
 }
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -287,12 +288,12 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 
 # A pass that changes nothing would only reroute and fail again. Pins
-# that repair_design leaves over the slew target, with timing clean, end
-# the stage as they are: sign-off judges them against the library's limit,
-# and the summary lists them.
+# that the slew repair leaves over the target or a capacitance limit, with
+# timing clean, end the stage as they are: sign-off judges them against
+# the library's limits, and the summary lists them.
 if {![llength $changed] && [eco_connections $block] eq $connections} {
     if {$eco_timing_clean} {
-        puts "eco: repair_design changed nothing; pins over the slew target stay"
+        puts "eco: the slew repair changed nothing; pins over the target stay"
         eco_status clean
     } else {
         eco_status unrepaired
