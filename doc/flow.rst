@@ -1495,6 +1495,16 @@ then repaired slew after routing, and the ``base`` partition's sign-off
 found 5 pins 0.5 ps over the limit at FF; the ECO stage now repairs it
 (section 9.1).
 
+In the second release start (REL17) the ``asym`` partition of the
+equalizer of 33f8868 missed -98.05 ps at global route on the stage-5 sum,
+which synthesis had made 27 gates deep, while the ``base`` partition of
+the same RTL stood at -11.93 ps there. Commit da4284e writes that sum as a
+carry-save chain and a Kogge-Stone adder in gates (``half_total`` in the
+equalizer), the same sum modulo 2**24: the ``asym`` partition then stood
+at -24.94 ps after placement and +0.02 ps at global route, and ``base`` at
++2.81 ps and -14.24 ps (runs SL4 and SL5 of the run record Release 1.4:
+Release Runs REL16 and REL17, Partition Run SL5).
+
 The installed global router can stop an incremental route with
 ``GRT-0183`` (heap underflow during 3D maze routing). It stopped the
 ``base`` partition of commit 33f8868 in the global route stage after

@@ -1665,7 +1665,7 @@ of the RTL, not a proof, and no case was written for it.
 At commit 33f8868, whose equalizer differs from 52eed88 in register names
 only, the check by hand drew other mutants again and left 16 and 92.
 
-The release run REL16 (run record Release 1.4: First Release Run) ran the
+The release run REL16 (run record Release 1.4: Release Runs REL16 and REL17, Partition Run SL5) ran the
 ``mutants`` checks of all four configurations for the first time on the
 ``asym`` partition. ``trk_stream`` left 16, 30 and 92, as above, and the
 command proved 27 (a constant in the ``present`` line) and 106

@@ -2,9 +2,9 @@
 .. release_1.4.rst         Release 1.4: make signoff from a clean clone
 .. ----------------------------------------------------------------------
 
-===========================================
-Release 1.4: First Release Run (REL16)
-===========================================
+================================================================
+Release 1.4: Release Runs REL16 and REL17, Partition Run SL5
+================================================================
 
 1 What Was Run
 ==============
@@ -204,8 +204,102 @@ recorded figures (``bench``, ``size``, ``placement``, ``routing``,
 working checkout with ``-D build`` naming this run's build folder, and
 are committed. Their figures equal this run's (section 3).
 
-5 Not Shown by This Run
-=======================
+5 Second Release Start (REL17)
+==============================
+
+REL17 was ``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--release`` in a fresh
+clone of commit d6233ae, with ``build/`` a link to an empty folder, an
+empty ``HOME`` and the clean environment of REL16 with ``TMPDIR=/tmp`` and
+``TERM=xterm`` added. It started at 16:00:07 UTC on 2026-12-29 on a new
+machine of the same kind. Commit d6233ae has the equalizer of 33f8868 and
+an ECO stage that repairs slew after routing (flow notes, section 9.1).
+
+* The ``base`` partition stopped at 16:13:43 in its global route stage,
+  after ``repair_design`` (4 slew misses, 8 buffers), with ``GRT-0183``
+  (heap underflow during 3D maze routing) on
+  ``u_chain.u_interpolator/net7631``, at 7 threads as at 4 before. That
+  ended the ``base`` half of the run.
+* The ``asym`` partition ended its global route stage at -98.05 ps worst
+  setup at SS (REL16: +0.28 ps), -84.94 ps after placement. The worst path
+  ran from a product register (``g_product[1].second_4[1]``) through the
+  stage-5 sum to ``early_second_5[22]``, 27 gates deep, all SLVT; the
+  clock tree stage's setup repair had taken the stage from -129.2 ps to
+  -76.3 ps and could not shorten it. On the synthesized netlists without
+  wires, the ``asym`` partition's worst product path was -56.3 ps and the
+  ``base`` partition's +90.1 ps (OpenSTA at SS, ideal clocks), with the
+  same equalizer RTL in both: synthesis mapped the same logic differently
+  in the two revisions, and why was not found.
+
+The run was stopped at 16:26 and no result of it is used. Two changes
+followed, each tried before the next layout:
+
+* Commit c85f607: a route stage or ECO pass that stops with ``GRT-0183``
+  runs once more with full global routes in place of the incremental
+  ones (flow notes, section 13.3). On REL17's ``base`` database after the
+  clock tree, in a scratch folder at 7 threads, the stage then ended at
+  -11.93 ps. A full route after the error in the same session had stopped
+  with ``GRT-0171``, so the step is run again rather than continued.
+* Commit da4284e: stage 5 of the equalizer adds each half's five products
+  in a carry-save chain and a Kogge-Stone adder written out in gates, the
+  same sum modulo 2**24 (run SL4). The four Release 1.4 benches pass on
+  it (``signoff run --only bench``: ``trk_stream`` 15 of 15 items,
+  ``trk_asym_stream``, ``tdmr_stream`` and ``tdmr_asym_stream`` each 1 of
+  1 checks), and a scratch simulation matched it with a chain of adds on
+  200,000 random and extreme operand sets. The ``asym`` partition
+  synthesized from it stood at -24.94 ps after placement (run SL4,
+  scratch worktree, 7 threads), with 0.3% more cell area than REL17's.
+
+A lower target for ABC (750 ps instead of 888.8 ps) was tried first on
+both partitions and gave the same cell area and the same slack after
+placement in each: the platform's speed script does not read the target.
+
+6 Partitions of Commit da4284e by Hand (SL5)
+============================================
+
+SL5 laid out both partitions of commit da4284e in a fresh clone, with an
+empty ``HOME`` and the clean environment of REL17, by the make goals that
+``make signoff`` runs for them: ``make VARIANT=base NUM_CORES=7
+trk-stream-abstract`` and the same for ``asym``, side by side from
+17:35:31 UTC, each to be followed by its ``trk-signoff-status`` with
+``SIGNOFF_FLAGS=--release``. Its flow and ECO stage are those of commit
+da4284e, before commit ae77de2 changed the ECO stage's slew repair.
+
+=============================  ====================  ====================
+figure (flow's own reports)    ``base``              ``asym``
+=============================  ====================  ====================
+synthesized cell area          4,932.5 um2           5,270.2 um2
+worst setup after placement    +2.81 ps              -24.94 ps
+worst setup at global route    -14.24 ps             +0.02 ps
+``GRT-0183`` in global route   no                    no
+worst setup after routing      +0.07 ps              -9.28 ps
+ECO pass 1 (extracted, SS/FF)  setup +0.1 ps, hold   setup -9.3 ps on 4
+                               -2.2 ps on 1 end at   ends, hold +4.7 ps
+                               FF; 19 pins over the  at FF; no pin over
+                               288 ps slew target    the slew target
+ECO pass 2                     setup -4.6 ps on 2    setup -1.9 ps on 3
+                               ends, hold +6.1 ps;   ends, hold +6.5 ps;
+                               no pin over the       no pin over the
+                               target                target
+=============================  ====================  ====================
+
+In the ``base`` partition's first ECO pass, ``repair_design`` found 1 of
+the 19 pins, with the warning EST-0027 (no estimated parasitics, wire-load
+models used), and changed no cell; the 19 pins, up to 299.2 ps, hang on one
+net driven by a ``BUFx10``. After the pass's full reroute none was over
+the target. Commit ae77de2 replaces ``repair_design`` there by a
+repair on the extracted wires: on this database, in a scratch session,
+no stronger buffer cleared the net and the 19 pins were split off behind
+one ``BUFx4f``; a full pass of it in a scratch folder was stopped during
+detailed routing to free the processors, so its effect after routing and
+extraction is not shown.
+
+The ECO stages were in their third ``func`` pass when this record was
+written; their end, the views and the partitions' sign-off runs are not
+part of it. The session that ran SL5 ended before they could finish, and
+no figure of SL5 is recorded in ``runs/signoff.csv``.
+
+7 Not Shown by REL16
+====================
 
 * The lock: the clone had no lock folder beside it, so ``lock`` was not
   applicable.

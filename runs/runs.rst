@@ -195,13 +195,22 @@ REL16 make signoff, Release 1.4, clean       sign-off   +5.0     --       +4.4  
       clone of 52eed88, --release; trk FAIL  (trk)      +1.5              +4.2    0        0     39,736       56.0% / --
       rtl, record (base also electrical),    sign-off   +83.8    0.00     +0.6    0        0     (top) 12,665 --
       tdmr FAIL record, levels               (top)      +66.9    0.00     +0.3    0        0     (top) 12,584
+REL17 make signoff, Release 1.4, clean       global     -98.05   --       --      --       --    --           --
+      clone of d6233ae, --release; stopped   route
+      at 16:26: base GRT-0183 in global      (asym)
+      route, asym at the figure given
+SL4   asym trk of da4284e (stage-5 sum in    placement  -24.94   -0.11    --      --       --    --           --
+      carry-save and prefix form), scratch
+SL5   trk of da4284e by hand, both           global     -14.24   --       --      --       --    --           --
+      revisions, as make signoff lays them   route      +0.02
+      out (NUM_CORES=7); see release_1.4     (asym)
 ===== ====================================== ========== ======== ======== ======= ======== ===== ============ ==========================
 
 The records are in ``sizing.rst`` (S1 to S3), ``trk_placement.rst`` (P1, P3
 to P5), ``tdmr_placement.rst`` (P2), ``trk_synthesis.rst`` (P6 to P9),
 ``trk_full_pass.rst`` (R1, R3 to R6, E1, E2), ``tdmr_flow.rst`` (T1 to T10),
 ``trk_power_grid.rst`` (R7), ``asym.rst`` (RA1, TA1, RA2, TA2),
-``release.rst`` (REL), ``release_1.1.rst`` (REL11 to REL13), ``release_1.2.rst`` (REL14), ``relayout.rst`` (RL1), ``stream.rst`` (SG1, SL1 to SL3, SL2E, ST1), ``release_1.3.rst`` (REL15, worst paths in ``paths_1.3.rst``), ``release_1.4.rst`` (REL16), ``offset_bound.rst`` (OB1 to OB6),
+``release.rst`` (REL), ``release_1.1.rst`` (REL11 to REL13), ``release_1.2.rst`` (REL14), ``relayout.rst`` (RL1), ``stream.rst`` (SG1, SL1 to SL3, SL2E, ST1), ``release_1.3.rst`` (REL15, worst paths in ``paths_1.3.rst``), ``release_1.4.rst`` (REL16, REL17, SL4, SL5), ``offset_bound.rst`` (OB1 to OB6),
 ``clock_plan.rst`` (CP1 to CP7, worst paths of CP6 in ``paths_1.2.rst``),
 ``metal.rst`` (RE1 to RE5, SP1 to SP3, SP6 to SP11, MP1 to MP7, MA1 to MA3,
 MT1 to MT8, MTA1 to MTA4) and ``spare.rst``

@@ -51,11 +51,11 @@ and `eco/stream_tb.patch` (benches), and the configurations are
 on Release 1.3 and pass on Release 1.4 in the benches of both revisions
 ([runs/stream.rst](runs/stream.rst), section 1).
 
-**Release 1.4 is not signed off.** Its first release run, REL16 (`make
-signoff NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit
-52eed88, [runs/release_1.4.rst](runs/release_1.4.rst)), laid out all four
-configurations and met setup and hold in every flow stage, but no
-configuration passed sign-off:
+**Release 1.4 is not signed off.** The last layout of all four
+configurations is that of its first release run, REL16 (`make signoff
+NUM_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit 52eed88,
+[runs/release_1.4.rst](runs/release_1.4.rst)). It met setup and hold in
+every flow stage, but no configuration passed sign-off:
 
 | configuration | verdict in REL16 |
 |---|---|
@@ -64,11 +64,30 @@ configuration passed sign-off:
 | `tdmr_stream` | SIGNOFF FAIL: `record`, `levels` (reads the partition's failing report); setup +83.8 ps, hold +0.6 ps |
 | `tdmr_asym_stream` | SIGNOFF FAIL: `record`, `levels`; setup +66.9 ps, hold +0.3 ps |
 
-`record` failed because `runs/signoff.csv` had no Release 1.4 rows; they
-are now recorded from REL16. The `rtl` misses lie behind the equalizer's
-register names, and commit 33f8868 renames them with the same logic, so
-that `rtl` passes on the synthesized partitions of both revisions; that
-RTL has not been laid out, and the next release run is of it.
+Since then, at commit ae77de2 and later:
+
+* The equalizer keeps the logic of 52eed88 under register names that the
+  `rtl` check pairs (commit 33f8868), and adds each half's products in
+  stage 5 in a carry-save and prefix form written out in gates (commit
+  da4284e), because synthesis made the `asym` partition's sum 27 gates
+  deep in the second release start, REL17, which missed -98.05 ps at
+  global route and was stopped. The four Release 1.4 benches pass on it.
+* The ECO stage repairs slew that routing adds, against a target 10%
+  under the library's 320 ps limit (flow notes, section 9.1).
+* A global route that the installed router stops with `GRT-0183`, as it
+  stopped REL17's `base` partition, runs once more with full routes in
+  place of incremental ones (flow notes, section 13.3).
+* Run SL5 laid both partitions of da4284e out by hand as `make signoff`
+  does (7 threads): global route at -14.24 ps (`base`) and +0.02 ps
+  (`asym`), then their ECO stages; its state when this was written is in
+  the run record, section 6.
+
+No layout of the tops and no sign-off run of this RTL has finished. A
+release run cannot write `runs/signoff.csv`, and the tops' rows hold
+REL16's figures, in which the partitions' power was not counted because
+their runs failed. Signing Release 1.4 off therefore takes one layout of
+all four configurations whose rows are recorded, and then the release run
+of the same commit, which repeats those layouts at the same thread count.
 
 The misses are in `signoff/pending` with their figures. The last
 signed-off release, and the hand-off of record, is still **Release 1.3 at
@@ -189,16 +208,12 @@ targets against their figures are in the README of commit 79cac57.
   after the unpacker three wide as first planned (design review A1).
 * Per-sector alignment under a frequency offset can move a lane by one bit
   between sync marks (specification, section 8).
-* Release 1.4 is not signed off (REL16,
-  [runs/release_1.4.rst](runs/release_1.4.rst)). The partitions' `rtl`
-  check does not show 174 registers equal to the RTL, all of them behind
-  the equalizer's Release 1.4 registers (a sample-presence line whose first
-  stages repeat existing valid flags, and products with a synchronous
-  clear). Commit 33f8868 renames them with the same logic and passes `rtl`
-  on the synthesized partitions; it has not been laid out, and a by-hand
-  partition run of it at 4 threads stopped in global route (GRT-0183).
-  The `base` partition has 5 pins 0.5 ps over the slew limit at FF,
-  which no stage repairs after routing.
+* Release 1.4 is not signed off (REL16 and REL17,
+  [runs/release_1.4.rst](runs/release_1.4.rst)). Its last full layout,
+  REL16 of commit 52eed88, failed `rtl` in both partitions, `electrical`
+  in `base` and `record` and `levels` in the tops. The RTL and flow that
+  answer those misses (commits 33f8868, da4284e, c85f607, d6233ae and
+  ae77de2) have been laid out only at partition level by hand (SL5).
 * The gap bound is `P - L + 1` cycles, one more than a stream's pairs less
   its cycles, because `det_valid` must fall between two streams
   (specification, sections 3.1 and 3.4). A round that lowers a lane's
