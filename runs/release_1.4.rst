@@ -280,6 +280,10 @@ ECO pass 2                     setup -4.6 ps on 2    setup -1.9 ps on 3
                                ends, hold +6.1 ps;   ends, hold +6.5 ps;
                                no pin over the       no pin over the
                                target                target
+ECO pass 3 (the last of        setup +3.1 ps, hold   setup -2.5 ps on 1
+``func``)                      -3.0 ps on 1 end at   end, hold +5.7 ps;
+                               FF; 21 pins over the  no pin over the
+                               target                target
 =============================  ====================  ====================
 
 In the ``base`` partition's first ECO pass, ``repair_design`` found 1 of
@@ -293,8 +297,15 @@ one ``BUFx4f``; a full pass of it in a scratch folder was stopped during
 detailed routing to free the processors, so its effect after routing and
 extraction is not shown.
 
-The ECO stages were in their third ``func`` pass when this record was
-written; their end, the views and the partitions' sign-off runs are not
+The figures are those that each pass found on its input, before its own
+repair. The passes do not converge: each reroutes every wire, and the
+reroute moves the worst setup and hold by a few picoseconds and the slew
+on the ``BUFx10`` net back and forth (19, 0 and 21 pins over the target
+in the ``base`` partition). After the third ``func`` pass the stage moves
+on to ``shift`` with whatever the third pass leaves, so on these figures
+the ``asym`` partition could end with a setup miss of a few picoseconds.
+The third passes were under way when this record was written; their end,
+the ``shift`` passes, the views and the partitions' sign-off runs are not
 part of it. The session that ran SL5 ended before they could finish, and
 no figure of SL5 is recorded in ``runs/signoff.csv``.
 

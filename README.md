@@ -214,6 +214,11 @@ targets against their figures are in the README of commit 79cac57.
   in `base` and `record` and `levels` in the tops. The RTL and flow that
   answer those misses (commits 33f8868, da4284e, c85f607, d6233ae and
   ae77de2) have been laid out only at partition level by hand (SL5).
+* The ECO stage reroutes every wire in each pass, and in SL5 the reroutes
+  moved setup, hold and one net's slew by a few picoseconds from pass to
+  pass without converging (`asym`: -9.3, -1.9, -2.5 ps setup at SS); after
+  three passes a mode the stage moves on with what is left (run record
+  Release 1.4, section 6).
 * The gap bound is `P - L + 1` cycles, one more than a stream's pairs less
   its cycles, because `det_valid` must fall between two streams
   (specification, sections 3.1 and 3.4). A round that lowers a lane's
